@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the requirements and the plan, and once more after the
+plan had been written up. Each finding is a failing case worked through the plan. The table keeps the case, its severity,
+the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs
+(doc/verification.rst). A run listed here as covering a case is the one that must show it. Whether it passes is recorded in
+runs/ and the README, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - No memory is initialized after a reset: a first arrival reads a random count and tail, and after a core reset old
+       counts and links survive while the sorter and free list restart.
+     - serious
+     - Every core reset initializes all state words and the free list in 256 cycles, ``rst_n`` also clears the rates, and
+       ``arr_ready`` stays low until initialization ends.
+     - bench ``test=reset_chip`` and ``test=reset_core``: first arrival after each reset, random start
+   * - R2
+     - The sweep's read-modify-write undoes an arrival or departure that wrote the same connection in between, so a count
+       wraps and a stale list is walked.
+     - serious
+     - The sweep's write-back is cancelled when either wrote the same connection between its read and its write.
+     - bench ``test=collisions``
+   * - R3
+     - A core reset alone clears one side of a clock-crossing FIFO, so the other side reads stale entries or takes old
+       arrivals twice.
+     - serious
+     - Both FIFOs reset as a unit: the fabric side is cleared synchronously under ``fabric_hold`` before the core reset is
+       asserted, and both ports stay closed until the core has initialized.
+     - bench ``test=reset_core``: soft reset swept over every cycle of a transfer
+   * - R4
+     - A backlogged connection whose increment is set to 0 is re-stamped with its own stamp and takes the whole link.
+     - serious
+     - Increment 0 disables arrivals only, and a backlogged connection re-stamps with 16,383.
+     - bench ``test=shares``
+   * - R5
+     - After a core reset the SPI request toggle's last-seen flop is cleared, so a held write runs again, and a soft-reset
+       write loops.
+     - serious
+     - The SPI request logic is on ``rst_n`` alone, so a core reset neither replays nor drops a request. Memory requests
+       wait for initialization.
+     - bench ``test=reset_core`` and ``test=reset_lock``: SPI writes across a core reset take effect once
+   * - R6
+     - A reset synchronizer on ``spi_sck`` swallows the first frame after ``rst_n``.
+     - serious
+     - No synchronizer on ``spi_sck``. The SPI side resets from ``rst_n`` directly and holds its bit counter while
+       ``spi_cs_n`` is high, and ``rst_n`` rises with ``spi_cs_n`` high one SCK period before the first edge.
+     - bench ``test=reset_chip``: SPI access in the first frame after ``rst_n``
+   * - R7
+     - With ``DEPTH`` below 128 an arrival to a connection at or above ``DEPTH`` fills the sorter and strands a connection.
+     - serious (below 128)
+     - Connections at or above ``DEPTH`` are disabled, their arrivals counted and discarded and their rate writes refused.
+     - bench ``test=limits``
+   * - R8
+     - Hold fails at the SRAM inputs at the slow corner (about -0.78 ns, 840 pins).
+     - serious
+     - SRAM clocks at the early end of the skew window, delay cells budgeted in the channels, hold repaired at slow and
+       fast in both modes.
+     - flow: hold at slow and fast in both modes after the tree and after routing (first full pass)
+   * - R9
+     - Hold fails at the port inputs at the slow corner when the fabric tree is over 2.2 ns, and at the scan-ins in
+       ``shift``.
+     - serious
+     - Fabric insertion to the port registers about 2.2 ns or input delay cells, a lockup latch or delay at the head of
+       every core-tree chain, hold repaired at slow in both modes.
+     - flow: port hold in ``func`` and ``shift`` at the slow corner (first full pass)
+   * - R10
+     - A corrected rate word is never rewritten, so its single error recurs and a second upset makes a double error.
+     - minor
+     - A corrected rate word is written back in the rate memory's free cycle.
+     - bench ``test=ecc``: single error in a rate word counts once
+   * - R11
+     - SPI read data is not ready within one SCK bit after the address.
+     - minor
+     - The frame has a turnaround of six SCK periods, and SPI takes the free memory cycles ahead of the sweep.
+     - bench ``test=spi``: reads at 10 MHz under full load and from idle
+   * - R12
+     - The sorter's 4:1 choice per bit and the hold and fanout buffering push the count over the plan.
+     - minor
+     - Cells are counted as logic cells, buffers and ties aside, and ``DEPTH`` is set from the first synthesis.
+     - flow: first synthesis, cells per unit (runs/)
+   * - R13
+     - The sweep alone fills the state memory's free cycle, so SPI never gets it.
+     - minor
+     - The sweep rewrites only stamps 2^14 or more behind and SPI pre-empts it.
+     - bench ``test=shares``: stamp window with a long idle connection
+   * - R14
+     - A routing blockage over the PLL keep-out also blocks the PLL's own nets, and the reference from its pad misses
+       0.4 ns.
+     - minor
+     - One pin-wide corridor per PLL net, and the reference buffered just outside the keep-out.
+     - flow: floorplan check; sign-off electrical on the reference pin
+   * - R15
+     - A 4 mA output pad misses the 8 ns output budget into 10 pF.
+     - minor
+     - Outputs use ``sg13g2_IOPadOut16mA``.
+     - flow: output budgets at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With ``now`` pausing in stalled slots, two backlogged connections (increments 32 and 48) push their stamps ahead of
+       ``now`` by 3.2 per departure. After about 5,000 departures the clamp at ``now + 16383`` sets both stamps and they
+       alternate 1:1 instead of 3:2.
+     - serious
+     - ``now`` becomes ``max(now + 16, S)`` at every pop, so live stamps stay within one increment of ``now`` and the clamp
+       does not act.
+     - bench ``test=shares``: 3:2 over more than 6,000 departures; model scenario 1
+   * - S2
+     - The root clock gate stops ``now`` while a connection's last stamp is far ahead of it, so after an idle period a
+       returning connection waits about ten times too long, and a stopped sweep lets old stamps wrap.
+     - serious
+     - Covered by the S1 fix: every last stamp is at or behind ``now`` whenever the core is empty, so stopping ``now`` and the
+       sweep together changes no later order.
+     - bench ``test=shares``: idle-then-burst case; model scenario 2
+   * - S3
+     - Taking a credit at the pop loses credits for cells that a core reset flushes from the departure FIFO.
+     - serious
+     - The credit counter is on ``fabric_clk`` and falls only when ``dep_valid`` sends a cell. The core pops whenever the
+       FIFO has room.
+     - bench ``test=reset_core``: departures at full rate after repeated soft resets with cells waiting
+   * - S4
+     - A core-only reset clears fabric-side flops asynchronously at any phase of ``fabric_clk``, so the credit counter
+       or a handshake can capture a mixture.
+     - serious
+     - The assertion of a core-only reset reaches the fabric side through a synchronizer and clears it synchronously, and
+       the core stays out of reset until the fabric side acknowledges. Only ``rst_n`` clears fabric flops asynchronously.
+     - bench ``test=reset_core`` (functional outcome); crossings check (structure)
+   * - S5
+     - A core-only reset clears the rate memory's address and control flops at any time, so an SRAM access in flight can
+       damage a rate word that must survive.
+     - serious
+     - The rate memory's address, enable and write flops are on ``rst_n`` alone, and the memory is disabled synchronously
+       for two cycles before the core reset asserts.
+     - bench ``test=reset_core``: rates read back and shares kept after soft resets under traffic
+   * - S6
+     - A corrected rate word waiting for its write-back cycle overwrites an SPI write to the same word.
+     - minor
+     - The write-back is cancelled if SPI wrote the same word after it was read.
+     - bench ``test=ecc``: rate write-back against an SPI write

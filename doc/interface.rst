@@ -1,0 +1,395 @@
+Interface of vcs_chip
+=====================
+
+The chip takes 20-bit cell descriptors with a 7-bit connection number from the switch fabric, keeps them in per-connection
+queues and hands them to the SONET framer in virtual-clock order, at most one per slot of five core cycles, while the framer
+holds credit. This note gives everything that is seen at the pins and through the SPI registers. Internal structure is in the
+plan (doc/plan.rst).
+
+Pins
+----
+
+Every signal pin has its own pad. Outputs use 16 mA output pads and are specified into 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 12 64
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - ``arr_valid``
+     - in
+     - ``fabric_clk``
+     - An arrival is offered in this cycle.
+   * - ``arr_desc[19:0]``
+     - in
+     - ``fabric_clk``
+     - Cell descriptor: buffer handle [19:4], PTI [3:1], CLP [0]. Bits [15:0] are the scan-in pins in test mode.
+   * - ``arr_conn[6:0]``
+     - in
+     - ``fabric_clk``
+     - Connection number of the arrival.
+   * - ``arr_ready``
+     - out
+     - ``fabric_clk``
+     - The chip takes an offered arrival in this cycle.
+   * - ``dep_valid``
+     - out
+     - ``fabric_clk``
+     - A departure is presented in this cycle. There is no ready: credit guarantees room at the framer.
+   * - ``dep_desc[19:0]``
+     - out
+     - ``fabric_clk``
+     - Descriptor of the departing cell, as it arrived. Bits [15:0] are the scan-out pins in test mode.
+   * - ``dep_conn[6:0]``
+     - out
+     - ``fabric_clk``
+     - Connection of the departing cell.
+   * - ``dep_credit``
+     - in
+     - ``fabric_clk``
+     - Each cycle with ``dep_credit`` high returns one credit.
+   * - ``fabric_clk``
+     - in
+     -
+     - Fabric clock, 50 MHz. Scan clock (25 MHz) in test mode.
+   * - ``ref_clk``
+     - in
+     -
+     - PLL reference, 19.44 MHz. The core clock is seven times this (136.08 MHz).
+   * - ``spi_sck``
+     - in
+     -
+     - SPI clock, 10 MHz at most, running only during a frame.
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sck``
+     - SPI chip select, active low.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sck``
+     - SPI data in, sampled on the rising edge of ``spi_sck``.
+   * - ``spi_miso``
+     - out
+     - ``spi_sck``
+     - SPI data out, changed on the falling edge of ``spi_sck``. Low outside read data.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low.
+   * - ``scan_en``
+     - in
+     - async
+     - Scan shift enable. Low in functional operation.
+   * - ``test_mode``
+     - in
+     - async
+     - Test mode: bypasses the PLL and the reset synchronizers, and routes scan-out to ``dep_desc[15:0]``. Low in functional operation.
+   * - ``pll_lock``
+     - out
+     - async
+     - Lock output of the PLL, passed straight to the pad.
+   * - ``irq``
+     - out
+     - async
+     - Interrupt, active high, level: ``IRQ_STATUS`` and ``IRQ_ENABLE`` have a bit in common.
+
+The supply pads are five core ``VDD``/``VSS`` pairs, four ``IOVDD``/``IOVSS`` pairs and the ``VDDPLL``/``VSSPLL`` pair, which
+feeds the PLL alone. The pad positions are in the plan.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+All figures are against the clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input delay (min, max)
+     - output delay (max), load
+   * - ``arr_*``, ``dep_*``
+     - ``fabric_clk``, 20 ns
+     - 2 ns, 9 ns
+     - 8 ns, 10 pF
+   * - ``spi_*``
+     - ``spi_sck``, 100 ns
+     - 0 ns, 45 ns
+     - 50 ns, 10 pF
+   * - every pin in scan shift
+     - ``fabric_clk``, 40 ns
+     - 2 ns, 9 ns
+     - 8 ns, 10 pF
+
+Arrival port
+------------
+
+An arrival is transferred at a rising edge of ``fabric_clk`` where ``arr_valid`` and ``arr_ready`` are both high. The fabric
+may hold ``arr_valid`` high for any number of cycles and may change the descriptor after each transfer. ``arr_ready`` is low
+while the arrival FIFO (16 entries) cannot take another transfer, and while the core is in reset or initializing.
+
+Every transferred arrival has exactly one outcome:
+
+* it is queued on its connection and later departs exactly once, with its descriptor unchanged (unless a double error hits
+  its stored descriptor), in the order of arrival within its connection;
+* or it is discarded and ``DROP_COUNT`` rises by one. An arrival is discarded when its connection is disabled (increment 0),
+  when its connection number is ``DEPTH`` or more, or when all 2,048 buffers are in use and no departure frees one in the
+  same slot;
+* or it is lost in a core reset, which flushes the arrival FIFO and every queue.
+
+The chip takes at most one arrival per slot, that is 27.2 M arrivals/s, so a fabric that offers more sees ``arr_ready`` fall.
+
+Departure port
+--------------
+
+The credit counter (8 bits) is reset to 0 by ``rst_n`` only. It rises by one in each ``fabric_clk`` cycle with ``dep_credit``
+high, saturates at 255, and falls by one in each cycle with ``dep_valid`` high. ``dep_valid`` is high in a cycle only if the
+counter is above zero at the start of that cycle, the departure FIFO holds a cell, and the core is neither in reset nor
+initializing. ``dep_desc`` and ``dep_conn`` are valid in every cycle with ``dep_valid`` high and are held low otherwise.
+
+The core pops a cell whenever the departure FIFO has room, so up to 16 cells can wait there during a credit stall. A core
+reset alone flushes the departure FIFO (those cells never appear at the pins) and keeps the credit counter, because the
+framer still holds its credits.
+
+Throughput: with every connection backlogged and credit never short, one cell departs in every slot, which is 27.216 M cells/s
+at 136.08 MHz.
+
+Scheduling
+----------
+
+Each connection ``c`` below ``DEPTH`` has an increment ``inc(c)``, in 1/16 of a slot, written through SPI. A connection with
+increment 0 is disabled. The chip keeps a 16-bit virtual time ``now`` and, for each connection, its last stamp. All stamp
+arithmetic is modulo 2^16, and stamp ``a`` is earlier than ``b`` when ``(a - b) mod 2^16`` is 2^15 or more.
+
+In every slot:
+
+#. If the scheduler holds a backlogged connection and the departure FIFO has room, the connection whose head stamp ``S`` is
+   earliest departs one cell. Equal stamps leave in the order they were stamped. ``now`` becomes ``max(now + 16, S)``.
+   If a backlogged connection exists but the FIFO is full, ``now`` holds. With no backlogged connection, ``now`` rises by 16.
+#. If the departing connection still has cells, it is stamped again with ``min(max(now, S) + inc', now + 16383)``, where ``inc'``
+   is its increment, or 16,383 when its increment is 0 or its rate word has a double error.
+#. An arrival to an empty connection stamps it with ``min(max(now, L) + inc, now + 16383)``, where ``L`` is its last stamp,
+   and that stamp becomes eligible two slots after the slot in which the arrival was taken. An arrival to a backlogged
+   connection only joins its queue.
+
+The rule ``now = max(now + 16, S)`` keeps every stamp within one increment of ``now``, so a backlogged connection with
+increment ``i`` receives a share of the departures proportional to ``1/i`` whenever the link is oversubscribed, and an
+idle link lets a lone connection leave in every slot. The window derivation is in the plan.
+
+SPI
+---
+
+The SPI port is a slave in mode 0 (``spi_sck`` low at rest, data sampled on the rising edge and changed on the falling edge),
+most significant bit first. A frame is exactly 32 clock cycles with ``spi_cs_n`` low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (in order)
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1
+     - ``WRITE``: 1 write, 0 read
+     - low
+   * - 2 to 3
+     - ``SPACE``: 0 registers, 1 rate table, 2 queue lengths, 3 reserved
+     - low
+   * - 4 to 10
+     - ``ADDRESS[6:0]``
+     - low
+   * - 11 to 16
+     - turnaround, send 0
+     - low
+   * - 17 to 32
+     - write data [15:0], or 0 for a read
+     - read data [15:0], or low for a write
+
+A read is requested when bit 10 is sampled, and its data is driven from the falling edge after bit 16, so the core has six
+SCK periods (600 ns at 10 MHz) to fetch it. A write is performed after bit 32 has been sampled. A frame that ends early
+performs no write. ``spi_cs_n`` must stay high for at least one SCK period between frames. Space 3 reads 0 and ignores writes.
+
+Rate table (space 1)
+~~~~~~~~~~~~~~~~~~~~
+
+Address ``c`` holds ``inc(c)``. A written value from 1 to 15 is stored as 16, one above 16,383 as 16,383, and 0 as 0.
+Writes to a connection at or above ``DEPTH`` are refused and such reads return 0. A read returns the stored value after
+correction, or 16,383 for a word with a double error. Every rate is 0 after ``rst_n``. A core reset alone keeps the table.
+
+Queue lengths (space 2)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Address ``c`` returns the number of cells queued on connection ``c`` (0 to 2,048), read from the state memory. Writes are
+ignored. A connection at or above ``DEPTH`` reads 0.
+
+Registers (space 0)
+~~~~~~~~~~~~~~~~~~~
+
+Registers are reset by ``rst_n`` only, unless the table says otherwise. Unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 12 58
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5643
+     - Constant.
+   * - 0x01
+     - ``CTRL``
+     - W
+     - 0
+     - Bit 0 ``SOFT_RESET``: writing 1 starts a core reset. Reads 0.
+   * - 0x02
+     - ``STATUS``
+     - R
+     -
+     - Bit 0 ``INIT_DONE``, bit 1 ``HALTED``, bit 2 ``PLL_LOCK`` (synchronized).
+   * - 0x03
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - Bit 0 ``DOUBLE_ERROR``: a double error was read. Bit 1 ``HALT``: the scheduler stopped.
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0003
+     - Enables for the bits of ``IRQ_STATUS``.
+   * - 0x05
+     - ``SEC_COUNT``
+     - R, write clears
+     - 0
+     - Reads corrected for a single error, saturating at 0xFFFF.
+   * - 0x06
+     - ``DED_COUNT``
+     - R, write clears
+     - 0
+     - Reads with a double error, saturating at 0xFFFF.
+   * - 0x07
+     - ``DROP_COUNT``
+     - R, write clears
+     - 0
+     - Discarded arrivals, saturating at 0xFFFF.
+   * - 0x08
+     - ``DEPTH``
+     - R
+     - ``DEPTH``
+     - Number of connections and sorter entries.
+   * - 0x09
+     - ``ERR_INJECT``
+     - RW
+     - 0, also after every core reset
+     - Error injection (below).
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``ERR_INJECT`` bits [1:0] ``TARGET`` select the memory kind (0 off, 1 descriptor banks, 2 state memory, 3 rate memory),
+bit 2 ``DOUBLE`` selects a double error, and bit 3 ``LINK`` selects the next-pointer codeword of a bank word instead of the
+descriptor codeword. The next write to the target after ``ERR_INJECT`` is written flips data bit 0 of the chosen codeword
+after encoding (bits 0 and 1 with ``DOUBLE``), and ``TARGET`` then returns to 0. The writes that count are: for
+descriptors, an arrival's descriptor write; for links, a tail-link or free-list push write; for the state memory, any state
+write; for the rate memory, an SPI rate write.
+
+Errors
+~~~~~~
+
+Every read of a stored codeword is checked. A single error is corrected and counted in ``SEC_COUNT``. A double error is
+counted in ``DED_COUNT`` and sets ``IRQ_STATUS.DOUBLE_ERROR``, and then:
+
+* in a descriptor, the descriptor departs as read;
+* in a next pointer or a state word, the scheduler stops (``STATUS.HALTED``, ``IRQ_STATUS.HALT``): no arrival is taken and
+  none departs until a core reset;
+* in a rate word, the increment reads as 16,383 until the word is written again. A single error in a rate word is written
+  back corrected.
+
+A state word is rewritten at every access and a rate word is scrubbed, so one injected single error counts once when its
+word is read once before the rewrite. A word that is read twice before the rewrite counts twice.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - reset
+     - how it starts
+     - what it clears
+   * - ``rst_n``
+     - pin low for at least 100 ns
+     - Everything: every register, both FIFOs, the credit counter, the SPI port, every queue and every rate.
+   * - soft reset
+     - SPI write of 1 to ``CTRL.SOFT_RESET``
+     - The core: queues, sorter, free list, ``now``, both FIFOs, ``ERR_INJECT``, the halted state. Keeps the rates, the
+       credit counter, the registers and the SPI port.
+   * - lock loss
+     - ``pll_lock`` low for at least three core clock periods
+     - As a soft reset. The core stays in reset until the PLL locks again.
+
+After ``rst_n`` rises, or after a core reset has been held long enough, the chip initializes its memories for 256 core
+cycles (1.9 us). ``arr_ready`` and ``dep_valid`` stay low from the start of any reset until the core has initialized and
+both sides of both FIFOs are out of reset. The first arrival offered once ``arr_ready`` rises is taken in that cycle, and
+``STATUS.INIT_DONE`` reads 1 from then on. After ``rst_n`` the chip is ready within 3 us once the PLL is locked.
+
+``rst_n`` may be asserted at any time. It must rise while ``spi_cs_n`` is high, at least one SCK period before the first
+edge of the next frame, because the SPI port leaves reset without a synchronizer. A soft reset or a lock loss is sequenced
+inside the chip, so it has no minimum length of its own: the core first stops its memory accesses, the fabric side of both
+FIFOs is cleared synchronously in the ``fabric_clk`` domain, and only then is the core reset asserted for at least eight
+core cycles.
+
+SPI frames are served during every core reset and initialization. A register access is done at once. A rate or
+queue-length access that arrives during a core reset or initialization waits and is done once, after initialization.
+A frame during ``rst_n`` low is ignored.
+
+Requests that meet
+------------------
+
+The following cases are where two requests reach one connection, buffer or memory cycle. Each has a fixed outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - arrival and departure on one connection in one slot
+     - The departure is done first. If it leaves the connection empty, the arrival stamps it from the departed stamp
+       ``S`` as an arrival to an empty connection, and no re-stamp takes place. Otherwise the arrival joins the queue
+       behind the remaining cells.
+   * - re-stamp and arrival insert in one slot
+     - Both are inserted, in separate cycles. They are for different connections, because a connection has at most one
+       sorter entry. With equal stamps, the one stamped first leaves first.
+   * - arrival in the slot after a departure or arrival on its connection
+     - The arrival sees the state as left by the earlier operation.
+   * - departure in the slot after a departure or arrival on its connection
+     - The departure sees the state as left by the earlier operation. A connection can leave in consecutive slots.
+   * - the sweep against an arrival or a departure
+     - The sweep's write-back is cancelled if either wrote the same connection between the sweep's read and its write.
+       The connection is swept again on the next pass.
+   * - SPI against the sweep
+     - SPI takes the state memory's free cycle first. The sweep waits.
+   * - SPI rate write against traffic
+     - The new increment is used by every stamp computed from the slot after the write. A stamp already computed is kept.
+   * - SPI rate write against a pending rate write-back
+     - The write-back of a corrected word is cancelled if SPI wrote the same word after it was read, so the SPI value stays.
+   * - SPI queue-length read against traffic
+     - The value is the count at the time of the read. The order against an arrival or departure in the same slot is free.
+   * - freed buffer and arrival in one slot
+     - The buffer freed by the departure is handed straight to the arrival. The free list is not used in that slot.
+   * - SPI rate write to a connection that is backlogged, to 0
+     - The connection drains at increment 16,383. Arrivals to it are discarded from the slot after the write.
+   * - arrival and the last free buffer
+     - An arrival without a departure in the same slot, when no buffer is free, is discarded and counted.
+   * - soft reset or lock loss during a transfer at either port
+     - A transfer completes at the pins or does not happen at all. A completed arrival that had not reached a queue is lost.
+   * - SPI request and a core reset
+     - Never lost and never repeated, as described under Resets.

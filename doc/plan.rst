@@ -1,0 +1,349 @@
+Nettuno VCS chip: specification and plan
+=========================================
+
+The chip is a virtual-clock cell scheduler for OC-192c egress in IHP SG13G2. Cell descriptors arrive from the switch fabric,
+wait in per-connection linked lists in eight descriptor banks, and leave for the SONET framer in virtual-clock order, one per
+slot of five core cycles. The core runs at 136.08 MHz from a clock-multiplier PLL (a black-box hard macro). What is seen at the
+pins and registers is in doc/interface.rst, and this note covers how the chip is built.
+
+We sign off one flat level, ``vcs_chip``, in two modes: ``func`` and ``shift``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - module (instance)
+     - clock
+     - content
+   * - ``arrival_port`` (``u_arrival_port``)
+     - fabric, core
+     - Input registers, handshake, 16-entry Gray-pointer FIFO of 27 bits (``async_fifo``).
+   * - ``queue_manager`` (``u_queue_manager``)
+     - core
+     - Slot sequencer, linked lists, free list, state and rate access with forwarding, initialization, sweep, ECC,
+       the ten SRAM wrappers.
+   * - ``stamp_unit`` (``u_stamp_unit``)
+     - core
+     - ``now``, ``max(now, last) + increment`` with the clamp and the wraparound compare.
+   * - ``sorter`` (``u_sorter``)
+     - core
+     - ``DEPTH`` entries of {valid, stamp 16, connection 7}, head at entry 0, broadcast register.
+   * - ``departure_port`` (``u_departure_port``)
+     - core, fabric
+     - 16-entry FIFO (``async_fifo``), credit counter, output registers.
+   * - ``spi_port`` (``u_spi_port``)
+     - spi, core
+     - SPI slave, request toggle crossing, register file, counters.
+   * - ``clock_reset`` (``u_clock_reset``)
+     - all
+     - PLL bypass mux, SPI clock mux, root clock gate, reset synchronizers, lock synchronizer, core reset sequencer.
+   * - ``secded_encode``, ``secded_decode``
+     - core
+     - Extended Hamming code, one pair per macro port and codeword.
+   * - ``bank_ram``, ``state_ram``, ``rate_ram``
+     - core
+     - SRAM wrappers.
+   * - ``clock_gate``, ``synchronizer``, ``clock_mux``, ``scan_out_mux``
+     -
+     - Kit-cell wrappers (``sg13g2_slgcp_1``, two ``sg13g2_dfrbpq_1``, ``sg13g2_mux2_2``, ``sg13g2_mux2_1``).
+
+``DEPTH`` is a parameter of ``vcs_core``, set within 96 to 128 (see Size). Connections at or above ``DEPTH`` are disabled, so
+the sorter can never be full when an insert arrives: each connection has at most one entry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - word
+   * - ``u_bank[0..7]``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - descriptor codeword [25:0] (20 data + 6 check), next-pointer codeword [41:26] (11 data + 5 check), [47:42] zero
+   * - ``u_state_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - head 11, tail 11, count 12, last stamp 16, + 7 check in [56:0], [63:57] zero
+   * - ``u_rate_ram``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - increment 16 + 6 check in [21:0], [31:22] zero
+
+A buffer number is {bank [10:8], address [7:0]}. The bank's bit mask writes one codeword alone, so a descriptor write leaves the
+link untouched and the reverse. The wrappers tie ``A_BIST_*`` low and ``A_DLY`` high, and drive ``A_REN`` on reads only.
+
+The code is the extended Hamming SEC-DED code of "Fault Tolerant Microprocessor Design", section 4.2.1. Data bits take the
+code positions that are not powers of two, in ascending order from data bit 0 at position 3. Check bit ``i`` is the XOR of
+the data bits whose position has bit ``i`` set. The overall parity bit is the XOR of every data and check bit, so that the
+whole codeword has even parity. The stored codeword is {parity, check bits, data}, with the data at the low end. On a read,
+a non-zero syndrome with odd overall parity is a single error at that position, a zero syndrome with odd parity is an error
+in the parity bit, and a non-zero syndrome with even parity is a double error. The all-zero word is a valid codeword, which
+the initialization uses.
+
+The kit's read access is 5.3 to 5.5 ns at the slow corner. Read data is registered beside each macro in the cycle after the
+access, and decoding starts one cycle later.
+
+Slot schedule
+-------------
+
+A free-running counter numbers the core cycles of a slot c0 to c4. Every access kind has one fixed cycle, so no bank,
+memory or sorter port is ever asked for twice in one cycle. Operations of slot ``k`` finish in slot ``k+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 23 23 23 23
+
+   * - cycle
+     - sorter
+     - state memory
+     - rate memory
+     - banks
+   * - c0
+     - pop head (departure of slot ``k``)
+     - departure read (head connection)
+     - departure read (head connection)
+     -
+   * - c1
+     -
+     - departure write (slot ``k-1``)
+     - arrival read
+     - free-list read (link of the free head)
+   * - c2
+     - arrival insert (slot ``k-1``)
+     - arrival read
+     -
+     - tail-link write (slot ``k-1``)
+   * - c3
+     -
+     - arrival write (slot ``k-1``)
+     - write-back of a corrected word
+     - head read (descriptor and link)
+   * - c4
+     - re-stamp insert (slot ``k``)
+     - free cycle: SPI, then the sweep
+     - SPI read or write
+     - descriptor write, or free-list push
+
+The arrival of slot ``k`` is taken from the FIFO in c0. The departure pops in c0 when the sorter is not empty, the departure
+FIFO has room for two cells (one more may be in flight), the core is initialized and not halted.
+
+Re-stamp loop
+~~~~~~~~~~~~~
+
+From the pop of a connection to its new stamp being eligible again takes five cycles:
+
+#. c0: entry 0 drives the state and rate addresses directly. At the clock edge the head {stamp ``S``, connection ``C``} is
+   registered, the sorter shifts towards the head, and ``now`` becomes ``max(now + 16, S)``.
+#. c1: raw state and rate words are registered beside the macros.
+#. c2: SEC-DED correction, merged with pending writes to ``C`` (see Forwarding). The count tells whether ``C`` stays backlogged.
+#. c3: ``max(now, S) + inc'``, clamped to ``now + 16383``, is formed and loaded into the sorter's broadcast register.
+   The head buffer is read from its bank.
+#. c4: the broadcast stamp is compared with every entry and inserted, so it is eligible at the next c0.
+
+The departing descriptor is corrected in c0 of slot ``k+1``, pushed into the departure FIFO and written back with the new head
+(its next pointer) in c1.
+
+Arrival pipeline
+~~~~~~~~~~~~~~~~
+
+#. c0: the FIFO head is taken and registered. A connection at or above ``DEPTH`` is discarded here.
+#. c1: rate read. The buffer is chosen: the one freed by this slot's departure if there is one, else the free head.
+#. c2: state read.
+#. c3: corrected increment. An increment of 0 discards the arrival, and a full free list without a departure does too.
+#. c4: descriptor write into the chosen buffer, or the freed buffer is pushed if the arrival was discarded.
+#. c1 of slot ``k+1``: the stamp of an arrival to an empty connection is formed with the ``now`` of slot ``k+1`` and loaded
+   into the broadcast register, and it is inserted in c2.
+#. c2 of slot ``k+1``: tail-link write for an arrival to a backlogged connection. c3: state write.
+
+Forwarding
+~~~~~~~~~~
+
+A state word can be read before the previous operation on the same connection has written it back. Each state read is merged at
+its correction stage with the newest pending write to the same connection: the previous slot's arrival, then the previous
+slot's departure, and for the arrival read also this slot's departure. The next pointer of a departure that is still in
+flight is taken from its corrected bank read. When an arrival and a departure meet on one connection in one slot, the arrival
+writes the final state and the departure's write is overwritten. The free head is read in c1 of every slot, so that a pop in
+c4 can take the next free buffer, and a push in c4 writes the old free head into the pushed buffer's link. A buffer pushed in
+one slot is read back in c1 of the next, after its write.
+
+The sweep
+~~~~~~~~~
+
+The sweep reads one connection in the free cycle of every other slot and writes it back in the next free cycle. It rewrites
+the last stamp of an empty connection to ``now`` when ``(now - last) mod 2^16`` is 2^14 or more, and writes back a word that
+needed a correction. The write-back is cancelled if a departure or arrival wrote the same connection in between. An SPI access
+takes the free cycle first, and a sweep write-back that loses its cycle is dropped, so that connection waits for the next pass.
+
+Stamp window
+------------
+
+Stamps, ``now`` and increments are 16 bits in 1/16 slot. Every two stamps that are ever compared must lie within 2^15 of each
+other:
+
+* every stamp is formed from the ``now`` of its own slot, after the pop, and is at most ``now + 16383`` (the clamp);
+* ``now`` becomes ``max(now + 16, S)`` at a pop, so after a pop no live stamp is behind ``now`` because of a jump. A live stamp
+  falls behind only while ``now`` advances by 16 per slot. Once it is behind, every new stamp is later than it, so at most
+  ``DEPTH - 1`` entries leave before it, and it is at most ``16 * DEPTH`` behind;
+* the live spread is therefore at most 16,383 + 16 x 128 = 18,431, below 32,768;
+* ``now`` holds during a credit stall, so live stamps do not age;
+* an empty connection's last stamp is at or behind ``now`` (it left at or before ``now``). The sweep visits every connection
+  within 2 x ``DEPTH`` slots plus the cycles that SPI takes (one per frame of at least 3.2 us, 87 slots), so a last stamp is
+  rewritten before it is 2^14 + 16 x 2 x 128 x 1.03 = 20,840 behind, below 32,768.
+
+The clamp does not act in normal operation, because the largest increment is 16,383. An increment of 0 disables new arrivals
+only: a backlogged connection whose rate is set to 0 is re-stamped with 16,383 and drains at the lowest rate. The root clock
+gate stops ``now`` and the sweep together. Every last stamp is then at or behind ``now``, so the pause changes no later order.
+
+Initialization and errors
+-------------------------
+
+After every core reset the queue manager writes all 256 state words to zero (empty, last stamp 0) and links the 2,048 buffers
+into the free list, eight banks in parallel, in 256 cycles: buffer {b, a} links to {b, a+1}, the last of bank b to {b+1, 0},
+and the free head is buffer 0. After ``rst_n`` it also writes the 256 rate words to zero. Initialization ends with
+``INIT_DONE``, and the FIFOs open after that.
+
+A double error in a next pointer that is used (a link of a connection with more than one cell, or of the free head) or in a
+state word stops the scheduler until a core reset, because the lists can no longer be trusted. Operations already in the
+pipeline finish, and ``now`` and the sweep stop. A double error in a descriptor is passed on, and one in a rate word reads as
+16,383. A corrected rate word is written back in c3 of the slot after the read, unless SPI wrote the same word in between.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - reaches
+   * - ``clk_core``
+     - ``u_pll/CLK_OUT``
+     - 7.348 ns
+     - the core through the bypass mux and the root gate
+   * - ``clk_fabric``
+     - ``fabric_clk`` pad
+     - 20 ns
+     - both ports' fabric side
+   * - ``clk_spi``
+     - ``spi_sck`` pad
+     - 100 ns
+     - the SPI slave
+   * - ``clk_ref``
+     - ``ref_clk`` pad
+     - 51.44 ns
+     - the PLL only
+   * - ``clk_scan`` (shift)
+     - ``fabric_clk`` pad
+     - 40 ns
+     - every flop, through the bypass muxes
+
+Core, fabric and SPI clocks are asynchronous. In the core domain the bypass mux (``u_core_clock_mux``, ``test_mode`` selects
+``fabric_clk``) feeds an always-on branch and the root gate (``u_root_gate``). The always-on branch clocks the reset
+sequencer, the reset and lock synchronizers, the arrival FIFO's write-pointer synchronizer, the SPI request synchronizer and
+the gate enable. The root gate opens as soon as any of these sees work (an arrival waiting, an SPI request, a reset in
+progress) and closes when the core has been idle for 16 cycles: initialized, sorter empty, no operation in flight, no SPI
+access pending. Below it, the sorter is gated in groups of eight entries and the bank and ECC registers by their enables.
+
+Crossings: the FIFO pointers cross in Gray code through two-flop synchronizers, FIFO words are read only behind a
+synchronized pointer, the SPI request is a toggle through a two-flop synchronizer with its address and data held stable, and
+SPI read data is held stable in the core for the six SCK periods of the turnaround before the SPI side loads it.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts every domain asynchronously and releases each through its own two-flop synchronizer (core always-on
+branch, fabric). The SPI side is reset by ``rst_n`` directly and holds its bit counter in reset while ``spi_cs_n`` is high,
+so no synchronizer on ``spi_sck`` is needed. Because ``spi_sck`` only runs during a frame, the host must raise ``rst_n`` with
+``spi_cs_n`` high at least one SCK period before the next frame.
+
+A core-only reset (soft reset or lock loss) is sequenced on the always-on branch by flops that only ``rst_n`` resets:
+
+#. quiesce: for two cycles the queue manager starts no memory access, and the rate memory's enable is held low;
+#. hold: ``fabric_hold`` is raised in the fabric domain through a synchronizer. The fabric side of both FIFOs clears its
+   pointers and its output flags synchronously, and the hold is synchronized back;
+#. reset: the core reset is asserted for at least eight cycles, and for as long as the synchronized lock is low;
+#. release: the queue manager initializes, and the hold is dropped once ``INIT_DONE`` is seen.
+
+Only ``rst_n`` clears fabric flops asynchronously, and the rate memory's address, enable and write flops sit on ``rst_n``
+alone, so a core-only reset never disturbs an SRAM access or a fabric flop mid-cycle. The credit counter and the SPI
+registers are on ``rst_n`` alone.
+
+The SPI request logic is on ``rst_n`` alone too, so a core reset neither replays nor loses a request. A memory access waits
+for ``INIT_DONE``. The soft-reset bit starts the sequence, which stretches the reset itself.
+
+Minimum lengths: ``rst_n`` 100 ns (five fabric cycles, longer than the 30 ns that the flops' recovery and the pads need).
+A lock loss is seen when ``pll_lock`` is low for three core cycles. Soft reset and lock loss have no outside minimum.
+
+Test
+~~~~
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``test_mode``. There
+are 16 chains with scan-in on ``arr_desc[15:0]`` and scan-out on ``dep_desc[15:0]`` through the test-mode muxes
+(``scan_out_mux``), stitched by placement, one clock domain each. In test mode the reset synchronizers are bypassed to
+``rst_n`` and ``spi_sck`` is replaced by ``fabric_clk``.
+
+Pads and floorplan
+------------------
+
+The die is square and pad-limited. The pinout is inherited, so the sides are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+   * - west (23)
+     - 19 arrival signals, one core pair, one IO pair
+   * - north (23)
+     - the other 10 arrival signals on the west half, ``fabric_clk`` in the middle, SPI (4), ``rst_n``, ``scan_en``,
+       ``test_mode`` and ``irq`` on the east half, one core pair, one IO pair
+   * - east (23)
+     - 19 departure signals, one core pair, one IO pair
+   * - south (20)
+     - ``ref_clk``, ``VDDPLL``, ``VSSPLL`` and ``pll_lock`` at the west end, two core pairs, one IO pair, 10 departure
+       signals on the east half
+
+The PLL supply uses ``sg13g2_IOPadAnalog``, because every ``sg13g2_IOPadVdd`` joins the ring's own rail, which is core VDD.
+IO fillers go between abutting supply pads.
+
+Floorplan:
+
+* PLL in the south-west corner of the core, pins north, with a 30 um keep-out as placement blockage and routing blockage on
+  Metal1 to Metal5. Each PLL signal net crosses it in its own pin-wide corridor straight north. The reference input is
+  buffered just outside the keep-out, and the clock root (bypass mux, root gate, first trunk buffer) sits just north of it.
+* SRAMs flush with the south and west core edges, pin edges toward the logic, channels of at least 60 um where they stack,
+  orientations R0, MX, MY or R180 only. The state and rate memories face the sorter and stamp unit, the banks face the queue
+  manager.
+* The sorter is one region at the middle of the core, with the arrival logic to the north-west, the departure logic to the
+  east and the SPI port to the north-east.
+
+Power: core ring and straps on TopMetal1 and TopMetal2 fed by the ten core supply pads, Metal1 rails, Metal5 stripes across
+the SRAMs' Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um from a parallel line that runs beside them for over
+50 um. ``VDDPLL`` and ``VSSPLL`` run from their pads to the PLL alone.
+
+Sizes and margins
+-----------------
+
+* Slot: 5 x 7.348 ns = 36.74 ns, 27.216 M cells/s, 20% above the OC-192c payload cell rate of 22.6 M cells/s.
+* Memory: 2,048 buffers = 8 banks x 256 words, count field 12 bits (0 to 2,048), buffer number 11 bits.
+* Per slot and bank at most three accesses: an arrival's free-list read, descriptor write and tail-link write, or a
+  departure's head read and push. With both, the freed buffer takes the arrival, so the free list is not touched.
+* Die: 23 pads x 80 um between two 180 um corners is 2,200 um of ring per side. With bond pads and the seal ring outside it,
+  the die is about 2.5 mm and the core about 1.8 mm square (3.2 mm2). The measured figures are in runs/.
+* Utilization as (cells + macros) / core: macros 0.77 mm2 (eight 256x48, one 256x64, one 256x32 and the 0.0625 mm2 PLL),
+  cells about 0.70 mm2 after scan and the tree, about 45% against the limit of 52%.
+* Core path: 7.348 ns less 0.25 ns uncertainty and 5% derate leaves 6.74 ns. SRAM read: 5.5 ns plus 5% from ``A_CLK``
+  leaves about 1 ns for wire and setup, so the capture flops sit at the pins.
+* Sorter insert in c4: broadcast to ``DEPTH`` entries (about 1.2 ns through a balanced tree), 16-bit wraparound compare
+  (about 2 ns), the neighbour's decision and the 4:1 choice (about 1 ns).
+* Core clock insertion: mux 0.2, root gate 0.4, trunk 1.0, tree 1.2 ns, about 2.8 ns at the slow corner against 3.0 ns.
+
+Size
+----
+
+Cells are counted as the synthesized netlist's logic cells, buffers and ties aside. The figures per unit, and the choice of
+``DEPTH`` that comes nearest 31,000 cells, are recorded in runs/.
