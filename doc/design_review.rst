@@ -93,7 +93,8 @@ First review
    * - R13
      - The sweep alone fills the state memory's free cycle, so SPI never gets it.
      - minor
-     - The sweep rewrites only stamps 2^14 or more behind and SPI pre-empts it.
+     - The sweep only writes back words that needed a correction, and SPI pre-empts it. Stale last stamps need no
+       rewrite, because an arrival to an empty connection is stamped from ``now`` (see S7).
      - bench ``test=shares``: stamp window with a long idle connection
    * - R14
      - A routing blockage over the PLL keep-out also blocks the PLL's own nets, and the reference from its pad misses
@@ -124,8 +125,9 @@ Second review
        ``now`` by 3.2 per departure. After about 5,000 departures the clamp at ``now + 16383`` sets both stamps and they
        alternate 1:1 instead of 3:2.
      - serious
-     - ``now`` becomes ``max(now + 16, S)`` at every pop, so live stamps stay within one increment of ``now`` and the clamp
-       does not act.
+     - ``now`` moves to the popped stamp at every pop and rises by 16 only while nothing is backlogged, so live stamps
+       stay between ``now`` and ``now + 16383`` and the clamp does not act. The fix first proposed, ``now = max(now + 16, S)``,
+       still gave 1:1 in the reference model (S7).
      - bench ``test=shares``: 3:2 over more than 6,000 departures; model scenario 1
    * - S2
      - The root clock gate stops ``now`` while a connection's last stamp is far ahead of it, so after an idle period a
@@ -159,3 +161,12 @@ Second review
      - minor
      - The write-back is cancelled if SPI wrote the same word after it was read.
      - bench ``test=ecc``: rate write-back against an SPI write
+   * - S7
+     - Found by the reference model on the written-up plan. With ``now = max(now + 16, S)`` the re-stamp starts from
+       ``now`` whenever ``now + 16`` passes the popped stamp, so 32 and 48 still share 1:1, and 16 and 24 do too. With
+       ``now`` jumping at pops it can move 16,383 in one slot, so the sweep cannot keep an idle connection's last stamp
+       within 2^15 of ``now``, and a returning connection waited behind 1,024 cells instead of one.
+     - serious
+     - ``now`` follows the popped stamp and rises by 16 only with nothing backlogged. Arrivals to an empty connection are
+       stamped from ``now`` alone, and the sweep only scrubs.
+     - model tests (model/test_vcs_model.py); bench ``test=shares``

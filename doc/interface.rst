@@ -161,23 +161,27 @@ Scheduling
 ----------
 
 Each connection ``c`` below ``DEPTH`` has an increment ``inc(c)``, in 1/16 of a slot, written through SPI. A connection with
-increment 0 is disabled. The chip keeps a 16-bit virtual time ``now`` and, for each connection, its last stamp. All stamp
-arithmetic is modulo 2^16, and stamp ``a`` is earlier than ``b`` when ``(a - b) mod 2^16`` is 2^15 or more.
+increment 0 is disabled. The chip keeps a 16-bit virtual time ``now`` and, for each connection, its last stamp (the stamp of
+its head cell, or of its last departed cell once it is empty). All stamp arithmetic is modulo 2^16, and stamp ``a`` is
+earlier than ``b`` when ``(a - b) mod 2^16`` is 2^15 or more.
 
 In every slot:
 
 #. If the scheduler holds a backlogged connection and the departure FIFO has room, the connection whose head stamp ``S`` is
-   earliest departs one cell. Equal stamps leave in the order they were stamped. ``now`` becomes ``max(now + 16, S)``.
-   If a backlogged connection exists but the FIFO is full, ``now`` holds. With no backlogged connection, ``now`` rises by 16.
-#. If the departing connection still has cells, it is stamped again with ``min(max(now, S) + inc', now + 16383)``, where ``inc'``
-   is its increment, or 16,383 when its increment is 0 or its rate word has a double error.
-#. An arrival to an empty connection stamps it with ``min(max(now, L) + inc, now + 16383)``, where ``L`` is its last stamp,
-   and that stamp becomes eligible two slots after the slot in which the arrival was taken. An arrival to a backlogged
-   connection only joins its queue.
+   earliest departs one cell, and ``now`` becomes ``S``. Equal stamps leave in the order they were stamped. If a backlogged
+   connection exists but the FIFO is full, ``now`` holds. With no backlogged connection, ``now`` rises by 16.
+#. If the departing connection still has cells, it is stamped again with ``min(max(now, L) + inc', now + 16383)``, where
+   ``L`` is its last stamp (here ``S``) and ``inc'`` is its increment, or 16,383 when its increment is 0 or its rate word
+   has a double error.
+#. An arrival to an empty connection stamps it with ``now + inc``, where ``now`` is the value after the departure step of the
+   next slot, and that stamp becomes eligible two slots after the slot in which the arrival was taken. An arrival to a
+   backlogged connection only joins its queue.
 
-The rule ``now = max(now + 16, S)`` keeps every stamp within one increment of ``now``, so a backlogged connection with
-increment ``i`` receives a share of the departures proportional to ``1/i`` whenever the link is oversubscribed, and an
-idle link lets a lone connection leave in every slot. The window derivation is in the plan.
+A live stamp is never earlier than ``now``, because every stamp is formed from ``now`` or from a later stamp and ``now`` only
+moves to the earliest one. So every live stamp lies between ``now`` and ``now + 16383``, the clamp never acts, backlogged
+connections share the departures in proportion to ``1/inc``, and a lone connection leaves in every slot. An empty
+connection's last stamp is at or behind ``now``, so an arrival is stamped from ``now`` alone: after a long busy period
+``now`` may have moved more than 2^15 past that last stamp, which could then no longer be compared with it.
 
 SPI
 ---
@@ -362,9 +366,8 @@ The following cases are where two requests reach one connection, buffer or memor
    * - case
      - outcome
    * - arrival and departure on one connection in one slot
-     - The departure is done first. If it leaves the connection empty, the arrival stamps it from the departed stamp
-       ``S`` as an arrival to an empty connection, and no re-stamp takes place. Otherwise the arrival joins the queue
-       behind the remaining cells.
+     - The departure is done first. If it leaves the connection empty, no re-stamp takes place and the arrival stamps
+       it as an arrival to an empty connection. Otherwise the arrival joins the queue behind the remaining cells.
    * - re-stamp and arrival insert in one slot
      - Both are inserted, in separate cycles. They are for different connections, because a connection has at most one
        sorter entry. With equal stamps, the one stamped first leaves first.
@@ -373,7 +376,8 @@ The following cases are where two requests reach one connection, buffer or memor
    * - departure in the slot after a departure or arrival on its connection
      - The departure sees the state as left by the earlier operation. A connection can leave in consecutive slots.
    * - the sweep against an arrival or a departure
-     - The sweep's write-back is cancelled if either wrote the same connection between the sweep's read and its write.
+     - The sweep's write-back of a corrected word is cancelled if either wrote the same connection between the sweep's
+       read and its write.
        The connection is swept again on the next pass.
    * - SPI against the sweep
      - SPI takes the state memory's free cycle first. The sweep waits.

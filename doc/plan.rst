@@ -136,10 +136,11 @@ Re-stamp loop
 From the pop of a connection to its new stamp being eligible again takes five cycles:
 
 #. c0: entry 0 drives the state and rate addresses directly. At the clock edge the head {stamp ``S``, connection ``C``} is
-   registered, the sorter shifts towards the head, and ``now`` becomes ``max(now + 16, S)``.
+   registered, the sorter shifts towards the head, and ``now`` becomes ``S``.
 #. c1: raw state and rate words are registered beside the macros.
 #. c2: SEC-DED correction, merged with pending writes to ``C`` (see Forwarding). The count tells whether ``C`` stays backlogged.
-#. c3: ``max(now, S) + inc'``, clamped to ``now + 16383``, is formed and loaded into the sorter's broadcast register.
+#. c3: ``max(now, L) + inc'``, clamped to ``now + 16383``, is formed from the corrected last stamp ``L`` (equal to ``S``)
+   and loaded into the sorter's broadcast register.
    The head buffer is read from its bank.
 #. c4: the broadcast stamp is compared with every entry and inserted, so it is eligible at the next c0.
 
@@ -154,8 +155,8 @@ Arrival pipeline
 #. c2: state read.
 #. c3: corrected increment. An increment of 0 discards the arrival, and a full free list without a departure does too.
 #. c4: descriptor write into the chosen buffer, or the freed buffer is pushed if the arrival was discarded.
-#. c1 of slot ``k+1``: the stamp of an arrival to an empty connection is formed with the ``now`` of slot ``k+1`` and loaded
-   into the broadcast register, and it is inserted in c2.
+#. c1 of slot ``k+1``: the stamp of an arrival to an empty connection, ``now + inc`` with the ``now`` of slot ``k+1``, is
+   formed and loaded into the broadcast register, and it is inserted in c2.
 #. c2 of slot ``k+1``: tail-link write for an arrival to a backlogged connection. c3: state write.
 
 Forwarding
@@ -172,10 +173,11 @@ one slot is read back in c1 of the next, after its write.
 The sweep
 ~~~~~~~~~
 
-The sweep reads one connection in the free cycle of every other slot and writes it back in the next free cycle. It rewrites
-the last stamp of an empty connection to ``now`` when ``(now - last) mod 2^16`` is 2^14 or more, and writes back a word that
-needed a correction. The write-back is cancelled if a departure or arrival wrote the same connection in between. An SPI access
-takes the free cycle first, and a sweep write-back that loses its cycle is dropped, so that connection waits for the next pass.
+The sweep scrubs the state memory. It reads one connection in the free cycle of every other slot and, if the word needed a
+correction, writes it back corrected in the next free cycle. The write-back is cancelled if a departure or arrival wrote the
+same connection in between, since that write already stored a clean word. An SPI access takes the free cycle first, and a
+write-back that loses its cycle is dropped, so that connection waits for the next pass. A pass over ``DEPTH`` connections takes
+2 x ``DEPTH`` slots, 9.4 us at 128.
 
 Stamp window
 ------------
@@ -183,19 +185,24 @@ Stamp window
 Stamps, ``now`` and increments are 16 bits in 1/16 slot. Every two stamps that are ever compared must lie within 2^15 of each
 other:
 
-* every stamp is formed from the ``now`` of its own slot, after the pop, and is at most ``now + 16383`` (the clamp);
-* ``now`` becomes ``max(now + 16, S)`` at a pop, so after a pop no live stamp is behind ``now`` because of a jump. A live stamp
-  falls behind only while ``now`` advances by 16 per slot. Once it is behind, every new stamp is later than it, so at most
-  ``DEPTH - 1`` entries leave before it, and it is at most ``16 * DEPTH`` behind;
-* the live spread is therefore at most 16,383 + 16 x 128 = 18,431, below 32,768;
-* ``now`` holds during a credit stall, so live stamps do not age;
-* an empty connection's last stamp is at or behind ``now`` (it left at or before ``now``). The sweep visits every connection
-  within 2 x ``DEPTH`` slots plus the cycles that SPI takes (one per frame of at least 3.2 us, 87 slots), so a last stamp is
-  rewritten before it is 2^14 + 16 x 2 x 128 x 1.03 = 20,840 behind, below 32,768.
+* ``now`` moves to the popped stamp at every pop, rises by 16 per slot only while no connection is backlogged, and holds
+  during a credit stall, so live stamps do not age;
+* the sorter pops the earliest live stamp, and every new stamp is ``now`` or a later stamp plus an increment of at least 16,
+  so no live stamp is ever earlier than ``now``;
+* every new stamp is at most ``now + 16383``, the largest increment, so the live spread is at most 16,383, below 32,768. The
+  clamp at ``now + 16383`` is kept as a guard and does not act;
+* an empty connection's last stamp is at or behind ``now``. ``now`` can move by up to 16,383 in one slot (a lone connection
+  with the largest increment), so no sweep could keep a last stamp within 2^15 of ``now``. An arrival to an empty connection
+  is therefore stamped from ``now`` alone, which is what ``max(now, last)`` gives whenever the two can be compared.
 
-The clamp does not act in normal operation, because the largest increment is 16,383. An increment of 0 disables new arrivals
-only: a backlogged connection whose rate is set to 0 is re-stamped with 16,383 and drains at the lowest rate. The root clock
-gate stops ``now`` and the sweep together. Every last stamp is then at or behind ``now``, so the pause changes no later order.
+An increment of 0 disables new arrivals only: a backlogged connection whose rate is set to 0 is re-stamped with 16,383 and
+drains at the lowest rate. The root clock gate stops ``now`` only when no connection is backlogged, and every last stamp is then
+at or behind ``now``, so the pause changes no later order.
+
+The first form of the plan advanced ``now`` by 16 per slot and clamped stamps at ``now + 16383``. Two backlogged connections
+with spare link capacity then drifted ahead of ``now`` until the clamp set both stamps and their 3:2 share became 1:1, and a
+pause of the root gate left a returning connection about ten times too late. The reference model shows both
+(tests/cases/model_scenarios.txt).
 
 Initialization and errors
 -------------------------

@@ -1,0 +1,220 @@
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from vcs_model import CLAMP, SLOT_STEP, VcsModel
+
+CORE_MHZ = 136.08
+SLOT_CYCLES = 5
+
+
+def shorter_queue(model, connections):
+    return min(connections, key=model.queue_length)
+
+
+def preload(model, cells):
+    for conn, count in cells:
+        for index in range(count):
+            model.step((conn, index), room=False)
+
+
+def rule_name(clamp_only):
+    return "clamp only" if clamp_only else "spec rule"
+
+
+# 1: TWO BACKLOGGED CONNECTIONS
+def shares(clamp_only):
+    model = VcsModel(clamp_only=clamp_only)
+    model.set_increment(0, 32)
+    model.set_increment(1, 48)
+    preload(model, [(0, 8), (1, 8)])
+
+    counts = [0, 0]
+    marks = {}
+    for slot in range(20000):
+        departed = model.step((shorter_queue(model, (0, 1)), slot))
+        if departed is not None:
+            counts[departed[0]] += 1
+        if sum(counts) in (6000, 20000):
+            marks[sum(counts)] = list(counts)
+    return marks
+
+
+# 2: IDLE THEN BURST
+def idle_then_burst(clamp_only, clock_gate):
+    model = VcsModel(clamp_only=clamp_only, clock_gate=clock_gate)
+    first, second = 0, 1
+    model.set_increment(first, 1600)
+    model.set_increment(second, 16)
+
+    for index in range(10):
+        model.step((first, index))
+    for _ in range(5000):
+        model.step()
+    frozen = model.gated_slots
+
+    # A credit stall gives the second connection a real backlog before the first one's cell.
+    preload(model, [(second, 16)])
+    model.step((first, 10))
+    ahead = 0
+    slot = 0
+    while True:
+        departed = model.step((second, 100 + slot))
+        slot += 1
+        if departed is None:
+            continue
+        if departed[0] == first:
+            break
+        ahead += 1
+    return ahead, slot, frozen
+
+
+# 3: RATE SET TO 0 WHILE BACKLOGGED
+def disabled_drain():
+    model = VcsModel()
+    draining, steady = 0, 1
+    model.set_increment(draining, 32)
+    model.set_increment(steady, 16)
+    preload(model, [(draining, 64), (steady, 512)])
+
+    before = [0, 0]
+    refill = None
+    for slot in range(2000):
+        arrival = None if refill is None else (refill, slot)
+        departed = model.step(arrival)
+        refill = None
+        if departed is not None:
+            before[departed[0]] += 1
+            refill = departed[0]
+
+    model.set_increment(draining, 0)
+    after = [0, 0]
+    drops = model.drops
+    for slot in range(20000):
+        conn = draining if slot % 100 == 0 else steady
+        departed = model.step((conn, slot))
+        if departed is not None:
+            after[departed[0]] += 1
+    return before, after, model.drops - drops, model.queue_length(draining), model.queue_length(steady)
+
+
+# 4: EVERY CONNECTION BACKLOGGED
+def full_load(slots=20000):
+    model = VcsModel()
+    generator = random.Random(7)
+    increments = [16, CLAMP] + [int(16 * 1024 ** generator.random()) for _ in range(model.depth - 2)]
+    for conn, increment in enumerate(increments):
+        model.set_increment(conn, increment)
+    preload(model, [(conn, 8) for conn in range(model.depth)])
+
+    connections = range(model.depth)
+    departures = 0
+    spread = 0
+    ahead = 0
+    behind = 0
+    emptied = 0
+    for slot in range(slots):
+        departed = model.step((shorter_queue(model, connections), slot))
+        if departed is not None:
+            departures += 1
+        offsets = [model.offset(stamp) for stamp in model.live_stamps()]
+        spread = max(spread, max(offsets) - min(offsets))
+        ahead = max(ahead, max(offsets))
+        behind = max(behind, -min(offsets))
+        emptied += sum(1 for conn in connections if model.queue_length(conn) == 0)
+    return {
+        "increments": (min(increments), max(increments)),
+        "rate sum": sum(SLOT_STEP / increment for increment in increments),
+        "per slot": departures / slots,
+        "spread": spread,
+        "ahead": ahead,
+        "behind": behind,
+        "emptied": emptied,
+        "bound": CLAMP,
+    }
+
+
+# 6: LAST STAMP OVERTAKEN BY JUMPS OF NOW
+def overtaken_last_stamp(cells):
+    model = VcsModel()
+    slow, idle, steady = 0, 1, 2
+    model.set_increment(slow, CLAMP)
+    model.set_increment(idle, 16)
+    model.set_increment(steady, 16)
+
+    # The idle connection keeps the last stamp 0 from initialization while now jumps ahead.
+    preload(model, [(slow, cells)])
+    while model.queue_length(slow):
+        model.step()
+    model.step()
+    age = (model.now - model.last[idle]) & 0xFFFF
+
+    preload(model, [(steady, 16)])
+    model.step((idle, 0))
+    ahead = 0
+    slot = 0
+    while True:
+        departed = model.step((steady, 100 + slot))
+        slot += 1
+        if departed is None:
+            continue
+        if departed[0] == idle:
+            break
+        ahead += 1
+    return age, ahead
+
+
+def report():
+    lines = ["# Generated by model/scenarios.py. Do not edit."]
+
+    lines.append("")
+    lines.append("1. Increments 32 and 48, both backlogged: departures of each after 6,000 and 20,000 departures")
+    for clamp_only in (False, True):
+        marks = shares(clamp_only)
+        for total in (6000, 20000):
+            first, second = marks[total]
+            lines.append(f"   {rule_name(clamp_only):10}  {total:6}  inc 32: {first:6}  inc 48: {second:6}  ratio {first / second:.3f}")
+
+    lines.append("")
+    lines.append("2. Ten cells of increment 1,600 on an idle link, 5,000 idle slots, then one more against a backlog of increment 16")
+    for clamp_only in (False, True):
+        for clock_gate in (False, True):
+            ahead, slots, frozen = idle_then_burst(clamp_only, clock_gate)
+            now = "now frozen" if clock_gate else "now runs"
+            lines.append(
+                f"   {rule_name(clamp_only):10}  {now:10}  cells of increment 16 before it: {ahead:5}"
+                f"  slots to depart: {slots:5}  frozen slots: {frozen}"
+            )
+
+    lines.append("")
+    lines.append("3. Increment 32 set to 0 while backlogged, against increment 16")
+    before, after, drops, left, steady = disabled_drain()
+    lines.append(f"   before the write, 2,000 slots: {before[0]} and {before[1]}")
+    lines.append(f"   after the write, 20,000 slots: {after[0]} and {after[1]}, share {after[0] / sum(after):.5f}, one in {sum(after) / after[0]:.0f}")
+    lines.append(f"   arrivals to the disabled connection discarded: {drops}, cells still queued: {left} and {steady}")
+
+    lines.append("")
+    result = full_load()
+    low, high = result["increments"]
+    lines.append(f"4. All 128 connections backlogged, increments {low} to {high} (sum of rates {result['rate sum']:.2f}), 20,000 slots")
+    lines.append(f"   departures per slot: {result['per slot']:.4f}")
+    lines.append(f"   live stamp spread: {result['spread']} against the bound {result['bound']}")
+    lines.append(f"   furthest ahead of now: {result['ahead']}, furthest behind: {result['behind']}")
+    lines.append(f"   slots x connections found empty: {result['emptied']}")
+
+    lines.append("")
+    per_us = result["per slot"] * CORE_MHZ / SLOT_CYCLES
+    lines.append(f"5. Throughput at {CORE_MHZ} MHz: {per_us:.3f} cells/us")
+
+    lines.append("")
+    lines.append("6. Cells of increment 16,383 alone on the link, then an idle connection of increment 16 against a backlog of increment 16")
+    for cells in (2, 3, 6):
+        age, ahead = overtaken_last_stamp(cells)
+        lines.append(f"   {cells} cells: age of its last stamp {age:5}, cells of the backlog before it: {ahead}")
+    return lines
+
+
+if __name__ == "__main__":
+    print("\n".join(report()))
