@@ -74,7 +74,7 @@ Every signal pin has its own pad. Outputs use 16 mA output pads and are specifie
    * - ``spi_miso``
      - out
      - ``spi_sck``
-     - SPI data out, changed on the falling edge of ``spi_sck``. Low outside read data.
+     - SPI data out, launched by the rising edge of ``spi_sck``. Low outside read data.
    * - ``rst_n``
      - in
      - async
@@ -186,8 +186,9 @@ connection's last stamp is at or behind ``now``, so an arrival is stamped from `
 SPI
 ---
 
-The SPI port is a slave in mode 0 (``spi_sck`` low at rest, data sampled on the rising edge and changed on the falling edge),
-most significant bit first. A frame is exactly 32 clock cycles with ``spi_cs_n`` low:
+The SPI port is a slave in mode 0 (``spi_sck`` low at rest, data sampled on the rising edge), most significant bit first.
+``spi_miso`` is launched by the rising edge that samples the previous bit and is valid from at most 50 ns after that edge until
+the clock-to-output delay after the next one, so that it meets the 50 ns output budget at the master's next rising edge. A frame is exactly 32 clock cycles with ``spi_cs_n`` low:
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,7 @@ most significant bit first. A frame is exactly 32 clock cycles with ``spi_cs_n``
      - write data [15:0], or 0 for a read
      - read data [15:0], or low for a write
 
-A read is requested when bit 10 is sampled, and its data is driven from the falling edge after bit 16, so the core has six
+A read is requested when bit 10 is sampled, and its data is loaded at the edge that samples bit 16, so the core has six
 SCK periods (600 ns at 10 MHz) to fetch it. A write is performed after bit 32 has been sampled. A frame that ends early
 performs no write. ``spi_cs_n`` must stay high for at least one SCK period between frames. Space 3 reads 0 and ignores writes.
 
@@ -311,7 +312,8 @@ counted in ``DED_COUNT`` and sets ``IRQ_STATUS.DOUBLE_ERROR``, and then:
 
 * in a descriptor, the descriptor departs as read;
 * in a next pointer or a state word, the scheduler stops (``STATUS.HALTED``, ``IRQ_STATUS.HALT``): no arrival is taken and
-  none departs until a core reset;
+  none departs until a core reset. Cells already in the departure FIFO still leave, and a departure still in the pipeline
+  is dropped;
 * in a rate word, the increment reads as 16,383 until the word is written again. A single error in a rate word is written
   back corrected.
 
