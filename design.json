@@ -23,18 +23,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 51.44, "target_ns": 51.44},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 51.44,
+      "target_ns": 51.44
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "vcs_tb",
-    "files": ["tb/vcs_tb.sv"],
+    "files": [
+      "tb/vcs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shares",
+      "+test=collisions",
+      "+test=reset_core",
+      "+test=reset_lock",
+      "+test=reset_chip +seed=3",
+      "+test=spi",
+      "+test=ecc",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/vcs_model.py",
@@ -45,7 +75,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/vcs_chip_func.sdc"]},
-  "goal": {"figure": "bench_departure_mcells_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/vcs_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_departure_mcells_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,177 @@
+Verification of vcs_chip
+========================
+
+The top-level testbench (``tb/vcs_tb.sv``, module ``vcs_tb``) drives ``vcs_chip`` at its pins only and checks it against
+"Interface of vcs_chip". It was written from that document and the port list, without the RTL. Verilator builds it with
+``--binary --timing``, and every run is chosen by plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+Clocks are applied at their stated periods: ``ref_clk`` 51.44 ns (from ``+period_ns``), ``fabric_clk`` 20 ns, and
+``spi_sck`` 100 ns during frames only. ``test_mode`` and ``scan_en`` stay low. Inputs change 3 ns after the rising edge of
+``fabric_clk`` and the pins are sampled at the falling edge, which gives the values that the next rising edge takes.
+
+Every arrival carries a descriptor whose buffer handle is a running sequence number, so the scoreboard can match each
+departure to exactly one arrival. The scoreboard keeps one list per connection and applies these rules:
+
+* a departure must match a waiting arrival of its connection, and every arrival ahead of it in that list must be one that
+  may be discarded or lost;
+* an arrival is classed when it is transferred: it must depart, it may be discarded (a rate write to or from 0 in flight,
+  or the free list near empty), or it must be discarded (increment 0, connection at or above ``DEPTH``);
+* at each checkpoint the traffic is stopped, everything that must depart has departed, and the count of discards must
+  equal the change of ``DROP_COUNT`` read over SPI;
+* a core reset marks every waiting cell as lost, and such a cell must not depart once the ports have reopened.
+
+The credit model follows the departure port section: it rises with ``dep_credit``, saturates at 255, falls with
+``dep_valid``, and is cleared by ``rst_n`` alone. The specification does not say how many cycles a credit takes to reach
+the counter, which changes which credits are lost while the counter saturates, so the bench keeps the model for a latency
+of zero, one and two cycles. ``dep_valid`` while all three are at zero is an error. A watch also fails the run when no cell
+departs for 40 us while cells wait and every model holds credit.
+
+For each reset the bench finds the interval in which ``arr_ready`` is low. It must start within 2.5 us of the request,
+last at least 1.85 us (256 core cycles of initialization), and hold ``dep_valid`` low. An arrival is held at the port during
+every reset and must be taken in the first cycle of ``arr_ready``. While ``rst_n`` is low, ``arr_ready`` and
+``dep_valid`` must be low, and ``arr_ready`` must be low once the PLL has been out of lock for 250 ns. A low ``arr_ready``
+for over 1 us with no reset pending is an error, which catches a soft reset that repeats itself and a reset that closes
+the ports again after they have reopened.
+
+``DEPTH`` is read from its register at the start of every run, and the tests adapt to it. A watchdog ends every run after
+1.5 ms of simulated time (2 ms for ``workload`` and ``shares``).
+
+Runs
+----
+
+The review items are those of the design review (R for the first review, S for the second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - plusargs
+     - cases
+     - review items
+   * - ``+test=workload``
+     - Every connection configured and backlogged with full credit. Departures per microsecond over 2,200 departures
+       (``FIGURE departure_mcells_per_s``, at least 27.2), then a 22 us idle window. The window limits are printed as
+       ``load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` for the power run.
+     -
+   * - ``+test=shares``
+     - Increments 32 and 48 backlogged for 7,000 departures, checked as 600:400 in every 1,000, with a credit stall of
+       400 slots in the middle. Increments 16 against 16,383 (1,024 departures between two of the slow connection).
+       Increment set to 0 while backlogged. A connection that returns after ``now`` has moved many times around the
+       stamp range must leave within a few slots. Ten cells on an idle link, 250 us of idle, then one cell at increment
+       1,600 against a backlog at 16, which must leave after about 100 cells.
+     - R4, R13, S1, S2, S7
+   * - ``+test=collisions``
+     - One connection held at 0 to 2 cells with arrivals at every phase of the slot, with full and with random credit.
+       Sparse single cells on 16 connections against a connection at increment 16,383 for about 4,000 slots, which
+       passes every connection through the sweep many times, with single errors injected in state words so that the
+       sweep has corrected words to write back. Queue-length reads during this traffic, checked against the
+       bench's counts, and every touched queue reads 0 at the end.
+     - R2
+   * - ``+test=reset_core``
+     - A clear of ``DROP_COUNT``, an ``IRQ_ENABLE`` write and a rate write just before a soft reset take effect once,
+       and the soft reset is taken once. Then 24 soft resets in mid-traffic, each shifted by 1.53 ns against the
+       fabric clock and the slot, with the first arrival after each and the rates read back. Six credits in a closed
+       loop must still give the full slot rate afterwards, and the chip must use every credit it holds. Increments 32,
+       40 and 48 must then share exactly 450:360:300 of 1,110 departures.
+     - R1, R3, R5, S3, S4, S5
+   * - ``+test=reset_lock``
+     - As ``reset_core`` for lock loss: the reference is stopped for 3 to 5 periods, ten times in mid-traffic, with
+       SPI writes just before the lock loss and during the reset. Rates are kept.
+     - R1, R3, R5, S3, S4
+   * - ``+test=reset_chip +seed=3``
+     - ``rst_n`` at 100 ns in mid-traffic, with an SPI read, and in a second round a write, in the first frame after
+       ``rst_n``. Four rounds of soft reset, ``rst_n`` and lock loss together from random points of random traffic.
+       A lock loss 60 ns after ``rst_n`` rises, and one 1 us into the initialization after a soft reset, must keep the
+       ports closed until the second initialization ends. After ``rst_n`` the rates read 0, ``IRQ_ENABLE`` reads 3 and
+       the port is ready within 3 us.
+     - R1, R6
+   * - ``+test=spi``
+     - Every register read from idle and under full load. Rate clamping, short frames, ignored writes, write-to-clear
+       counters, ``IRQ_STATUS`` write-one-to-clear and the ``irq`` pin against ``IRQ_ENABLE``.
+     - R11
+   * - ``+test=ecc``
+     - Single and double errors injected in a descriptor, a link and a state word. A double error in a link or state
+       word must halt the chip until a soft reset, after which it works again. A rate word with a single error counts
+       once and is scrubbed, and one with a double error reads 16,383 until it is rewritten. A rate write against a
+       pending write-back, swept over 20 offsets, must leave the written value.
+     - R10, S6
+   * - ``+test=limits``
+     - The free list emptied with credit withheld (the queues must hold exactly 2,048 cells), then arrivals that meet a
+       departure with no free buffer. A disabled connection and connections at or above ``DEPTH`` discard.
+     - R7
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random traffic on ten connections, random rates (0 included) rewritten during traffic, random credit modes and
+       SPI reads.
+     -
+
+R7 can only be exercised when ``DEPTH`` is below 128. With ``DEPTH`` at 128 the ``limits`` run says so and checks only
+the disabled connection.
+
+Results on the RTL
+------------------
+
+The eleven runs were run by ``signoff run --only bench`` with the list above. They take 6 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall clock
+     - result
+   * - ``workload``
+     - 622 us
+     - 0.6 s
+     - pass, 27.221 M cells/s
+   * - ``shares``
+     - 890 us
+     - 0.9 s
+     - pass
+   * - ``collisions``
+     - 356 us
+     - 0.4 s
+     - pass
+   * - ``reset_core``
+     - 500 us
+     - 0.9 s
+     - pass
+   * - ``reset_lock``
+     - 208 us
+     - 0.4 s
+     - pass
+   * - ``reset_chip +seed=3``
+     - 400 us
+     - 0.6 s
+     - fail, 7 errors
+   * - ``spi``
+     - 575 us
+     - 0.5 s
+     - pass
+   * - ``ecc``
+     - 588 us
+     - 0.6 s
+     - fail, 1 error
+   * - ``limits``
+     - 228 us
+     - 0.4 s
+     - pass
+   * - ``random +seed=1``
+     - 238 us
+     - 0.3 s
+     - pass
+   * - ``random +seed=2``
+     - 233 us
+     - 0.3 s
+     - pass
+
+The two failures are in the design, and the checks stay as they are:
+
+* A lock loss that falls in the initialization after ``rst_n`` or after a soft reset is served only after that
+  initialization ends. The ports open for four ``fabric_clk`` cycles, take arrivals, and close again for 2 us, and the
+  arrivals taken in those cycles are lost without being counted. The random rounds of all resets together show the same
+  with seeds 1, 4, 6, 7 and 9. Seed 3 does not, so the two directed cases in ``reset_chip`` show it.
+* After a double error injected in a state word, a descriptor 0x00000 that never arrived departs on connection 1 before
+  the scheduler stops.

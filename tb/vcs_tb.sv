@@ -1,0 +1,2086 @@
+`timescale 1ns/1ps
+
+module vcs_tb;
+
+  // OUTCOMES, SPACES, REGISTERS
+  localparam int DELIVER   = 0;
+  localparam int MAY_DROP  = 1;
+  localparam int MUST_DROP = 2;
+
+  localparam int SPACE_REGISTER = 0;
+  localparam int SPACE_RATE     = 1;
+  localparam int SPACE_QUEUE    = 2;
+  localparam int SPACE_RESERVED = 3;
+
+  localparam int REG_ID         = 0;
+  localparam int REG_CTRL       = 1;
+  localparam int REG_STATUS     = 2;
+  localparam int REG_IRQ_STATUS = 3;
+  localparam int REG_IRQ_ENABLE = 4;
+  localparam int REG_SEC_COUNT  = 5;
+  localparam int REG_DED_COUNT  = 6;
+  localparam int REG_DROP_COUNT = 7;
+  localparam int REG_DEPTH      = 8;
+  localparam int REG_ERR_INJECT = 9;
+
+  localparam int CREDIT_NONE   = 0;
+  localparam int CREDIT_FULL   = 1;
+  localparam int CREDIT_RANDOM = 2;
+  localparam int CREDIT_LOOP   = 3;
+
+  localparam int PICK_LEAST  = 0;
+  localparam int PICK_RANDOM = 1;
+
+  localparam int  MAX_ARRIVALS = 1 << 17;
+  localparam real SLOT_NS      = 5.0 * 51.44 / 7.0;
+  localparam real SCK_HALF     = 50.0;
+  localparam real INIT_NS      = 1850.0;  // 256 core cycles, less one fabric sample
+
+  // PINS
+  logic        arr_valid = 1'b0;
+  logic [19:0] arr_desc = '0;
+  logic [6:0]  arr_conn = '0;
+  wire         arr_ready;
+  wire         dep_valid;
+  wire  [19:0] dep_desc;
+  wire  [6:0]  dep_conn;
+  logic        dep_credit = 1'b0;
+  logic        fabric_clk = 1'b0;
+  logic        ref_clk = 1'b0;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  wire         pll_lock;
+  wire         irq;
+
+  vcs_chip dut (
+    .arr_valid  (arr_valid),
+    .arr_desc   (arr_desc),
+    .arr_conn   (arr_conn),
+    .arr_ready  (arr_ready),
+    .dep_valid  (dep_valid),
+    .dep_desc   (dep_desc),
+    .dep_conn   (dep_conn),
+    .dep_credit (dep_credit),
+    .fabric_clk (fabric_clk),
+    .ref_clk    (ref_clk),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .pll_lock   (pll_lock),
+    .irq        (irq)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int    seed = 1;
+  real   ref_half = 25.72;
+  bit    ref_enable = 1'b1;
+  int    depth = 128;
+  int    errors = 0;
+  string case_name = "power_up";
+  int    case_start_errors = 0;
+  real   watchdog_ns = 3.0e6;
+
+  // SCOREBOARD
+  logic [6:0]  arrival_conn [MAX_ARRIVALS];
+  logic [19:0] arrival_want [MAX_ARRIVALS];
+  int          arrival_kind [MAX_ARRIVALS];
+  int          arrival_epoch [MAX_ARRIVALS];  // reset that may flush it, 0 for none
+  real         arrival_time [MAX_ARRIVALS];
+  int          arrival_count = 0;
+  int          pending [128][$];
+  int          live = 0;                       // cells that must still depart
+  int          departure_count = 0;
+  int          departed [128];
+  real         last_departure_t = 0.0;
+  real         last_transfer_t = 0.0;
+  int          last_departure_conn = 0;
+  int          drops_sure = 0;
+  int          drops_maybe = 0;
+  int          cells_lost = 0;
+  int          discards_total = 0;
+  real         sure_t [128][$];
+  real         maybe_t [128][$];
+  real         gone_t [128][$];
+
+  // RATE MODEL
+  int  rate [128];
+  int  rate_before [128];
+  int  rate_next [128];
+  bit  rate_pending [128];
+  real rate_change_t [128];
+  bit  buffers_uncertain = 1'b0;
+
+  // REGISTER MODEL
+  int irq_enable_model = 3;
+  int irq_status_model = 0;
+  int sec_model = 0;
+  int ded_model = 0;
+
+  // ARRIVAL OFFERS
+  typedef struct {
+    logic [6:0]  conn;
+    logic [19:0] desc;
+    int          kind;
+    bit          flip;
+  } offer_t;
+
+  offer_t offers [$];
+  int     offered [128];
+  bit     taken = 1'b0;
+  int     tag = 0;
+  bit     garbage = 1'b1;
+
+  bit generate_on = 1'b0;
+  int generate_conns [$];
+  int generate_pick = PICK_LEAST;
+  int generate_gap = 0;
+  int generate_jitter = 0;
+  int generate_depth = 2;
+  int generate_cap = 1000;
+  int generate_wait = 0;
+  int generate_turn = 0;
+
+  // CREDIT
+  int  credit_mode = CREDIT_NONE;
+  int  credit_percent = 50;
+  int  grants = 0;
+  int  loop_latency_min = 2;
+  int  loop_latency_max = 2;
+  int  loop_due [$];
+  int  loop_last_due = 0;
+  int  credit_model = 0;                       // credit counted in the cycle it is given
+  int  credit_late [2] = '{0, 0};              // the same, counted one and two cycles later
+  bit  credit_seen [2] = '{1'b0, 1'b0};
+  real last_short_t = 0.0;
+
+  // RESET TRACKING
+  int  cycle = 0;
+  int  rst_rise_cycle = 0;
+  bit  rst_was_low = 1'b0;
+  real lock_low_since = -1.0;
+  bit  low_run = 1'b0;
+  real low_start = 0.0;
+  int  low_departures = 0;
+  bit  reset_wait = 1'b0;
+  real reset_request_t = 0.0;
+  real reset_deadline = 0.0;
+  int  reset_epoch = 0;
+  int  epoch_done = 0;
+  int  windows = 0;
+  bit  lossy = 1'b0;
+  real ready_t = 0.0;
+  real window_length = 0.0;
+  bit  first_pending = 1'b0;
+  int  first_id = -1;
+  bit  halt_allowed = 1'b0;
+  real progress_t = 0.0;
+  real select_high_since = -1.0;
+
+  // SPI
+  bit  spi_busy = 1'b0;
+  real spi_request_t = 0.0;
+  real spi_data_t = 0.0;
+  real spi_write_t = 0.0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60)
+      $display("BENCH FAIL [%s] at %0.1f ns: %s", case_name, $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("  %s: %s", case_name, message);
+  endfunction
+
+  function automatic void begin_case(string name);
+    case_name = name;
+    case_start_errors = errors;
+    $display("CASE %s at %0.1f ns", name, $realtime);
+  endfunction
+
+  function automatic void end_case();
+    if (errors == case_start_errors)
+      $display("CASE %s passed at %0.1f ns", case_name, $realtime);
+    else
+      $display("CASE %s failed with %0d errors", case_name, errors - case_start_errors);
+  endfunction
+
+  task automatic finish_run();
+    $display("arrivals %0d, departures %0d, discards %0d, lost in resets or discarded %0d, resets %0d",
+             arrival_count, departure_count, discards_total, arrival_count - departure_count - discards_total, windows);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      ref_half = period / 2.0;
+    forever begin
+      if (!ref_enable)
+        wait (ref_enable);
+      #(ref_half) ref_clk = 1'b1;
+      #(ref_half) ref_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever #10.0 fabric_clk = ~fabric_clk;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+  // SCOREBOARD UPDATES
+  function automatic int classify(int conn);
+    if (conn >= depth)
+      return MUST_DROP;
+    if (rate_pending[conn] && ((rate[conn] == 0) != (rate_next[conn] == 0)))
+      return MAY_DROP;
+    if ($realtime - rate_change_t[conn] < 500.0 && ((rate[conn] == 0) != (rate_before[conn] == 0)))
+      return MAY_DROP;
+    if (rate[conn] == 0)
+      return MUST_DROP;
+    if (buffers_uncertain)
+      return MAY_DROP;
+    return DELIVER;
+  endfunction
+
+  function automatic void record_arrival();
+    offer_t item;
+    int     id;
+    item = offers[0];
+    id = arrival_count;
+    if (id >= MAX_ARRIVALS) begin
+      fail("bench: too many arrivals");
+      return;
+    end
+    arrival_count++;
+    arrival_conn[id] = item.conn;
+    arrival_want[id] = item.flip ? item.desc ^ 20'h3 : item.desc;
+    arrival_kind[id] = item.kind >= 0 ? item.kind : classify(int'(item.conn));
+    arrival_epoch[id] = lossy ? reset_epoch : 0;
+    arrival_time[id] = $realtime;
+    pending[item.conn].push_back(id);
+    if (arrival_kind[id] == DELIVER && arrival_epoch[id] == 0)
+      live++;
+    if (arrival_kind[id] == DELIVER)
+      sure_t[item.conn].push_back($realtime);
+    if (arrival_kind[id] != MUST_DROP)
+      maybe_t[item.conn].push_back($realtime);
+    if (first_pending) begin
+      first_id = id;
+      first_pending = 1'b0;
+    end
+    last_transfer_t = $realtime;
+    taken = 1'b1;
+  endfunction
+
+  function automatic void resolve_dropped(int id);
+    if (arrival_epoch[id] != 0) begin
+      if (arrival_kind[id] == DELIVER)
+        cells_lost++;
+      else
+        drops_maybe++;
+    end else if (arrival_kind[id] == DELIVER) begin
+      fail($sformatf("cell %05h of connection %0d (taken at %0.1f ns) was lost or overtaken",
+                     arrival_want[id], arrival_conn[id], arrival_time[id]));
+      live--;
+    end else begin
+      drops_sure++;
+      discards_total++;
+    end
+  endfunction
+
+  function automatic void record_departure(int conn, logic [19:0] desc);
+    int position;
+    int id;
+    position = -1;
+    for (int index = 0; index < pending[conn].size(); index++) begin
+      if (arrival_want[pending[conn][index]] == desc) begin
+        position = index;
+        break;
+      end
+    end
+    departure_count++;
+    last_departure_t = $realtime;
+    last_departure_conn = conn;
+    departed[conn]++;
+    gone_t[conn].push_back($realtime);
+    if (credit_mode == CREDIT_LOOP) begin
+      int due;
+      due = cycle + loop_latency_min + $urandom_range(loop_latency_max - loop_latency_min);
+      if (due <= loop_last_due)
+        due = loop_last_due + 1;
+      loop_due.push_back(due);
+      loop_last_due = due;
+    end
+    if (position < 0) begin
+      fail($sformatf("departure of %05h on connection %0d matches no waiting arrival (phantom or repeated)", desc, conn));
+      return;
+    end
+    for (int index = 0; index < position; index++)
+      resolve_dropped(pending[conn][index]);
+    id = pending[conn][position];
+    if (arrival_kind[id] == MUST_DROP)
+      fail($sformatf("cell %05h of connection %0d should have been discarded but departed", desc, conn));
+    if (arrival_epoch[id] != 0 && epoch_done >= arrival_epoch[id])
+      fail($sformatf("cell %05h of connection %0d departed after the core reset that flushed it", desc, conn));
+    if (arrival_kind[id] == DELIVER && arrival_epoch[id] == 0)
+      live--;
+    for (int index = 0; index <= position; index++)
+      void'(pending[conn].pop_front());
+  endfunction
+
+  function automatic void begin_core_reset(real deadline_after);
+    reset_epoch++;
+    for (int conn = 0; conn < 128; conn++) begin
+      for (int index = 0; index < pending[conn].size(); index++) begin
+        int id;
+        id = pending[conn][index];
+        if (arrival_epoch[id] == 0) begin
+          if (arrival_kind[id] == DELIVER)
+            live--;
+          arrival_epoch[id] = reset_epoch;
+        end
+      end
+    end
+    lossy = 1'b1;
+    reset_wait = 1'b1;
+    reset_request_t = $realtime;
+    if ($realtime + deadline_after > reset_deadline)
+      reset_deadline = $realtime + deadline_after;
+  endfunction
+
+  function automatic void close_window();
+    window_length = $realtime - low_start;
+    if (low_departures > 0)
+      fail($sformatf("dep_valid high in %0d cycles while the ports were closed for a reset", low_departures));
+    if (window_length < INIT_NS)
+      fail($sformatf("ports reopened %0.1f ns after a reset began, before initialization can finish", window_length));
+    windows++;
+    epoch_done = reset_epoch;
+    reset_wait = 1'b0;
+    lossy = 1'b0;
+    ready_t = $realtime;
+    first_pending = arr_valid;
+    for (int conn = 0; conn < 128; conn++) begin
+      sure_t[conn].delete();
+      maybe_t[conn].delete();
+      gone_t[conn].delete();
+    end
+  endfunction
+
+  // CREDIT
+  // The specification does not fix how many cycles a credit takes to reach the counter. That only matters while the
+  // counter saturates, so the bench keeps models for zero, one and two cycles and takes the most or the least.
+  function automatic int saturate(int value);
+    return value > 255 ? 255 : value < 0 ? 0 : value;
+  endfunction
+
+  function automatic int credit_most();
+    int most;
+    most = credit_model;
+    if (credit_late[0] > most)
+      most = credit_late[0];
+    if (credit_late[1] > most)
+      most = credit_late[1];
+    return most;
+  endfunction
+
+  function automatic int credit_least();
+    int least;
+    least = credit_model;
+    if (credit_late[0] < least)
+      least = credit_late[0];
+    if (credit_late[1] < least)
+      least = credit_late[1];
+    return least;
+  endfunction
+
+  task automatic spend_credit();
+    while (credit_least() > 0)
+      @(negedge fabric_clk);
+    #1000.0;
+  endtask
+
+  // MONITOR
+  // Pins are sampled at the falling edge, which sees the values that the next rising edge takes.
+  function automatic void monitor();
+    cycle++;
+
+    if (!rst_n && rst_was_low && (arr_ready || dep_valid))
+      fail("arr_ready or dep_valid high while rst_n is low");
+    rst_was_low = !rst_n;
+
+    if (pll_lock)
+      lock_low_since = -1.0;
+    else if (lock_low_since < 0.0)
+      lock_low_since = $realtime;
+    else if ($realtime - lock_low_since > 250.0 && arr_ready)
+      fail("arr_ready high while the PLL is out of lock");
+
+    if (!spi_cs_n)
+      select_high_since = -1.0;
+    else if (select_high_since < 0.0)
+      select_high_since = $realtime;
+    else if (spi_miso && rst_n && $realtime - select_high_since > 20.0)
+      fail("spi_miso high between frames");
+
+    // reset windows
+    if (!arr_ready) begin
+      if (!low_run) begin
+        low_run = 1'b1;
+        low_start = $realtime;
+        low_departures = 0;
+      end
+      if (dep_valid && reset_wait && $realtime > low_start + 30.0 && $realtime > reset_request_t + 400.0)
+        low_departures++;
+      if (!reset_wait && !halt_allowed && $realtime - low_start > 1000.0) begin
+        fail("arr_ready low for over 1 us with no reset pending (a reset repeated or began after the ports reopened)");
+        low_start = $realtime;
+      end
+    end else if (low_run) begin
+      low_run = 1'b0;
+      if (reset_wait && $realtime - low_start > 1000.0)
+        close_window();
+    end
+    if (reset_wait && !low_run && $realtime > reset_deadline) begin
+      fail("a requested core reset was not seen at the ports");
+      reset_wait = 1'b0;
+      lossy = 1'b0;
+      epoch_done = reset_epoch;
+    end
+
+    // transfers
+    if (arr_valid && arr_ready) begin
+      if (offers.size() > 0)
+        record_arrival();
+      else
+        fail("bench: transfer without an offer");
+    end
+    if (dep_valid) begin
+      if (credit_most() <= 0)
+        fail("dep_valid with no credit held");
+      record_departure(int'(dep_conn), dep_desc);
+    end
+
+    // credit counter models
+    if (!rst_n) begin
+      credit_model = 0;
+      credit_late = '{0, 0};
+      credit_seen = '{1'b0, 1'b0};
+    end else begin
+      credit_model = saturate(credit_model + int'(dep_credit) - int'(dep_valid));
+      credit_late[0] = saturate(credit_late[0] + int'(credit_seen[0]) - int'(dep_valid));
+      credit_late[1] = saturate(credit_late[1] + int'(credit_seen[1]) - int'(dep_valid));
+      credit_seen[1] = credit_seen[0];
+      credit_seen[0] = dep_credit;
+    end
+
+    // departures must not stop while credit and cells wait
+    if (dep_valid || live == 0 || credit_least() == 0 || halt_allowed || lossy || reset_wait)
+      progress_t = $realtime;
+    else if ($realtime - progress_t > 40000.0) begin
+      fail($sformatf("no departure for 40 us with %0d cells queued and %0d credits held", live, credit_least()));
+      progress_t = $realtime;
+    end
+  endfunction
+
+  always @(negedge fabric_clk)
+    monitor();
+
+  // STIMULUS
+  function automatic int load(int conn);
+    return pending[conn].size() + offered[conn];
+  endfunction
+
+  function automatic int pick_conn();
+    int best;
+    int best_load;
+    int count;
+    count = generate_conns.size();
+    if (count == 0)
+      return -1;
+    if (generate_pick == PICK_RANDOM) begin
+      int conn;
+      conn = generate_conns[$urandom_range(count - 1)];
+      if (load(conn) >= generate_cap)
+        return -1;
+      return conn;
+    end
+    best = -1;
+    best_load = 1 << 30;
+    for (int step = 0; step < count; step++) begin
+      int conn;
+      conn = generate_conns[(generate_turn + step) % count];
+      if (load(conn) < best_load) begin
+        best = conn;
+        best_load = load(conn);
+      end
+    end
+    generate_turn++;
+    if (best_load >= generate_cap)
+      return -1;
+    return best;
+  endfunction
+
+  function automatic void offer(int conn, int kind = -1, bit flip = 1'b0);
+    offer_t   item;
+    bit [3:0] low_bits;
+    low_bits = 4'($urandom);
+    item.conn = conn[6:0];
+    item.desc = {tag[15:0], low_bits};
+    item.kind = kind;
+    item.flip = flip;
+    tag++;
+    offers.push_back(item);
+    offered[conn]++;
+  endfunction
+
+  function automatic void drive();
+    bit give;
+
+    // arrivals
+    if (taken) begin
+      offered[offers[0].conn]--;
+      void'(offers.pop_front());
+      taken = 1'b0;
+    end
+    if (generate_on) begin
+      if (generate_wait > 0) begin
+        generate_wait--;
+      end else if (offers.size() < generate_depth) begin
+        int conn;
+        conn = pick_conn();
+        if (conn >= 0) begin
+          offer(conn);
+          generate_wait = generate_gap + $urandom_range(generate_jitter);
+        end
+      end
+    end
+    if (offers.size() > 0) begin
+      arr_valid = 1'b1;
+      arr_conn = offers[0].conn;
+      arr_desc = offers[0].desc;
+    end else begin
+      arr_valid = 1'b0;
+      if (garbage) begin
+        arr_conn = 7'($urandom);
+        arr_desc = 20'($urandom);
+      end
+    end
+
+    // credit
+    give = 1'b0;
+    case (credit_mode)
+      CREDIT_FULL:   give = 1'b1;
+      CREDIT_RANDOM: give = $urandom_range(99) < credit_percent;
+      CREDIT_LOOP: begin
+        if (loop_due.size() > 0 && loop_due[0] <= cycle) begin
+          void'(loop_due.pop_front());
+          give = 1'b1;
+        end
+      end
+      default:       give = 1'b0;
+    endcase
+    if (grants > 0 && !give) begin
+      give = 1'b1;
+      grants--;
+    end
+    // No credit near rst_n, because the fabric side leaves reset through a synchronizer.
+    if (!rst_n || cycle - rst_rise_cycle < 10)
+      give = 1'b0;
+    dep_credit = give;
+    if (!give)
+      last_short_t = $realtime;
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    #3.0;
+    drive();
+  end
+
+  task automatic offer_many(int conn, int count);
+    for (int index = 0; index < count; index++)
+      offer(conn);
+  endtask
+
+  task automatic wait_offers(real limit_ns = 200000.0);
+    real start;
+    start = $realtime;
+    while (offers.size() > 0 && $realtime - start < limit_ns)
+      @(negedge fabric_clk);
+    if (offers.size() > 0)
+      fail($sformatf("%0d offered arrivals were not taken", offers.size()));
+  endtask
+
+  task automatic wait_departures(int count, real limit_ns);
+    int  target;
+    real start;
+    target = departure_count + count;
+    start = $realtime;
+    while (departure_count < target && $realtime - start < limit_ns)
+      @(negedge fabric_clk);
+    if (departure_count < target)
+      fail($sformatf("only %0d of %0d departures came in %0.0f ns", count - target + departure_count, count, limit_ns));
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic stop_traffic();
+    generate_on = 1'b0;
+    wait_offers();
+  endtask
+
+  // SPI MASTER
+  task automatic spi_frame(input bit write, input int space, input int address, input int data,
+                           output int read_data, input int bits = 32, input bit reset_at_end = 1'b0);
+    logic [31:0] word;
+    logic [15:0] captured;
+    int          early;
+    word = {write, 2'(space), 7'(address), 6'b0, 16'(data)};
+    captured = '0;
+    early = 0;
+    while (spi_busy)
+      #10.0;
+    spi_busy = 1'b1;
+    spi_cs_n = 1'b0;
+    spi_mosi = word[31];
+    #(SCK_HALF);
+    for (int bit_index = 0; bit_index < bits; bit_index++) begin
+      if (bit_index >= 16)
+        captured = {captured[14:0], spi_miso};
+      else if (spi_miso)
+        early++;
+      if (bit_index == 9)
+        spi_request_t = $realtime;
+      if (bit_index == 31) begin
+        spi_write_t = $realtime;
+        if (reset_at_end)
+          begin_core_reset(2500.0);
+      end
+      if (bit_index == 15)
+        spi_data_t = $realtime;
+      spi_sck = 1'b1;
+      #(SCK_HALF);
+      spi_sck = 1'b0;
+      #5.0;
+      if (bit_index < 31)
+        spi_mosi = word[30 - bit_index];
+      #(SCK_HALF - 5.0);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2.0 * SCK_HALF);
+    spi_busy = 1'b0;
+    if (early > 0 && rst_n)
+      fail($sformatf("spi_miso high before the read data (space %0d address %0d)", space, address));
+    if (write && captured != 0 && rst_n)
+      fail($sformatf("spi_miso high during a write frame (space %0d address %0d)", space, address));
+    read_data = int'(captured);
+  endtask
+
+  task automatic write_register(int space, int address, int data);
+    int unused;
+    spi_frame(1'b1, space, address, data, unused);
+  endtask
+
+  task automatic read_register(int space, int address, output int data);
+    spi_frame(1'b0, space, address, 0, data);
+  endtask
+
+  task automatic expect_read(int space, int address, int want, string what);
+    int value;
+    read_register(space, address, value);
+    if (value != want)
+      fail($sformatf("%s read %0d (0x%04h), expected %0d (0x%04h)", what, value, value, want, want));
+  endtask
+
+  task automatic soft_reset();
+    int unused;
+    spi_frame(1'b1, SPACE_REGISTER, REG_CTRL, 1, unused, 32, 1'b1);
+  endtask
+
+  function automatic int clamp_rate(int value);
+    int low16;
+    low16 = value & 16'hFFFF;
+    if (low16 == 0)
+      return 0;
+    if (low16 < 16)
+      return 16;
+    if (low16 > 16383)
+      return 16383;
+    return low16;
+  endfunction
+
+  task automatic set_rate(int conn, int value);
+    int  stored;
+    real start;
+    stored = clamp_rate(value);
+    start = $realtime;
+    if (conn < depth) begin
+      rate_next[conn] = stored;
+      rate_pending[conn] = 1'b1;
+    end
+    write_register(SPACE_RATE, conn, value);
+    if (conn < depth) begin
+      rate_before[conn] = rate[conn];
+      rate[conn] = stored;
+      rate_pending[conn] = 1'b0;
+      rate_change_t[conn] = spi_write_t;
+      // arrivals taken well before the write keep the old outcome
+      for (int index = 0; index < pending[conn].size(); index++) begin
+        int id;
+        id = pending[conn][index];
+        if (arrival_kind[id] == MAY_DROP && !buffers_uncertain && arrival_time[id] >= start &&
+            arrival_time[id] < spi_write_t - 1000.0) begin
+          arrival_kind[id] = rate_before[conn] == 0 ? MUST_DROP : DELIVER;
+          if (arrival_kind[id] == DELIVER && arrival_epoch[id] == 0)
+            live++;
+        end
+      end
+    end
+  endtask
+
+  function automatic void rates_cleared();
+    for (int conn = 0; conn < 128; conn++) begin
+      rate_before[conn] = rate[conn];
+      rate[conn] = 0;
+      rate_change_t[conn] = $realtime;
+    end
+  endfunction
+
+  // CHECKPOINTS
+  function automatic int count_until(int kind, int conn, real limit);
+    int count;
+    count = 0;
+    case (kind)
+      0: for (int index = 0; index < sure_t[conn].size(); index++) count += int'(sure_t[conn][index] <= limit);
+      1: for (int index = 0; index < maybe_t[conn].size(); index++) count += int'(maybe_t[conn][index] <= limit);
+      default: for (int index = 0; index < gone_t[conn].size(); index++) count += int'(gone_t[conn][index] <= limit);
+    endcase
+    return count;
+  endfunction
+
+  task automatic check_queue_length(int conn);
+    int  value;
+    int  low;
+    int  high;
+    int  slack;
+    real asked;
+    real answered;
+    read_register(SPACE_QUEUE, conn, value);
+    if (conn >= depth) begin
+      if (value != 0)
+        fail($sformatf("queue length of connection %0d above DEPTH read %0d", conn, value));
+      return;
+    end
+    asked = spi_request_t;
+    answered = spi_data_t;
+    #1000.0;
+    slack = $realtime - last_short_t < answered - asked + 3000.0 ? 18 : 0;
+    low = count_until(0, conn, asked - 1000.0) - count_until(2, conn, answered + 1000.0) - slack;
+    high = count_until(1, conn, answered) - count_until(2, conn, asked);
+    if (value < low || value > high)
+      fail($sformatf("queue length of connection %0d read %0d, expected %0d to %0d", conn, value, low, high));
+  endtask
+
+  task automatic check_drops(string label);
+    int value;
+    int low;
+    int high;
+    read_register(SPACE_REGISTER, REG_DROP_COUNT, value);
+    low = drops_sure > 65535 ? 65535 : drops_sure;
+    high = drops_sure + drops_maybe > 65535 ? 65535 : drops_sure + drops_maybe;
+    if (value < low || value > high)
+      fail($sformatf("%s: DROP_COUNT reads %0d, the bench saw %0d to %0d discards", label, value, low, high));
+  endtask
+
+  task automatic clear_drops();
+    write_register(SPACE_REGISTER, REG_DROP_COUNT, 0);
+    drops_sure = 0;
+    drops_maybe = 0;
+  endtask
+
+  // Everything offered is taken, every cell that must depart has departed, and the rest is counted as discarded.
+  task automatic settle(string label, real limit_ns = 400000.0);
+    real start;
+    credit_mode = CREDIT_FULL;
+    stop_traffic();
+    start = $realtime;
+    while (live > 0 && $realtime - start < limit_ns)
+      @(negedge fabric_clk);
+    if (live > 0)
+      fail($sformatf("%s: %0d cells never departed", label, live));
+    while ($realtime - last_departure_t < 3000.0 || $realtime - last_transfer_t < 3000.0)
+      @(negedge fabric_clk);
+    for (int conn = 0; conn < 128; conn++)
+      while (pending[conn].size() > 0)
+        resolve_dropped(pending[conn].pop_front());
+    check_drops(label);
+  endtask
+
+  task automatic check_registers(int status_want);
+    expect_read(SPACE_REGISTER, REG_ID, 16'h5643, "ID");
+    expect_read(SPACE_REGISTER, REG_CTRL, 0, "CTRL");
+    expect_read(SPACE_REGISTER, REG_STATUS, status_want, "STATUS");
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, irq_status_model, "IRQ_STATUS");
+    expect_read(SPACE_REGISTER, REG_IRQ_ENABLE, irq_enable_model, "IRQ_ENABLE");
+    expect_read(SPACE_REGISTER, REG_SEC_COUNT, sec_model, "SEC_COUNT");
+    expect_read(SPACE_REGISTER, REG_DED_COUNT, ded_model, "DED_COUNT");
+    check_drops("DROP_COUNT");
+    expect_read(SPACE_REGISTER, REG_DEPTH, depth, "DEPTH");
+    expect_read(SPACE_REGISTER, REG_ERR_INJECT, 0, "ERR_INJECT");
+    expect_read(SPACE_REGISTER, 10, 0, "unlisted register 0x0a");
+    expect_read(SPACE_REGISTER, 127, 0, "unlisted register 0x7f");
+    expect_read(SPACE_RESERVED, 1, 0, "reserved space");
+  endtask
+
+  task automatic expect_irq(bit want, string what);
+    #300.0;
+    if (irq !== want)
+      fail($sformatf("irq is %b %s", irq, what));
+  endtask
+
+  task automatic wait_ready_stable(real limit_ns);
+    real start;
+    real high_since;
+    start = $realtime;
+    high_since = -1.0;
+    while ($realtime - start < limit_ns) begin
+      @(negedge fabric_clk);
+      if (!arr_ready || reset_wait)
+        high_since = -1.0;
+      else if (high_since < 0.0)
+        high_since = $realtime;
+      else if ($realtime - high_since > 3000.0)
+        return;
+    end
+    fail("the chip did not come out of reset");
+  endtask
+
+  task automatic wait_window(int earlier_windows, real limit_ns);
+    real start;
+    start = $realtime;
+    while (windows == earlier_windows && $realtime - start < limit_ns)
+      @(negedge fabric_clk);
+    if (windows == earlier_windows)
+      fail("the core reset did not finish");
+  endtask
+
+  task automatic check_first_arrival(string what);
+    int id;
+    id = first_id;
+    if (id < 0 || arrival_time[id] < ready_t - 1.0 || arrival_time[id] > ready_t + 1.0)
+      fail($sformatf("%s: the arrival held at the closed port was not taken in the first ready cycle", what));
+    else
+      note($sformatf("%s: ports closed %0.1f ns, first arrival (connection %0d) taken at %0.1f ns",
+                     what, window_length, arrival_conn[id], arrival_time[id]));
+    first_id = -1;
+  endtask
+
+  // POWER-UP
+  task automatic power_up();
+    real released;
+    int  value;
+    rst_n = 1'b0;
+    begin_core_reset(8000.0);
+    for (int step = 0; step < 200 && !pll_lock; step++)
+      #20.0;
+    if (!pll_lock)
+      fail("the PLL did not lock");
+    #200.0;
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+    released = $realtime;
+    while (!arr_ready && $realtime - released < 4000.0)
+      @(negedge fabric_clk);
+    if ($realtime - released > 3000.0)
+      fail($sformatf("arr_ready rose %0.1f ns after rst_n, more than 3 us", $realtime - released));
+    #100.0;
+    read_register(SPACE_REGISTER, REG_DEPTH, value);
+    if (value < 96 || value > 128) begin
+      fail($sformatf("DEPTH reads %0d, outside 96 to 128", value));
+      value = 128;
+    end
+    depth = value;
+    $display("DEPTH %0d, ready %0.1f ns after rst_n", depth, ready_t - released);
+  endtask
+
+  task automatic set_rates(int first, int last, int value);
+    for (int conn = first; conn <= last; conn++)
+      set_rate(conn, value);
+  endtask
+
+  function automatic void traffic(int first, int last, int pick, int gap, int jitter, int queue_depth, int cap);
+    generate_conns.delete();
+    for (int conn = first; conn <= last; conn++)
+      generate_conns.push_back(conn);
+    generate_pick = pick;
+    generate_gap = gap;
+    generate_jitter = jitter;
+    generate_depth = queue_depth;
+    generate_cap = cap;
+    generate_on = 1'b1;
+  endfunction
+
+  // Credit is withheld until the chip's own count is spent, so that the queues build up.
+  task automatic build_backlog(int first, int last, int count);
+    credit_mode = CREDIT_NONE;
+    traffic(first, last, PICK_LEAST, 0, 0, 2, count);
+    spend_credit();
+    for (int conn = first; conn <= last; conn++)
+      while (pending[conn].size() < count)
+        @(negedge fabric_clk);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    real first_t;
+    real last_t;
+    real idle_start;
+    real idle_end;
+    real figure;
+    int  window_first;
+    int  busy_min;
+
+    begin_case("workload_configure");
+    garbage = 1'b0;
+    credit_mode = CREDIT_NONE;
+    for (int conn = 0; conn < depth; conn++) begin
+      set_rate(conn, 16 * (1 + conn % 4));
+      offer_many(conn, 8);
+    end
+    wait_offers();
+    #2000.0;
+    end_case();
+
+    begin_case("workload_full_load");
+    traffic(0, depth - 1, PICK_LEAST, 0, 0, 2, 12);
+    credit_mode = CREDIT_FULL;
+    wait_departures(100, 20000.0);
+    window_first = departure_count;
+    first_t = last_departure_t;
+    for (int conn = 0; conn < depth; conn++)
+      departed[conn] = 0;
+    busy_min = 1 << 30;
+    for (int part = 0; part < 11; part++) begin
+      wait_departures(200, 20000.0);
+      for (int conn = 0; conn < depth; conn++)
+        if (pending[conn].size() < busy_min)
+          busy_min = pending[conn].size();
+    end
+    last_t = last_departure_t;
+    figure = real'(departure_count - window_first) * 1000.0 / (last_t - first_t);
+    $display("FIGURE departure_mcells_per_s %0.3f", figure);
+    $display("FIGURE load_start_ns %0.1f", first_t);
+    $display("FIGURE load_end_ns %0.1f", last_t);
+    note($sformatf("%0d departures in %0.1f ns", departure_count - window_first, last_t - first_t));
+    if (figure < 27.2)
+      fail($sformatf("departure rate %0.3f M cells/s is below 27.2", figure));
+    if (busy_min == 0)
+      fail("bench: a connection ran empty during the load window");
+    for (int conn = 0; conn < depth; conn++)
+      if (departed[conn] == 0)
+        fail($sformatf("connection %0d never departed under full load", conn));
+    end_case();
+
+    begin_case("workload_drain");
+    settle("drain after full load");
+    end_case();
+
+    begin_case("workload_idle");
+    idle_start = $realtime;
+    #22000.0;
+    idle_end = $realtime;
+    if (last_departure_t > idle_start || last_transfer_t > idle_start)
+      fail("traffic during the idle window");
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+    for (int conn = 0; conn < depth; conn += depth / 8)
+      check_queue_length(conn);
+    end_case();
+  endtask
+
+  // SHARES AND THE STAMP WINDOW
+  task automatic test_shares();
+    int a_start;
+    int b_start;
+    int a_count;
+    int b_count;
+    int a_total;
+    int b_total;
+    int last_d;
+    int between;
+    int gaps;
+    int seen;
+    int g_id;
+    int c_before;
+
+    set_rate(1, 32);
+    set_rate(2, 48);
+    set_rate(3, 16);
+    set_rate(4, 16383);
+    set_rate(5, 32);
+    set_rate(6, 32);
+    set_rate(7, 1600);
+    set_rate(8, 16);
+
+    begin_case("share_3_to_2");
+    build_backlog(1, 2, 150);
+    traffic(1, 2, PICK_LEAST, 0, 0, 2, 500);
+    credit_mode = CREDIT_FULL;
+    wait_departures(50, 20000.0);
+    a_total = 0;
+    b_total = 0;
+    for (int chunk = 0; chunk < 7; chunk++) begin
+      if (chunk == 3) begin
+        begin_case("share_credit_stall");
+        credit_mode = CREDIT_NONE;
+        spend_credit();
+        #(400.0 * SLOT_NS);
+        if ($realtime - last_departure_t < 300.0 * SLOT_NS)
+          fail("departures continued after credit ran out");
+        credit_mode = CREDIT_FULL;
+        end_case();
+        begin_case("share_after_stall");
+      end
+      a_start = departed[1];
+      b_start = departed[2];
+      wait_departures(1000, 60000.0);
+      a_count = departed[1] - a_start;
+      b_count = departed[2] - b_start;
+      a_total += a_count;
+      b_total += b_count;
+      note($sformatf("chunk %0d: connection 1 (32) %0d, connection 2 (48) %0d", chunk, a_count, b_count));
+      if (a_count + b_count != 1000 || a_count < 596 || a_count > 604)
+        fail($sformatf("share %0d:%0d in 1000 departures, expected 600:400", a_count, b_count));
+      if (pending[1].size() == 0 || pending[2].size() == 0)
+        fail("bench: a connection ran empty during the share test");
+    end
+    if (a_total * 2 < b_total * 3 - 20 || a_total * 2 > b_total * 3 + 20)
+      fail($sformatf("total share %0d:%0d is not 3:2", a_total, b_total));
+    note($sformatf("total %0d:%0d", a_total, b_total));
+    settle("share drain");
+    end_case();
+
+    begin_case("share_16_against_16383");
+    build_backlog(3, 3, 200);
+    offer_many(4, 4);
+    wait_offers();
+    traffic(3, 3, PICK_LEAST, 0, 0, 2, 200);
+    credit_mode = CREDIT_FULL;
+    seen = departed[4];
+    last_d = -1;
+    gaps = 0;
+    while (gaps < 2) begin
+      c_before = departed[3];
+      while (departed[4] == seen && departed[3] - c_before < 1400)
+        @(negedge fabric_clk);
+      if (departed[4] == seen) begin
+        fail("connection 4 (16383) did not depart within 1400 departures of connection 3 (16)");
+        gaps = 2;
+      end
+      seen = departed[4];
+      between = departed[3] - c_before;
+      if (last_d >= 0) begin
+        gaps++;
+        note($sformatf("%0d departures of connection 3 between two of connection 4", between));
+        if (between < 1018 || between > 1030)
+          fail($sformatf("%0d departures of increment 16 between two of increment 16383, expected 1024", between));
+      end
+      last_d = between;
+    end
+    settle("16 against 16383 drain");
+    end_case();
+
+    begin_case("rate_zero_while_backlogged");
+    build_backlog(5, 6, 100);
+    traffic(6, 6, PICK_LEAST, 0, 0, 2, 200);
+    credit_mode = CREDIT_FULL;
+    wait_departures(50, 20000.0);
+    set_rate(5, 0);
+    #(20.0 * SLOT_NS);
+    a_start = departed[5];
+    b_start = departed[6];
+    offer_many(5, 5);
+    while (departed[6] - b_start < 800)
+      @(negedge fabric_clk);
+    a_count = departed[5] - a_start;
+    note($sformatf("connection 5 departed %0d times against 800 of connection 6", a_count));
+    if (a_count > 3)
+      fail($sformatf("connection 5 at increment 0 departed %0d times against 800 of increment 32", a_count));
+    stop_traffic();
+    settle("increment 0 drain");
+    expect_read(SPACE_RATE, 5, 0, "rate of connection 5");
+    end_case();
+
+    begin_case("long_idle_connection_returns");
+    set_rate(9, 16);
+    credit_mode = CREDIT_FULL;
+    offer(9);
+    settle("connection 9 once");
+    // the backlog of connection 4 is queued with credit withheld, so that the arrival FIFO is empty later
+    build_backlog(4, 4, 50);
+    stop_traffic();
+    #(20.0 * SLOT_NS);
+    credit_mode = CREDIT_FULL;
+    wait_departures(30, 20000.0);
+    seen = departed[9];
+    offer(9);
+    wait_offers();
+    a_start = departed[4];
+    if (pending[4].size() < 10)
+      fail("bench: connection 4 is not backlogged when connection 9 returns");
+    while (departed[9] == seen && departed[4] - a_start < 60)
+      @(negedge fabric_clk);
+    a_count = departed[4] - a_start;
+    note($sformatf("connection 9 (16) departed after %0d cells of connection 4 (16383)", a_count));
+    if (a_count > 6)
+      fail($sformatf("connection 9 returned after a long idle and waited behind %0d cells of increment 16383", a_count));
+    settle("long idle connection");
+    end_case();
+
+    begin_case("idle_then_burst");
+    credit_mode = CREDIT_FULL;
+    offer_many(7, 10);
+    wait_offers();
+    settle("first burst");
+    #250000.0;
+    build_backlog(8, 8, 150);
+    credit_mode = CREDIT_FULL;
+    wait_departures(100, 20000.0);
+    // the arrival FIFO is let run empty so that the cell of connection 7 reaches the core at once
+    stop_traffic();
+    #(20.0 * SLOT_NS);
+    g_id = arrival_count;
+    offer(7);
+    wait_offers();
+    traffic(8, 8, PICK_LEAST, 0, 0, 2, 150);
+    b_start = departed[8];
+    seen = departed[7];
+    while (departed[7] == seen && departed[8] - b_start < 1200)
+      @(negedge fabric_clk);
+    between = departed[8] - b_start;
+    note($sformatf("connection 7 (1600) departed after %0d cells of connection 8 (16)", between));
+    if (between < 95 || between > 106)
+      fail($sformatf("connection 7 departed after %0d cells of connection 8, expected about 100", between));
+    if (pending[8].size() == 0)
+      fail("bench: connection 8 ran empty");
+    settle("burst drain");
+    end_case();
+  endtask
+
+  // COLLISIONS
+  task automatic test_collisions();
+    int sweep_conn;
+    int reads;
+
+    begin_case("same_connection_every_phase");
+    set_rate(1, 16);
+    credit_mode = CREDIT_FULL;
+    for (int index = 0; index < 400; index++) begin
+      if (index == 200) begin
+        credit_mode = CREDIT_RANDOM;
+        credit_percent = 60;
+      end
+      while (load(1) > 1)
+        @(negedge fabric_clk);
+      offer(1);
+      wait_offers();
+      repeat ($urandom_range(5))
+        @(posedge fabric_clk);
+    end
+    settle("same connection");
+    check_queue_length(1);
+    end_case();
+
+    begin_case("sweep_against_arrivals_and_departures");
+    sweep_conn = depth - 1;
+    set_rate(sweep_conn, 16383);
+    for (int conn = 2; conn <= 17; conn++)
+      set_rate(conn, 16);
+    credit_mode = CREDIT_NONE;
+    offer_many(sweep_conn, 40);
+    wait_offers();
+    credit_mode = CREDIT_FULL;
+    generate_conns.delete();
+    fork
+      begin
+        for (int index = 0; index < 2200; index++) begin
+          int conn;
+          if (load(sweep_conn) < 40)
+            offer(sweep_conn);
+          conn = 2 + $urandom_range(15);
+          if (load(conn) == 0)
+            offer(conn);
+          wait_offers();
+          @(posedge fabric_clk);
+        end
+      end
+      begin
+        // Single errors in state words give the sweep corrected words to write back against the traffic.
+        reads = 0;
+        while (reads < 30) begin
+          if (reads % 3 == 2)
+            write_register(SPACE_REGISTER, REG_ERR_INJECT, 2);
+          else
+            check_queue_length(reads % 3 == 0 ? sweep_conn : 2 + $urandom_range(15));
+          reads++;
+        end
+      end
+    join
+    settle("sweep");
+    end_case();
+
+    begin_case("queue_lengths_at_end");
+    check_queue_length(1);
+    for (int conn = 2; conn <= 17; conn++)
+      check_queue_length(conn);
+    check_queue_length(sweep_conn);
+    check_queue_length(0);
+    check_queue_length(64);
+    end_case();
+  endtask
+
+  // RESETS
+  task automatic reset_traffic_setup();
+    for (int conn = 1; conn <= 6; conn++)
+      set_rate(conn, 16 + 8 * conn);
+    // use up the credit that the chip holds, then start a closed loop of six
+    credit_mode = CREDIT_NONE;
+    traffic(1, 6, PICK_LEAST, 0, 0, 2, 40);
+    spend_credit();
+    loop_latency_min = 1;
+    loop_latency_max = 12;
+    loop_due.delete();
+    loop_last_due = 0;
+    grants = 6;
+    credit_mode = CREDIT_LOOP;
+    traffic(1, 6, PICK_RANDOM, 1, 2, 1, 40);
+  endtask
+
+  // A closed credit loop of six runs at the full slot rate only if the chip kept every credit.
+  task automatic check_credit_loop(string what);
+    int  count;
+    real start;
+    real figure;
+    loop_latency_min = 1;
+    loop_latency_max = 1;
+    traffic(1, 6, PICK_LEAST, 0, 0, 2, 40);
+    wait_departures(50, 20000.0);
+    count = departure_count;
+    start = last_departure_t;
+    wait_departures(400, 40000.0);
+    figure = real'(departure_count - count) * 1000.0 / (last_departure_t - start);
+    note($sformatf("%s: %0.2f M cells/s with six credits in a closed loop", what, figure));
+    if (figure < 26.5)
+      fail($sformatf("%s: %0.2f M cells/s with six credits in the loop, credits were lost", what, figure));
+    credit_mode = CREDIT_NONE;
+    #3000.0;
+    if (live > 0 && credit_least() > 0)
+      fail($sformatf("%s: the chip stopped with %0d credits that the framer gave it", what, credit_least()));
+    else
+      note($sformatf("credit held by the chip ran out with %0d cells waiting", live));
+    credit_mode = CREDIT_LOOP;
+  endtask
+
+  task automatic test_reset_core();
+    int earlier_windows;
+    int value;
+
+    begin_case("soft_reset_repeats_no_write");
+    for (int conn = 1; conn <= 6; conn++)
+      set_rate(conn, 16 + 8 * conn);
+    credit_mode = CREDIT_FULL;
+    offer_many(9, 3);
+    settle("drops before clear");
+    clear_drops();
+    offer_many(9, 2);
+    wait_offers();
+    #1500.0;
+    write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 1);
+    set_rate(3, 40);
+    earlier_windows = windows;
+    soft_reset();
+    wait_window(earlier_windows, 8000.0);
+    expect_read(SPACE_REGISTER, REG_DROP_COUNT, 2, "DROP_COUNT cleared before the soft reset");
+    expect_read(SPACE_REGISTER, REG_IRQ_ENABLE, 1, "IRQ_ENABLE written before the soft reset");
+    expect_read(SPACE_RATE, 3, 40, "rate written before the soft reset");
+    if (windows != earlier_windows + 1)
+      fail("the soft reset was taken more than once");
+    write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 3);
+    settle("after replay check");
+    clear_drops();
+    end_case();
+
+    begin_case("soft_reset_sweep_mid_traffic");
+    reset_traffic_setup();
+    for (int step = 0; step < 24; step++) begin
+      #(2500.0 + 97.0 * step);
+      @(posedge fabric_clk);
+      #(1.53 * step);
+      earlier_windows = windows;
+      soft_reset();
+      wait_window(earlier_windows, 8000.0);
+      check_first_arrival($sformatf("soft reset %0d, shifted %0.2f ns", step, 1.53 * step));
+      if (step % 6 == 5) begin
+        for (int conn = 1; conn <= 6; conn++)
+          expect_read(SPACE_RATE, conn, rate[conn], $sformatf("rate of connection %0d after soft resets", conn));
+      end
+    end
+    #3000.0;
+    if (windows != earlier_windows + 1)
+      fail("a soft reset repeated itself");
+    end_case();
+
+    begin_case("credits_across_soft_resets");
+    check_credit_loop("after 24 soft resets");
+    settle("soft resets");
+    end_case();
+
+    // increments 32, 40 and 48 share 15:12:10, so 1,110 departures split exactly 450:360:300
+    begin_case("shares_after_soft_resets");
+    build_backlog(2, 4, 60);
+    traffic(2, 4, PICK_LEAST, 0, 0, 2, 60);
+    credit_mode = CREDIT_FULL;
+    wait_departures(100, 20000.0);
+    for (int conn = 2; conn <= 4; conn++)
+      departed[conn] = 0;
+    wait_departures(1110, 60000.0);
+    note($sformatf("connections 2, 3 and 4 departed %0d, %0d and %0d times", departed[2], departed[3], departed[4]));
+    if (departed[2] < 446 || departed[2] > 454 || departed[3] < 356 || departed[3] > 364 || departed[4] < 296 || departed[4] > 304)
+      fail($sformatf("shares %0d:%0d:%0d after soft resets, expected 450:360:300", departed[2], departed[3], departed[4]));
+    settle("shares after soft resets");
+    end_case();
+  endtask
+
+  task automatic lock_loss(int periods);
+    real stopped;
+    ref_enable = 1'b0;
+    @(negedge ref_clk);
+    stopped = $realtime;
+    begin_core_reset(2000.0);
+    while (pll_lock && $realtime - stopped < 4.0 * ref_half * 2.0)
+      #1.0;
+    if (pll_lock)
+      fail("pll_lock did not fall with the reference stopped");
+    #(periods * 2.0 * ref_half - ($realtime - stopped));
+    ref_enable = 1'b1;
+  endtask
+
+  task automatic test_reset_lock();
+    int earlier_windows;
+    int value;
+
+    begin_case("lock_loss_clear_not_repeated");
+    for (int conn = 1; conn <= 6; conn++)
+      set_rate(conn, 16 + 8 * conn);
+    credit_mode = CREDIT_FULL;
+    offer_many(9, 3);
+    settle("drops before clear");
+    clear_drops();
+    offer_many(9, 2);
+    wait_offers();
+    #1500.0;
+    earlier_windows = windows;
+    lock_loss(4);
+    wait_window(earlier_windows, 10000.0);
+    expect_read(SPACE_REGISTER, REG_DROP_COUNT, 2, "DROP_COUNT cleared before the lock loss");
+    settle("after replay check");
+    clear_drops();
+    end_case();
+
+    begin_case("lock_loss_mid_traffic");
+    reset_traffic_setup();
+    for (int step = 0; step < 10; step++) begin
+      #(3000.0 + 131.0 * step);
+      @(posedge fabric_clk);
+      #(3.7 * step);
+      earlier_windows = windows;
+      case (step)
+        2: begin
+          write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 2);
+          lock_loss(3 + step % 3);
+        end
+        4: begin
+          set_rate(2, 88);
+          lock_loss(3 + step % 3);
+        end
+        6: begin
+          fork
+            lock_loss(5);
+            begin
+              #300.0;
+              set_rate(4, 72);
+            end
+          join
+        end
+        default: lock_loss(3 + step % 3);
+      endcase
+      wait_window(earlier_windows, 10000.0);
+      check_first_arrival($sformatf("lock loss %0d, %0d reference periods", step, 3 + step % 3));
+      if (step == 2) begin
+        expect_read(SPACE_REGISTER, REG_IRQ_ENABLE, 2, "IRQ_ENABLE written before the lock loss");
+        write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 3);
+      end
+    end
+    for (int conn = 1; conn <= 6; conn++)
+      expect_read(SPACE_RATE, conn, rate[conn], $sformatf("rate of connection %0d after lock losses", conn));
+    end_case();
+
+    begin_case("credits_across_lock_losses");
+    check_credit_loop("after lock losses");
+    settle("lock losses");
+    end_case();
+  endtask
+
+  task automatic pin_reset(real length);
+    begin_core_reset(length + 4000.0);
+    rst_n = 1'b0;
+    rates_cleared();
+    loop_due.delete();
+    loop_last_due = 0;
+    grants = 0;
+    drops_sure = 0;
+    drops_maybe = 0;
+    irq_enable_model = 3;
+    #(length);
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+  endtask
+
+  task automatic test_reset_chip();
+    int  earlier_windows;
+    int  value;
+    real released;
+    real offset;
+
+    for (int round = 0; round < 2; round++) begin
+      begin_case(round == 0 ? "rst_n_minimum_then_read" : "rst_n_minimum_then_write");
+      for (int conn = 1; conn <= 4; conn++)
+        set_rate(conn, 16 + 16 * conn);
+      credit_mode = CREDIT_FULL;
+      traffic(1, 4, PICK_RANDOM, 1, 2, 1, 40);
+      write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 1);
+      #(4000.0 + $urandom_range(8000));
+      offset = $urandom_range(19);
+      @(posedge fabric_clk);
+      #(offset);
+      earlier_windows = windows;
+      wait (!spi_busy);
+      pin_reset(100.0);
+      released = $realtime;
+      #50.0;
+      if (round == 0) begin
+        read_register(SPACE_REGISTER, REG_ID, value);
+        if (value != 16'h5643)
+          fail($sformatf("ID read %04h in the first frame after rst_n", value));
+      end else begin
+        write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 2);
+        irq_enable_model = 2;
+      end
+      wait_window(earlier_windows, 8000.0);
+      if (ready_t - released > 3000.0)
+        fail($sformatf("arr_ready rose %0.1f ns after rst_n", ready_t - released));
+      check_first_arrival("rst_n");
+      expect_read(SPACE_REGISTER, REG_IRQ_ENABLE, irq_enable_model, "IRQ_ENABLE after rst_n");
+      for (int conn = 1; conn <= 4; conn++)
+        expect_read(SPACE_RATE, conn, 0, "rate after rst_n");
+      settle("after rst_n");
+      clear_drops();
+      irq_enable_model = 3;
+      write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 3);
+      end_case();
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      real soft_offset;
+      real lock_offset;
+      begin_case($sformatf("all_resets_together_%0d", round));
+      for (int conn = 1; conn <= 4; conn++)
+        set_rate(conn, 16 + 16 * conn);
+      credit_mode = CREDIT_RANDOM;
+      credit_percent = 30 + $urandom_range(70);
+      traffic(1, 4, PICK_RANDOM, 0, 3, 1, 40);
+      #(2000.0 + $urandom_range(15000));
+      soft_offset = 10 + $urandom_range(300);
+      lock_offset = $urandom_range(600);
+      note($sformatf("rst_n %0.0f ns and reference stop %0.0f ns after the soft reset write",
+                     soft_offset, lock_offset - 300.0));
+      fork
+        soft_reset();
+        begin
+          #(3150.0 + soft_offset);
+          pin_reset(100.0);
+        end
+        begin
+          #(3150.0 + lock_offset - 300.0);
+          lock_loss(3 + round % 2);
+        end
+      join
+      // the PLL is still out of lock here, so the ports must still be closed
+      if (reset_wait || !arr_ready)
+        begin_core_reset(8000.0);
+      wait_ready_stable(20000.0);
+      check_first_arrival("all resets together");
+      for (int conn = 1; conn <= 4; conn++)
+        expect_read(SPACE_RATE, conn, 0, "rate after all resets together");
+      expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after all resets together");
+      settle("after all resets");
+      end_case();
+    end
+    for (int round = 0; round < 2; round++) begin
+      begin_case(round == 0 ? "lock_loss_during_rst_n_initialization" : "lock_loss_during_soft_reset_initialization");
+      for (int conn = 1; conn <= 4; conn++)
+        set_rate(conn, 16 + 16 * conn);
+      credit_mode = CREDIT_FULL;
+      traffic(1, 4, PICK_RANDOM, 1, 2, 1, 40);
+      #3000.0;
+      @(posedge fabric_clk);
+      if (round == 0) begin
+        pin_reset(100.0);
+        #60.0;
+      end else begin
+        soft_reset();
+        #1000.0;
+      end
+      lock_loss(3);
+      wait_ready_stable(20000.0);
+      check_first_arrival("lock loss during initialization");
+      settle("lock loss during initialization");
+      end_case();
+    end
+  endtask
+
+  // SPI
+  task automatic test_spi();
+    int value;
+
+    begin_case("spi_reads_from_idle");
+    for (int conn = 1; conn <= 4; conn++)
+      set_rate(conn, 16 + 8 * conn);
+    #3000.0;
+    check_registers(5);
+    for (int conn = 0; conn <= 8; conn++) begin
+      #1500.0;
+      expect_read(SPACE_RATE, conn, rate[conn], $sformatf("rate of connection %0d from idle", conn));
+      #1500.0;
+      expect_read(SPACE_QUEUE, conn, 0, $sformatf("queue length of connection %0d from idle", conn));
+    end
+    end_case();
+
+    begin_case("spi_reads_under_full_load");
+    build_backlog(1, 4, 30);
+    traffic(1, 4, PICK_LEAST, 0, 0, 2, 60);
+    credit_mode = CREDIT_FULL;
+    #2000.0;
+    for (int round = 0; round < 2; round++) begin
+      check_registers(5);
+      for (int conn = 1; conn <= 4; conn++) begin
+        expect_read(SPACE_RATE, conn, rate[conn], $sformatf("rate of connection %0d under load", conn));
+        check_queue_length(conn);
+      end
+    end
+    if ($realtime - last_departure_t > 200.0)
+      fail("bench: the link was not loaded during the reads");
+    settle("spi load");
+    end_case();
+
+    begin_case("rate_clamp");
+    for (int index = 0; index < 9; index++) begin
+      int written;
+      case (index)
+        0: written = 1;
+        1: written = 15;
+        2: written = 16;
+        3: written = 17;
+        4: written = 16383;
+        5: written = 16384;
+        6: written = 65535;
+        7: written = 0;
+        default: written = 200;
+      endcase
+      set_rate(5, written);
+      expect_read(SPACE_RATE, 5, clamp_rate(written), $sformatf("rate written as %0d", written));
+    end
+    end_case();
+
+    begin_case("above_depth_refused");
+    if (depth < 128) begin
+      write_register(SPACE_RATE, depth, 100);
+      write_register(SPACE_RATE, 127, 100);
+      expect_read(SPACE_RATE, depth, 0, "rate at DEPTH");
+      expect_read(SPACE_RATE, 127, 0, "rate of connection 127");
+      expect_read(SPACE_QUEUE, depth, 0, "queue length at DEPTH");
+    end else begin
+      note("DEPTH is 128, so every connection number is in range");
+    end
+    end_case();
+
+    begin_case("short_frames_do_not_write");
+    set_rate(5, 100);
+    for (int index = 0; index < 7; index++) begin
+      int bits;
+      case (index)
+        0: bits = 31;
+        1: bits = 24;
+        2: bits = 17;
+        3: bits = 16;
+        4: bits = 10;
+        5: bits = 3;
+        default: bits = 1;
+      endcase
+      spi_frame(1'b1, SPACE_RATE, 5, 300, value, bits);
+      expect_read(SPACE_RATE, 5, 100, $sformatf("rate after a write frame cut at bit %0d", bits));
+    end
+    spi_frame(1'b1, SPACE_REGISTER, REG_IRQ_ENABLE, 0, value, 31);
+    expect_read(SPACE_REGISTER, REG_IRQ_ENABLE, 3, "IRQ_ENABLE after a write frame cut at bit 31");
+    end_case();
+
+    begin_case("writes_ignored");
+    write_register(SPACE_REGISTER, REG_ID, 16'hFFFF);
+    write_register(SPACE_REGISTER, REG_STATUS, 16'hFFFF);
+    write_register(SPACE_REGISTER, REG_DEPTH, 16'h0055);
+    write_register(SPACE_REGISTER, REG_CTRL, 0);
+    write_register(SPACE_REGISTER, 10, 16'h1234);
+    write_register(SPACE_RESERVED, 1, 16'h0055);
+    write_register(SPACE_QUEUE, 1, 16'h0005);
+    expect_read(SPACE_REGISTER, REG_ID, 16'h5643, "ID after a write");
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after a write");
+    expect_read(SPACE_REGISTER, REG_DEPTH, depth, "DEPTH after a write");
+    expect_read(SPACE_REGISTER, REG_CTRL, 0, "CTRL");
+    expect_read(SPACE_REGISTER, 10, 0, "unlisted register after a write");
+    expect_read(SPACE_RESERVED, 1, 0, "reserved space after a write");
+    expect_read(SPACE_QUEUE, 1, 0, "queue length after a write");
+    expect_read(SPACE_RATE, 1, rate[1], "rate of connection 1 after writes elsewhere");
+    if (windows != 1)
+      fail("a register write started a core reset");
+    end_case();
+
+    begin_case("write_clears_drop_count");
+    offer_many(6, 3);
+    settle("drops");
+    expect_read(SPACE_REGISTER, REG_DROP_COUNT, 3, "DROP_COUNT after three discards");
+    write_register(SPACE_REGISTER, REG_DROP_COUNT, 16'h1234);
+    drops_sure = 0;
+    expect_read(SPACE_REGISTER, REG_DROP_COUNT, 0, "DROP_COUNT after a write");
+    end_case();
+
+    begin_case("sec_ded_counters_and_w1c");
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 1);
+    expect_read(SPACE_REGISTER, REG_ERR_INJECT, 1, "ERR_INJECT read back");
+    offer(1);
+    settle("single error");
+    expect_read(SPACE_REGISTER, REG_SEC_COUNT, 1, "SEC_COUNT after one corrected descriptor");
+    write_register(SPACE_REGISTER, REG_SEC_COUNT, 0);
+    expect_read(SPACE_REGISTER, REG_SEC_COUNT, 0, "SEC_COUNT after a write");
+    expect_irq(1'b0, "with no double error");
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 5);
+    offer(1, -1, 1'b1);
+    settle("double error");
+    expect_read(SPACE_REGISTER, REG_DED_COUNT, 1, "DED_COUNT after one double error");
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after a double error");
+    expect_irq(1'b1, "after a double error with the interrupt enabled");
+    write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 0);
+    expect_irq(1'b0, "with IRQ_ENABLE 0");
+    write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 1);
+    expect_irq(1'b1, "with IRQ_ENABLE 1");
+    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 2);
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after writing 1 to the other bit");
+    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 0, "IRQ_STATUS after writing 1 to clear");
+    expect_irq(1'b0, "after IRQ_STATUS was cleared");
+    write_register(SPACE_REGISTER, REG_DED_COUNT, 16'hFFFF);
+    expect_read(SPACE_REGISTER, REG_DED_COUNT, 0, "DED_COUNT after a write");
+    write_register(SPACE_REGISTER, REG_IRQ_ENABLE, 3);
+    end_case();
+
+    begin_case("err_inject_read_write");
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 16'h000C);
+    expect_read(SPACE_REGISTER, REG_ERR_INJECT, 16'h000C, "ERR_INJECT with no target");
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 0);
+    expect_read(SPACE_REGISTER, REG_ERR_INJECT, 0, "ERR_INJECT cleared");
+    end_case();
+  endtask
+
+  // ERROR INJECTION
+  task automatic read_counter(int address, output int value);
+    read_register(SPACE_REGISTER, address, value);
+  endtask
+
+  task automatic wait_irq(real limit_ns);
+    real start;
+    start = $realtime;
+    while (!irq && $realtime - start < limit_ns)
+      #20.0;
+    if (!irq)
+      fail("irq did not rise");
+  endtask
+
+  // Connection 2 fills the departure FIFO with credit low, so that no pop frees a buffer while conn 1 is loaded.
+  task automatic hold_departures();
+    credit_mode = CREDIT_NONE;
+    offer_many(2, credit_most() + 24);
+    wait_offers();
+    spend_credit();
+    #(10.0 * SLOT_NS);
+  endtask
+
+  task automatic halt_and_recover(string what);
+    int count;
+    int value;
+    int earlier_windows;
+    halt_allowed = 1'b1;
+    credit_mode = CREDIT_FULL;
+    wait_irq(20000.0);
+    #3000.0;
+    read_register(SPACE_REGISTER, REG_STATUS, value);
+    if (value != 7)
+      fail($sformatf("%s: STATUS reads %0d, expected INIT_DONE, HALTED and PLL_LOCK", what, value));
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 3, $sformatf("%s: IRQ_STATUS", what));
+    count = departure_count;
+    for (int index = 0; index < 30; index++)
+      offer(3, MAY_DROP);
+    #10000.0;
+    if (departure_count != count)
+      fail($sformatf("%s: %0d cells departed while halted", what, departure_count - count));
+    if (offers.size() == 0)
+      fail($sformatf("%s: arrivals still taken 10 us after the halt", what));
+    earlier_windows = windows;
+    soft_reset();
+    wait_window(earlier_windows, 8000.0);
+    halt_allowed = 1'b0;
+    wait_offers();
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, $sformatf("%s: STATUS after the soft reset", what));
+    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 3);
+    expect_irq(1'b0, $sformatf("%s: after IRQ_STATUS was cleared", what));
+    offer_many(3, 10);
+    settle($sformatf("%s: after the soft reset", what));
+  endtask
+
+  task automatic expect_counter_rise(int address, int start, int low, int high, string what);
+    int value;
+    read_counter(address, value);
+    if (value - start < low || value - start > high)
+      fail($sformatf("%s rose by %0d, expected %0d to %0d", what, value - start, low, high));
+  endtask
+
+  task automatic test_ecc();
+    int sec_start;
+    int ded_start;
+    int earlier_windows;
+
+    for (int conn = 1; conn <= 3; conn++)
+      set_rate(conn, 16);
+
+    begin_case("descriptor_single_error");
+    credit_mode = CREDIT_FULL;
+    read_counter(REG_SEC_COUNT, sec_start);
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 1);
+    offer_many(1, 4);
+    settle("descriptor single");
+    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT");
+    expect_read(SPACE_REGISTER, REG_ERR_INJECT, 0, "ERR_INJECT after its write");
+    expect_irq(1'b0, "after a single error");
+    end_case();
+
+    begin_case("descriptor_double_error");
+    read_counter(REG_DED_COUNT, ded_start);
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 5);
+    offer(1, -1, 1'b1);
+    offer_many(1, 20);
+    settle("descriptor double");
+    expect_counter_rise(REG_DED_COUNT, ded_start, 1, 1, "DED_COUNT");
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after a descriptor double error");
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after a descriptor double error");
+    expect_irq(1'b1, "after a double error");
+    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
+    expect_irq(1'b0, "after IRQ_STATUS was cleared");
+    end_case();
+
+    begin_case("link_single_error");
+    read_counter(REG_SEC_COUNT, sec_start);
+    hold_departures();
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 9);
+    offer_many(1, 3);
+    wait_offers();
+    #1000.0;
+    settle("link single");
+    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT");
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after a link single error");
+    end_case();
+
+    begin_case("link_double_error_halts");
+    read_counter(REG_DED_COUNT, ded_start);
+    hold_departures();
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 13);
+    offer_many(1, 3);
+    wait_offers();
+    #1000.0;
+    halt_and_recover("link double");
+    expect_counter_rise(REG_DED_COUNT, ded_start, 1, 1, "DED_COUNT");
+    end_case();
+
+    begin_case("state_single_error");
+    read_counter(REG_SEC_COUNT, sec_start);
+    credit_mode = CREDIT_FULL;
+    #2000.0;
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 2);
+    offer(1);
+    settle("state single");
+    // The sweep may read the word once more before the departure rewrites it.
+    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 2, "SEC_COUNT");
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after a state single error");
+    end_case();
+
+    begin_case("state_double_error_halts");
+    read_counter(REG_DED_COUNT, ded_start);
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 6);
+    offer(1, MAY_DROP);
+    halt_and_recover("state double");
+    expect_counter_rise(REG_DED_COUNT, ded_start, 1, 2, "DED_COUNT");
+    end_case();
+  endtask
+
+  task automatic test_ecc_rate();
+    int sec_start;
+    int ded_start;
+    int value;
+
+    credit_mode = CREDIT_FULL;
+
+    begin_case("rate_single_error_scrubbed");
+    read_counter(REG_SEC_COUNT, sec_start);
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 3);
+    set_rate(4, 32);
+    for (int index = 0; index < 4; index++) begin
+      offer(4);
+      wait_offers();
+      #3000.0;
+    end
+    settle("rate single");
+    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT after four arrivals");
+    expect_read(SPACE_RATE, 4, 32, "rate of connection 4 after correction");
+    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT after the scrub");
+    end_case();
+
+    begin_case("rate_double_error");
+    read_counter(REG_DED_COUNT, ded_start);
+    write_register(SPACE_REGISTER, REG_ERR_INJECT, 7);
+    set_rate(5, 48);
+    rate[5] = 16383;
+    expect_read(SPACE_RATE, 5, 16383, "rate with a double error");
+    expect_counter_rise(REG_DED_COUNT, ded_start, 1, 1, "DED_COUNT after reading the rate");
+    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after a rate double error");
+    expect_irq(1'b1, "after a rate double error");
+    offer_many(5, 3);
+    settle("rate double");
+    expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS after a rate double error");
+    expect_read(SPACE_RATE, 5, 16383, "rate with a double error, again");
+    set_rate(5, 48);
+    read_counter(REG_DED_COUNT, ded_start);
+    expect_read(SPACE_RATE, 5, 48, "rate rewritten after a double error");
+    expect_counter_rise(REG_DED_COUNT, ded_start, 0, 0, "DED_COUNT after the rewrite");
+    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
+    end_case();
+
+    begin_case("rate_write_back_against_spi_write");
+    for (int step = 0; step < 20; step++) begin
+      real offset;
+      offset = -260.0 + 17.0 * step;
+      write_register(SPACE_REGISTER, REG_ERR_INJECT, 3);
+      set_rate(6, 64);
+      fork
+        set_rate(6, 100 + step);
+        begin
+          #(3150.0 + offset);
+          offer(6);
+        end
+      join
+      expect_read(SPACE_RATE, 6, 100 + step, $sformatf("rate written %0.0f ns against a pending write-back", offset));
+    end
+    settle("write-back race");
+    end_case();
+  endtask
+
+  // LIMITS
+  task automatic test_limits();
+    int total;
+    int sum;
+    int value;
+
+    for (int conn = 1; conn <= 4; conn++)
+      set_rate(conn, 16);
+
+    begin_case("free_list_empty");
+    credit_mode = CREDIT_NONE;
+    total = 2048 + 16 + 120;
+    for (int index = 0; index < total; index++)
+      offer(1 + index % 4, index < 2056 ? DELIVER : index < 2072 ? MAY_DROP : MUST_DROP);
+    wait_offers();
+    #2000.0;
+    sum = 0;
+    for (int conn = 1; conn <= 4; conn++) begin
+      read_register(SPACE_QUEUE, conn, value);
+      sum += value;
+    end
+    note($sformatf("queues hold %0d cells with every buffer taken", sum));
+    if (sum != 2048)
+      fail($sformatf("queues hold %0d cells with the free list empty, expected 2048", sum));
+    end_case();
+
+    begin_case("freed_buffer_to_arrival");
+    buffers_uncertain = 1'b1;
+    credit_mode = CREDIT_RANDOM;
+    credit_percent = 35;
+    traffic(1, 4, PICK_RANDOM, 0, 0, 2, 4000);
+    #(300.0 * SLOT_NS);
+    stop_traffic();
+    buffers_uncertain = 1'b0;
+    settle("free list");
+    for (int conn = 1; conn <= 4; conn++)
+      expect_read(SPACE_QUEUE, conn, 0, "queue length after the drain");
+    end_case();
+
+    begin_case("disabled_connection_discards");
+    offer_many(10, 5);
+    settle("disabled connection");
+    end_case();
+
+    begin_case("connections_above_depth");
+    if (depth < 128) begin
+      set_rate(depth, 16);
+      set_rate(127, 16);
+      offer_many(depth, 3);
+      offer_many(127, 3);
+      offer_many(1, 3);
+      settle("above DEPTH");
+      expect_read(SPACE_RATE, depth, 0, "rate at DEPTH");
+      expect_read(SPACE_QUEUE, 127, 0, "queue length of connection 127");
+    end else begin
+      note("DEPTH is 128, so no connection number is above it");
+    end
+    end_case();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    int conns [10];
+    int steps;
+
+    for (int index = 0; index < 10; index++) begin
+      conns[index] = $urandom_range(depth - 1);
+      set_rate(conns[index], $urandom_range(3) == 0 ? $urandom_range(16383) : 16 + $urandom_range(300));
+    end
+    generate_conns.delete();
+    for (int index = 0; index < 10; index++)
+      generate_conns.push_back(conns[index]);
+    generate_pick = PICK_RANDOM;
+    generate_cap = 200;
+    generate_on = 1'b1;
+
+    begin_case("random_traffic");
+    fork
+      begin
+        for (int phase = 0; phase < 12; phase++) begin
+          credit_mode = $urandom_range(3);
+          credit_percent = 20 + $urandom_range(80);
+          loop_latency_min = 1;
+          loop_latency_max = 1 + $urandom_range(20);
+          if (credit_mode == CREDIT_LOOP)
+            grants = 1 + $urandom_range(8);
+          generate_gap = $urandom_range(3);
+          generate_jitter = $urandom_range(6);
+          generate_depth = 1 + $urandom_range(1);
+          #(8000.0 + $urandom_range(8000));
+        end
+      end
+      begin
+        for (int index = 0; index < 16; index++) begin
+          int conn;
+          conn = conns[$urandom_range(9)];
+          case ($urandom_range(3))
+            0: set_rate(conn, $urandom_range(4) == 0 ? 0 : $urandom_range(2000));
+            1: expect_read(SPACE_RATE, conn, rate[conn], "rate during traffic");
+            2: check_queue_length(conn);
+            default: expect_read(SPACE_REGISTER, REG_STATUS, 5, "STATUS during traffic");
+          endcase
+          #($urandom_range(4000));
+        end
+      end
+    join
+    // every connection gets a rate again so that the drain ends
+    for (int index = 0; index < 10; index++)
+      if (rate[conns[index]] == 0)
+        set_rate(conns[index], 16 + $urandom_range(100));
+    settle("random traffic");
+    for (int index = 0; index < 10; index++)
+      check_queue_length(conns[index]);
+    end_case();
+  endtask
+
+  // MAIN
+  initial begin
+    for (int conn = 0; conn < 128; conn++) begin
+      rate[conn] = 0;
+      rate_before[conn] = 0;
+      rate_next[conn] = 0;
+      rate_pending[conn] = 1'b0;
+      rate_change_t[conn] = -1.0e9;
+      offered[conn] = 0;
+      departed[conn] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload", "shares": watchdog_ns = 2.0e6;
+      default:              watchdog_ns = 1.5e6;
+    endcase
+
+    power_up();
+    case (test_name)
+      "workload":   test_workload();
+      "shares":     test_shares();
+      "collisions": test_collisions();
+      "reset_core": test_reset_core();
+      "reset_lock": test_reset_lock();
+      "reset_chip": test_reset_chip();
+      "spi":        test_spi();
+      "ecc": begin
+        test_ecc();
+        test_ecc_rate();
+      end
+      "limits":     test_limits();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
