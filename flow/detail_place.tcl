@@ -1,0 +1,10 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/global_place.odb
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/detail_place.odb
