@@ -83,10 +83,12 @@ $(BUILD)/detail_place.odb: $(BUILD)/stamps/detail_place.md5
 
 # REPORTS
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/stamps/timing_place.md5
+	@rm -f $@
 	$(call STEP,timing_place,env SDC=$(SDC_FUNC) TIMING_ODB=$(BUILD)/detail_place.odb TIMING_REPORT=$@ $(OPENROAD) flow/report_timing.tcl)
 
 # The trial tree is built on a copy of the placed design in memory, and only its report is kept.
 $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
+	@rm -f $@
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
@@ -137,5 +139,6 @@ model-test:
 
 ci: model-test
 	signoff run signoff/vcs_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
-	$(MAKE) THREADS=$(CI_THREADS) place check-floorplan check-floorplan-selftest
+	$(MAKE) THREADS=$(CI_THREADS) place timing-place check-floorplan check-floorplan-selftest
+	cat $(BUILD)/reports/place_timing.rpt | sed -n '1,40p'
 	signoff run signoff/vcs_chip.toml --early $(BUILD)/detail_place.odb

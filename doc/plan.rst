@@ -42,7 +42,7 @@ Units
      - PLL bypass mux, SPI clock mux, root clock gate, reset synchronizers, lock synchronizer, core reset sequencer.
    * - ``secded_encode``, ``secded_decode``
      - core
-     - Extended Hamming code, one pair per macro port and codeword.
+     - Extended Hamming code, one encoder and one decoder per codeword kind, shared by the eight banks.
    * - ``bank_ram``, ``state_ram``, ``rate_ram``
      - core
      - SRAM wrappers.
@@ -114,12 +114,12 @@ memory or sorter port is ever asked for twice in one cycle. Operations of slot `
    * - c2
      - arrival insert (slot ``k-1``)
      - arrival read
-     -
+     - write-back of a corrected departure read (slot ``k-1``)
      - tail-link write (slot ``k-1``)
    * - c3
      -
      - arrival write (slot ``k-1``)
-     - write-back of a corrected word
+     - write-back of a corrected arrival read (slot ``k-1``)
      - head read (descriptor and link)
    * - c4
      - re-stamp insert (slot ``k``)
@@ -128,7 +128,9 @@ memory or sorter port is ever asked for twice in one cycle. Operations of slot `
      - descriptor write, or free-list push
 
 The arrival of slot ``k`` is taken from the FIFO in c0. The departure pops in c0 when the sorter is not empty, the departure
-FIFO has room for two cells (one more may be in flight), the core is initialized and not halted.
+FIFO has room for two cells (one more may be in flight), the core is initialized and not halted. The pop is decided in c4
+of the slot before and held in a flop, so that its fanout into the sorter starts from a register. Bank accesses are set up
+one cycle early in flops, with the encoders after them.
 
 Re-stamp loop
 ~~~~~~~~~~~~~
@@ -139,8 +141,9 @@ From the pop of a connection to its new stamp being eligible again takes five cy
    registered, the sorter shifts towards the head, and ``now`` becomes ``S``.
 #. c1: raw state and rate words are registered beside the macros.
 #. c2: SEC-DED correction, merged with pending writes to ``C`` (see Forwarding). The count tells whether ``C`` stays backlogged.
-#. c3: ``max(now, L) + inc'``, clamped to ``now + 16383``, is formed from the corrected last stamp ``L`` (equal to ``S``)
-   and loaded into the sorter's broadcast register.
+#. c3: ``max(now, S) + inc'``, clamped to ``now + 16383``, is formed and loaded into the sorter's broadcast register.
+   ``S`` is the connection's last stamp, taken from the popped head rather than from the state word, which holds the
+   same value.
    The head buffer is read from its bank.
 #. c4: the broadcast stamp is compared with every entry and inserted, so it is eligible at the next c0.
 
@@ -215,7 +218,8 @@ and the free head is buffer 0. After ``rst_n`` it also writes the 256 rate words
 A double error in a next pointer that is used (a link of a connection with more than one cell, or of the free head) or in a
 state word stops the scheduler until a core reset, because the lists can no longer be trusted. Operations already in the
 pipeline finish, and ``now`` and the sweep stop. A double error in a descriptor is passed on, and one in a rate word reads as
-16,383. A corrected rate word is written back in c3 of the slot after the read, unless SPI wrote the same word in between.
+16,383. A corrected rate word is written back in c2 (departure read) or c3 (arrival read) of the slot after the read, unless SPI
+wrote the same word in between. A link error is counted, and halts the scheduler, only when the link is used.
 
 Clocks
 ------

@@ -31,6 +31,7 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
 set port_inputs [get_ports -filter "direction == input" {arr_* dep_* spi_cs_n spi_mosi}]
 set port_outputs [get_ports -filter "direction == output" {arr_* dep_* spi_*}]
 set read_captures [cells_named {u_core.u_queue_manager.u_state_ram.read_data* u_core.u_queue_manager.u_rate_ram.read_data*}]
+set bank_captures [cells_named {u_core.u_queue_manager.u_bank*.u_ram.read_data* u_core.u_queue_manager.bank_read_selected*}]
 set stamp_registers [cells_named {u_core.u_sorter.g_broadcast* u_core.u_stamp_unit.now*}]
 
 set classes [list \
@@ -39,6 +40,7 @@ set classes [list \
   sorter_insert   [list -to [cells_named u_core.u_sorter.g_entry*]] \
   stamp_formation [list -to $stamp_registers] \
   state_decode    [list -from $read_captures] \
+  bank_decode     [list -from $bank_captures] \
   port_input      [list -from $port_inputs -to [all_registers -data_pins]] \
   port_output     [list -from [all_registers -clock_pins] -to $port_outputs] \
   gate_enable     [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] -filter "lib_pin_name == GATE"]]]
@@ -51,12 +53,13 @@ proc pin_name {path} {
   return [get_full_name [$path pin]]
 }
 
-# Stage count, buffers, largest fanout, wire delay and worst slew of the data part of a path, read from its report.
+# Stage count, buffers, largest fanout and load, wire delay and worst slew of the data part of a path, read from its report.
 proc path_summary {text} {
   set launch 0.0
   set stages 0
   set buffers 0
   set fanout 0
+  set load 0.0
   set wire 0.0
   set slew 0.0
   set outputs 0
@@ -64,7 +67,7 @@ proc path_summary {text} {
     if {[string match "*data arrival time*" $line]} {
       break
     }
-    if {[regexp {^\s*(\d+)\s+\S+\s+(\S+)\s+(\S+)\s+\S+\s+[\^v]\s+\S+\s+\((\S+)\)} $line -> loads line_slew delay cell]} {
+    if {[regexp {^\s*(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+[\^v]\s+\S+\s+\((\S+)\)} $line -> loads cap line_slew delay cell]} {
       incr outputs
       if {$outputs == 1} {
         set launch $delay
@@ -75,14 +78,15 @@ proc path_summary {text} {
         }
       }
       set fanout [expr {max($fanout, $loads)}]
+      set load [expr {max($load, $cap)}]
       set slew [expr {max($slew, $line_slew)}]
     } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+\S+\s+[\^v]\s+\S+\s+\(} $line -> line_slew delay]} {
       set wire [expr {$wire + $delay}]
       set slew [expr {max($slew, $line_slew)}]
     }
   }
-  return [format "launch %.3f, %d stages (%d buffers), fanout up to %d, wire %.3f, slew up to %.3f" \
-    $launch $stages $buffers $fanout $wire $slew]
+  return [format "launch %.3f, %d stages (%d buffers), fanout up to %d, load up to %.3f pF, wire %.3f, slew up to %.3f" \
+    $launch $stages $buffers $fanout $load $wire $slew]
 }
 
 # Worst path, total negative slack and failing endpoints over the path ends that the filters select. The worst path
@@ -117,22 +121,27 @@ set report [open $report_file w]
 puts $report "Design [file tail $::env(TIMING_ODB)], [file tail $::env(SDC)], slow 1.08 V 125 C, ideal clocks, parasitics from placement"
 
 # SLACK BY CLOCK
+set paths {}
 foreach min_max {max min} title {"SETUP BY CLOCK" "HOLD BY CLOCK (ideal clocks)"} {
   puts $report "\n$title"
-  puts $report [format "%-12s %9s %11s %9s" clock "WNS ns" "TNS ns" failing]
+  puts $report [format "%-16s %9s %11s %9s  %s" clock "WNS ns" "TNS ns" failing "startpoint -> endpoint"]
   foreach clock {clk_core clk_fabric clk_spi} {
     set result [slack_totals $min_max [list -to [get_clocks $clock]]]
     if {$result eq ""} {
       fail "no $min_max path is captured by $clock"
     }
-    puts $report [format "%-12s %9s %11s %9d" $clock {*}[lmap key {slack total failing} {dict get $result $key}]]
+    puts $report [format "%-16s %9s %11s %9d  %s -> %s" $clock \
+      {*}[lmap key {slack total failing start end} {dict get $result $key}]]
+    puts $report [format "%-16s %s" "" [path_summary [dict get $result text]]]
+    if {$min_max eq "max" && $clock eq "clk_core"} {
+      lappend paths $clock [dict get $result text]
+    }
   }
 }
 
 # WORST PATH BY CLASS
 puts $report "\nSETUP BY PATH CLASS"
 puts $report [format "%-16s %9s %11s %9s  %s" class "WNS ns" "TNS ns" failing "startpoint -> endpoint"]
-set paths {}
 foreach {class filters} $classes {
   set result [slack_totals max $filters]
   if {$result eq ""} {
@@ -143,11 +152,6 @@ foreach {class filters} $classes {
   puts $report [format "%-16s %s" "" [path_summary [dict get $result text]]]
   lappend paths $class [dict get $result text]
 }
-
-# WORST HOLD PATH
-set result [slack_totals min {}]
-puts $report "\nWorst hold (ideal clocks): [dict get $result slack] ns, [dict get $result start] -> [dict get $result end]"
-puts $report [path_summary [dict get $result text]]
 
 # PATHS
 foreach {class text} $paths {

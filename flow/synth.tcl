@@ -84,10 +84,10 @@ puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
 
-# The flow's abc_area.script maps for delay, which the core clock needs, despite its name. ABC_SCRIPT=speed picks the
-# flow's default script for comparison.
+# The flow's speed script gives 30,290 cells at DEPTH 128 and 0.4 ns more slack after placement than its
+# abc_area.script, which maps for delay and splits the sorter into 47,265 small cells. ABC_SCRIPT=delay picks that one.
 set abc_scripts [dict create delay abc_area.script speed abc_speed.script]
-set abc_choice [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "delay"}]
+set abc_choice [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "speed"}]
 if {![dict exists $abc_scripts $abc_choice]} {
   error "ABC_SCRIPT is $abc_choice, not one of [dict keys $abc_scripts]"
 }
