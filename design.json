@@ -63,7 +63,8 @@
       "+test=ecc",
       "+test=limits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bypass"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,8 +9,9 @@ Testbench
 ---------
 
 Clocks are applied at their stated periods: ``ref_clk`` 51.44 ns (from ``+period_ns``), ``fabric_clk`` 20 ns, and
-``spi_sck`` 100 ns during frames only. ``test_mode`` and ``scan_en`` stay low. Inputs change 3 ns after the rising edge of
-``fabric_clk`` and the pins are sampled at the falling edge, which gives the values that the next rising edge takes.
+``spi_sck`` 100 ns during frames only. ``scan_en`` stays low, and so does ``test_mode`` except in the ``bypass`` run.
+Inputs change 3 ns after the rising edge of ``fabric_clk`` and the pins are sampled at the falling edge, which gives the
+values that the next rising edge takes.
 
 Every arrival carries a descriptor whose buffer handle is a running sequence number, so the scoreboard can match each
 departure to exactly one arrival. The scoreboard keeps one list per connection and applies these rules:
@@ -57,11 +58,17 @@ The review items are those of the design review (R for the first review, S for t
        ``load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` for the power run.
      -
    * - ``+test=shares``
-     - Increments 32 and 48 backlogged for 7,000 departures, checked as 600:400 in every 1,000, with a credit stall of
-       400 slots in the middle. Increments 16 against 16,383 (1,024 departures between two of the slow connection).
-       Increment set to 0 while backlogged. A connection that returns after ``now`` has moved many times around the
-       stamp range must leave within a few slots. Ten cells on an idle link, 250 us of idle, then one cell at increment
-       1,600 against a backlog at 16, which must leave after about 100 cells.
+     - Exact departure order first. Six filler connections at increment 16,383 fill the departure FIFO with credit
+       withheld, which stalls the core with fillers still queued and so holds ``now``. Then the other 122 connections
+       are loaded with 2 to 4 cells each, one connection at a time, at increments from 16 to 16,383 that include equal
+       ones, pairs one bit apart in bits 8 to 13, and doubles. Every first arrival is stamped from the same ``now``, so
+       the bench predicts the whole order of their 377 departures (the earliest stamp first, a re-stamp from the popped
+       stamp, equal stamps in the order of stamping) and fails at the first departure that differs. Then increments 32
+       and 48 backlogged for 7,000 departures, checked as 600:400 in every 1,000, with a credit stall of 400 slots in
+       the middle. Increments 16 against 16,383 (1,024 departures between two of the slow connection). Increment set to
+       0 while backlogged. A connection that returns after ``now`` has moved many times around the stamp range must
+       leave within a few slots. Ten cells on an idle link, 250 us of idle, then one cell at increment 1,600 against a
+       backlog at 16, which must leave after about 100 cells.
      - R4, R13, S1, S2, S7
    * - ``+test=collisions``
      - One connection held at 0 to 2 cells with arrivals at every phase of the slot, with full and with random credit.
@@ -106,6 +113,13 @@ The review items are those of the design review (R for the first review, S for t
      - Random traffic on ten connections, random rates (0 included) rewritten during traffic, random credit modes and
        SPI reads.
      -
+   * - ``+test=bypass``
+     - ``test_mode`` high from before ``rst_n`` rises, so the core and the SPI port run on ``fabric_clk``. SPI frames
+       are clocked by ``fabric_clk`` (32 cycles with ``spi_cs_n`` low). Sixteen cells on four connections, then a lone
+       backlogged connection that must leave every 100 ns (five ``fabric_clk`` cycles). Only ``dep_desc[19:16]`` is
+       compared, because bits [15:0] are the scan-out pins in test mode. The port must be ready within 256
+       ``fabric_clk`` cycles and 1 us of ``rst_n``.
+     -
 
 R7 can only be exercised when ``DEPTH`` is below 128. With ``DEPTH`` at 128 the ``limits`` run says so and checks only
 the disabled connection.
@@ -113,7 +127,7 @@ the disabled connection.
 Results on the RTL
 ------------------
 
-The eleven runs were run by ``signoff run --only bench`` with the list above. They take 6 s together.
+The twelve runs were run by ``signoff run --only bench`` with the list above. They take 7 s together.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +141,9 @@ The eleven runs were run by ``signoff run --only bench`` with the list above. Th
      - 0.6 s
      - pass, 27.221 M cells/s
    * - ``shares``
-     - 890 us
-     - 0.9 s
-     - pass
+     - 1,387 us
+     - 1.6 s
+     - pass, 377 departures in the predicted order
    * - ``collisions``
      - 356 us
      - 0.4 s
@@ -145,7 +159,7 @@ The eleven runs were run by ``signoff run --only bench`` with the list above. Th
    * - ``reset_chip +seed=3``
      - 400 us
      - 0.6 s
-     - fail, 7 errors
+     - pass
    * - ``spi``
      - 575 us
      - 0.5 s
@@ -153,7 +167,7 @@ The eleven runs were run by ``signoff run --only bench`` with the list above. Th
    * - ``ecc``
      - 588 us
      - 0.6 s
-     - fail, 1 error
+     - pass
    * - ``limits``
      - 228 us
      - 0.4 s
@@ -166,12 +180,23 @@ The eleven runs were run by ``signoff run --only bench`` with the list above. Th
      - 233 us
      - 0.3 s
      - pass
+   * - ``bypass``
+     - 50 us
+     - 0.1 s
+     - pass
 
-The two failures are in the design, and the checks stay as they are:
+Two runs first failed on the design, and the checks were kept as they were:
 
-* A lock loss that falls in the initialization after ``rst_n`` or after a soft reset is served only after that
-  initialization ends. The ports open for four ``fabric_clk`` cycles, take arrivals, and close again for 2 us, and the
-  arrivals taken in those cycles are lost without being counted. The random rounds of all resets together show the same
-  with seeds 1, 4, 6, 7 and 9. Seed 3 does not, so the two directed cases in ``reset_chip`` show it.
-* After a double error injected in a state word, a descriptor 0x00000 that never arrived departs on connection 1 before
-  the scheduler stops.
+* A lock loss that fell in the initialization after ``rst_n`` or after a soft reset was served only after that
+  initialization ended. The ports opened for four ``fabric_clk`` cycles, took arrivals, and closed again for 2 us, and
+  the arrivals taken in those cycles were lost without being counted (``reset_chip``). The reset sequencer now starts
+  again from initialization with the fabric hold kept up.
+* After a double error injected in a state word, a descriptor 0x00000 that never arrived departed on connection 1 before
+  the scheduler stopped (``ecc``). A departure still in the pipeline is now dropped when the scheduler halts.
+
+The random rounds of all resets together showed the first fault with seeds 1, 4, 6, 7 and 9 and not with seed 3, so the
+two directed cases in ``reset_chip`` keep it covered whatever the seed.
+
+Not shown by the bench: whether the sweep against an arrival (R2) and the rate write-back against an SPI write (S6) hit
+their one-slot windows, since neither is visible at the pins. Both are swept over many offsets and are covered only if one
+of the offsets lands in the window.

@@ -89,6 +89,7 @@ module vcs_tb;
   string case_name = "power_up";
   int    case_start_errors = 0;
   real   watchdog_ns = 3.0e6;
+  real   ready_limit_ns = 3000.0;
 
   // SCOREBOARD
   logic [6:0]  arrival_conn [MAX_ARRIVALS];
@@ -108,6 +109,7 @@ module vcs_tb;
   int          drops_maybe = 0;
   int          cells_lost = 0;
   int          discards_total = 0;
+  logic [19:0] desc_mask = '1;                // dep_desc bits that carry the descriptor
   real         sure_t [128][$];
   real         maybe_t [128][$];
   real         gone_t [128][$];
@@ -119,6 +121,11 @@ module vcs_tb;
   bit  rate_pending [128];
   real rate_change_t [128];
   bit  buffers_uncertain = 1'b0;
+
+  // ORDER MODEL
+  bit order_member [128];
+  bit order_watch = 1'b0;
+  int order_seen [$];
 
   // REGISTER MODEL
   int irq_enable_model = 3;
@@ -317,7 +324,7 @@ module vcs_tb;
     int id;
     position = -1;
     for (int index = 0; index < pending[conn].size(); index++) begin
-      if (arrival_want[pending[conn][index]] == desc) begin
+      if ((arrival_want[pending[conn][index]] & desc_mask) == (desc & desc_mask)) begin
         position = index;
         break;
       end
@@ -327,6 +334,8 @@ module vcs_tb;
     last_departure_conn = conn;
     departed[conn]++;
     gone_t[conn].push_back($realtime);
+    if (order_watch && order_member[conn])
+      order_seen.push_back(conn);
     if (credit_mode == CREDIT_LOOP) begin
       int due;
       due = cycle + loop_latency_min + $urandom_range(loop_latency_max - loop_latency_min);
@@ -551,6 +560,9 @@ module vcs_tb;
     low_bits = 4'($urandom);
     item.conn = conn[6:0];
     item.desc = {tag[15:0], low_bits};
+    // Only bits [19:16] reach dep_desc in test mode, so they carry the low bits of the tag there.
+    if (test_mode)
+      item.desc[19:16] = tag[3:0];
     item.kind = kind;
     item.flip = flip;
     tag++;
@@ -667,9 +679,17 @@ module vcs_tb;
     while (spi_busy)
       #10.0;
     spi_busy = 1'b1;
+    // In test mode fabric_clk replaces spi_sck, so the frame follows its edges instead.
+    if (test_mode) begin
+      @(posedge fabric_clk);
+      #3.0;
+    end
     spi_cs_n = 1'b0;
     spi_mosi = word[31];
-    #(SCK_HALF);
+    if (test_mode)
+      @(negedge fabric_clk);
+    else
+      #(SCK_HALF);
     for (int bit_index = 0; bit_index < bits; bit_index++) begin
       if (bit_index >= 16)
         captured = {captured[14:0], spi_miso};
@@ -684,13 +704,21 @@ module vcs_tb;
       end
       if (bit_index == 15)
         spi_data_t = $realtime;
-      spi_sck = 1'b1;
-      #(SCK_HALF);
-      spi_sck = 1'b0;
-      #5.0;
+      if (test_mode) begin
+        @(posedge fabric_clk);
+        #3.0;
+      end else begin
+        spi_sck = 1'b1;
+        #(SCK_HALF);
+        spi_sck = 1'b0;
+        #5.0;
+      end
       if (bit_index < 31)
         spi_mosi = word[30 - bit_index];
-      #(SCK_HALF - 5.0);
+      if (test_mode)
+        @(negedge fabric_clk);
+      else
+        #(SCK_HALF - 5.0);
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -916,10 +944,10 @@ module vcs_tb;
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
     released = $realtime;
-    while (!arr_ready && $realtime - released < 4000.0)
+    while (!arr_ready && $realtime - released < ready_limit_ns + 1000.0)
       @(negedge fabric_clk);
-    if ($realtime - released > 3000.0)
-      fail($sformatf("arr_ready rose %0.1f ns after rst_n, more than 3 us", $realtime - released));
+    if ($realtime - released > ready_limit_ns)
+      fail($sformatf("arr_ready rose %0.1f ns after rst_n, more than %0.0f ns", $realtime - released, ready_limit_ns));
     #100.0;
     read_register(SPACE_REGISTER, REG_DEPTH, value);
     if (value < 96 || value > 128) begin
@@ -1025,6 +1053,118 @@ module vcs_tb;
     end_case();
   endtask
 
+  // EXACT ORDER
+  // A credit stall with fillers left in the sorter holds now, so every first arrival is stamped from the same now and
+  // the departures of the test connections follow from their increments alone.
+  task automatic test_order();
+    int fillers;
+    int increment [128];
+    int cells [128];
+    int stamp [128];
+    int rank [128];
+    int remaining [128];
+    int next_rank;
+    int expected [$];
+    int total;
+    int queued;
+    int value;
+    int departures_before;
+    int mismatch;
+
+    begin_case("exact_departure_order");
+    fillers = 6;
+    credit_mode = CREDIT_NONE;
+    for (int conn = 0; conn < fillers; conn++)
+      set_rate(conn, 16383);
+
+    // equal increments, increments one bit apart in bits 8 to 13, and doubles
+    for (int conn = fillers; conn < depth; conn++) begin
+      case ((conn - fillers) % 4)
+        0: value = (conn - fillers) % 8 == 0 ? 16 + $urandom_range(16367) : 16 + $urandom_range(2000);
+        1: value = increment[conn - 1];
+        2: value = increment[conn - 2] ^ (1 << (8 + $urandom_range(5)));
+        default: value = 2 * increment[conn - 3] <= 16383 ? 2 * increment[conn - 3] : 16 + $urandom_range(255);
+      endcase
+      if (value < 16)
+        value = 16;
+      increment[conn] = value;
+      cells[conn] = 2 + $urandom_range(2);
+      set_rate(conn, value);
+    end
+    if (depth - fillers < 110)
+      note($sformatf("DEPTH %0d leaves only %0d test connections", depth, depth - fillers));
+
+    // stall the core with fillers still waiting
+    for (int conn = 0; conn < fillers; conn++)
+      offer_many(conn, 6 + credit_most() / fillers);
+    wait_offers();
+    spend_credit();
+    #(40.0 * SLOT_NS);
+    queued = 0;
+    for (int conn = 0; conn < fillers; conn++) begin
+      read_register(SPACE_QUEUE, conn, value);
+      queued += value;
+    end
+    if (queued == 0)
+      fail("bench: no filler cell left in the queues during the stall");
+
+    // preload, one connection at a time
+    departures_before = departure_count;
+    for (int conn = fillers; conn < depth; conn++) begin
+      order_member[conn] = 1'b1;
+      offer_many(conn, cells[conn]);
+    end
+    wait_offers();
+    #(20.0 * SLOT_NS);
+    if (departure_count != departures_before)
+      fail("bench: cells departed during the stall");
+
+    // model
+    next_rank = 0;
+    total = 0;
+    for (int conn = fillers; conn < depth; conn++) begin
+      stamp[conn] = increment[conn];
+      rank[conn] = next_rank++;
+      remaining[conn] = cells[conn];
+      total += cells[conn];
+    end
+    for (int step = 0; step < total; step++) begin
+      int best;
+      best = -1;
+      for (int conn = fillers; conn < depth; conn++)
+        if (remaining[conn] > 0 && (best < 0 || stamp[conn] < stamp[best] ||
+                                    (stamp[conn] == stamp[best] && rank[conn] < rank[best])))
+          best = conn;
+      expected.push_back(best);
+      remaining[best]--;
+      stamp[best] += increment[best];
+      rank[best] = next_rank++;
+    end
+
+    // drain and compare
+    order_seen.delete();
+    order_watch = 1'b1;
+    settle("exact order");
+    order_watch = 1'b0;
+    mismatch = -1;
+    for (int index = 0; index < total && index < order_seen.size(); index++)
+      if (order_seen[index] != expected[index]) begin
+        mismatch = index;
+        break;
+      end
+    if (mismatch >= 0)
+      fail($sformatf("departure %0d of the test connections was connection %0d (increment %0d), expected %0d (increment %0d)",
+                     mismatch, order_seen[mismatch], increment[order_seen[mismatch]], expected[mismatch],
+                     increment[expected[mismatch]]));
+    else if (order_seen.size() != total)
+      fail($sformatf("%0d departures of the test connections, expected %0d", order_seen.size(), total));
+    else
+      note($sformatf("%0d departures of %0d connections in the exact order", total, depth - fillers));
+    for (int conn = 0; conn < 128; conn++)
+      order_member[conn] = 1'b0;
+    end_case();
+  endtask
+
   // SHARES AND THE STAMP WINDOW
   task automatic test_shares();
     int a_start;
@@ -1039,6 +1179,8 @@ module vcs_tb;
     int seen;
     int g_id;
     int c_before;
+
+    test_order();
 
     set_rate(1, 32);
     set_rate(2, 48);
@@ -2043,6 +2185,36 @@ module vcs_tb;
     end_case();
   endtask
 
+  // TEST MODE
+  task automatic test_bypass();
+    real start;
+    real spacing;
+
+    begin_case("bypass_stream");
+    for (int conn = 1; conn <= 4; conn++)
+      set_rate(conn, 16 * conn);
+    credit_mode = CREDIT_FULL;
+    for (int index = 0; index < 16; index++)
+      offer(1 + index % 4);
+    settle("bypass stream");
+    end_case();
+
+    // a lone backlogged connection leaves once per slot of five fabric_clk cycles
+    begin_case("bypass_slot_rate");
+    build_backlog(2, 2, 40);
+    stop_traffic();
+    credit_mode = CREDIT_FULL;
+    wait_departures(24, 20000.0);
+    start = last_departure_t;
+    wait_departures(10, 20000.0);
+    spacing = (last_departure_t - start) / 10.0;
+    note($sformatf("departures every %0.1f ns", spacing));
+    if (spacing < 99.0 || spacing > 101.0)
+      fail($sformatf("departures every %0.1f ns in test mode, expected 100 ns", spacing));
+    settle("bypass backlog");
+    end_case();
+  endtask
+
   // MAIN
   initial begin
     for (int conn = 0; conn < 128; conn++) begin
@@ -2058,6 +2230,12 @@ module vcs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
+    // Test mode runs the core on fabric_clk, so initialization takes 256 of its cycles.
+    if (test_name == "bypass") begin
+      test_mode = 1'b1;
+      desc_mask = 20'hF0000;
+      ready_limit_ns = 256.0 * 20.0 + 1000.0;
+    end
     case (test_name)
       "workload", "shares": watchdog_ns = 2.0e6;
       default:              watchdog_ns = 1.5e6;
@@ -2078,6 +2256,7 @@ module vcs_tb;
       end
       "limits":     test_limits();
       "random":     test_random();
+      "bypass":     test_bypass();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
