@@ -60,9 +60,9 @@ inputs changes. `THREADS` (default 4) is pinned, and results repeat at a fixed c
 
 - The core clock tree misses its 3.0 ns insertion and 0.6 ns skew limits in the trial tree. The cause and the planned trunk
   are in `runs/placement.rst`.
-- The mutant check catches 21 of 30 mutants drawn over all modules (85% needed) and passes the control-logic draw. Four of
-  the survivors change nothing that a functional test at the pins can see (a triple-error decode case, the stamp clamp
-  that the stamp rule never reaches, the PLL reference's phase, a synchronizer's reset). The others are being answered with
-  an exact-order run and a PLL bypass run. The item stands in `signoff/pending`.
+- The mutant check catches 23 of 30 mutants drawn over all modules (85% needed) and passes the control-logic draw (16 of 20).
+  The seven survivors change nothing that a test at the pins can reach, as `signoff/pending` lists. Two of them are bits
+  of a sorter compare that only its sign bit is read from, which are equivalent but were not proved within the check's
+  minute.
 - Routing, scan stitching, hold repair, the GDS, power, IR drop, DRC and LVS belong to the first full pass and have not run.
 - The state word still stores each connection's last stamp, which the revised stamp rule no longer reads.
