@@ -356,5 +356,42 @@ Sizes and margins
 Size
 ----
 
-Cells are counted as the synthesized netlist's logic cells, buffers and ties aside. The figures per unit, and the choice of
-``DEPTH`` that comes nearest 31,000 cells, are recorded in runs/.
+Cells are counted as the synthesized netlist's logic cells, buffers and ties aside. At the first synthesis with
+``DEPTH`` = 128 (run ``place-speed`` in runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``u_sorter``
+     - 23,149
+     - 3,165
+   * - ``u_queue_manager`` (with ECC and the SRAM wrappers)
+     - 3,930
+     - 971
+   * - ``u_departure_port``
+     - 1,023
+     - 507
+   * - ``u_arrival_port``
+     - 794
+     - 500
+   * - ``u_spi_port``
+     - 628
+     - 170
+   * - ``u_stamp_unit``
+     - 629
+     - 16
+   * - ``u_clock_reset``
+     - 121
+     - 29
+   * - scan-out muxes
+     - 16
+     - 0
+   * - total
+     - 30,290
+     - 5,358
+
+The sorter costs about 176 cells per entry, so ``DEPTH`` = 96 would give about 24,600 cells. We keep ``DEPTH`` = 128, the
+top of the range that the 7-bit connection number allows and the nearest to 31,000.
