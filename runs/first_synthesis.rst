@@ -59,6 +59,8 @@ The delay script splits the sorter's 4:1 choice and compare into many small cell
 The sorter is 76% of the logic, 181 cells per entry, against 110 in the plan's estimate. The plan's other units came in
 below their estimates (the ports at 0.8k to 1.0k against 2k each).
 
-``DEPTH`` moves the count by about 181 cells per entry, and 128 is the top of its range because the pinout carries a 7-bit
-connection number. At 128 the count is 30,290, the nearest to 31,000 that the range allows (96 would give about 24,500).
+``DEPTH`` moves the count by about 176 cells per entry: a synthesis of the same RTL at ``DEPTH`` = 96 gave 24,638 cells
+with the speed script and 37,783 with the delay script, so the delay script cannot come near 31,000 anywhere in the range.
+128 is the top of the range because the pinout carries a 7-bit connection number, and at 128 the count is 30,290, the
+nearest to 31,000 that the range allows.
 We keep ``DEPTH`` = 128, so no connection number is disabled by depth and the R7 case does not arise at the pins.
