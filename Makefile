@@ -261,8 +261,9 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+# RECORD=1 renews runs/signoff.csv from this run, for a change that moves the main figures.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	status=0; signoff run signoff/vcs_chip.toml || status=1; \
+	status=0; signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
