@@ -90,6 +90,8 @@ module vcs_tb;
   int    case_start_errors = 0;
   real   watchdog_ns = 3.0e6;
   real   ready_limit_ns = 3000.0;
+  real   ref_rise_t = -1.0e9;
+  bit    lock_edge_watch = 1'b0;
 
   // SCOREBOARD
   logic [6:0]  arrival_conn [MAX_ARRIVALS];
@@ -242,13 +244,23 @@ module vcs_tb;
     forever begin
       if (!ref_enable)
         wait (ref_enable);
-      #(ref_half) ref_clk = 1'b1;
+      #(ref_half);
+      ref_rise_t = $realtime;
+      ref_clk = 1'b1;
       #(ref_half) ref_clk = 1'b0;
     end
   end
 
   initial begin
     forever #10.0 fabric_clk = ~fabric_clk;
+  end
+
+  // LOCK EDGE
+  // The PLL's Liberty times LOCK from the rising edge of REF_CLK, so pll_lock may rise only just after a rising edge
+  // of ref_clk. A lock loss drops it with no reference edge, so its fall is not checked.
+  always @(posedge pll_lock) begin
+    if (lock_edge_watch && $realtime > 1.0 && $realtime - ref_rise_t > 2.0)
+      fail($sformatf("pll_lock rose %0.2f ns after the last rising edge of ref_clk, not on it", $realtime - ref_rise_t));
   end
 
   // WATCHDOG
@@ -2275,6 +2287,7 @@ module vcs_tb;
       desc_mask = 20'hF0000;
       ready_limit_ns = 256.0 * 20.0 + 1000.0;
     end
+    lock_edge_watch = test_name == "reset_lock" || test_name == "reset_chip";
     case (test_name)
       "workload", "shares": watchdog_ns = 2.0e6;
       default:              watchdog_ns = 1.5e6;
