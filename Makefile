@@ -189,7 +189,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -238,6 +238,11 @@ check-floorplan-selftest: $(BUILD)/detail_place.odb
 	done
 	grep "^FAIL" $(BUILD)/selftest/check.log
 	@echo "check-floorplan-selftest: the bad floorplan was rejected"
+
+# Nets across the bank column's channels, on any stage's database (default: global route).
+COLUMN_ODB ?= $(BUILD)/global_route.odb
+column-nets:
+	COLUMN_ODB=$(COLUMN_ODB) $(OPENROAD) flow/column_nets.tcl 2>&1 | grep -E "^column nets|Error"
 
 picture: $(BUILD)/detail_place.odb
 	$(call STEP,picture,env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/detail_place.odb PICTURE=$(abspath $(BUILD))/detail_place.png $(OPENROAD) flow/picture.tcl)
