@@ -88,7 +88,8 @@ The review items are those of the design review (R for the first review, S for t
      - As ``reset_core`` for lock loss: the reference is stopped for 3 to 5 periods, ten times in mid-traffic, with
        SPI writes just before the lock loss and during the reset. Rates are kept. A lock loss is then swept in 20 ns
        steps across the ports' reopening after a soft reset: the ports close at most twice, and the first held arrival
-       is taken in the first ready cycle.
+       is taken in the first ready cycle. Every rise of ``pll_lock`` must come within 2 ns of a rising edge of
+       ``ref_clk``, since the PLL's Liberty times ``LOCK`` from that edge (also checked in ``reset_chip``).
      - R1, R3, R5, S3, S4
    * - ``+test=reset_chip +seed=3``
      - ``rst_n`` at 100 ns in mid-traffic, with an SPI read, and in a second round a write, in the first frame after

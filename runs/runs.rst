@@ -130,6 +130,36 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 46.3%
+   * - route-9
+     - ``make THREADS=8 signoff`` from an empty build folder on ``408511c``, one command: GDS, whole sign-off and
+       the project's checks; repeats route-8
+     - 30,348
+     - -0.876 (sign-off, extracted)
+     - -1.396
+     - +0.014 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 46.3%
+   * - route-10
+     - ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on ``2b57d9c`` (column move); stopped in
+       detailed routing, stalled at 364 violations
+     - 30,348
+     - -0.143 (global routes, fitted)
+     -
+     - +0.067 (global routes)
+     - 0
+     - 364 (router, stalled)
+     -
+   * - route-11
+     - ``make THREADS=8 route``, then ``make THREADS=8 gds``, from an empty build folder on the flow of ``53f57e5``
+       (spread column move); whole sign-off with ``--record`` and the project's checks beside it
+     - 30,348
+     - +0.130 (sign-off, extracted)
+     - 0.000
+     - -0.026 (fast, sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 46.4%
 
 Records:
 
@@ -139,5 +169,7 @@ Records:
 * ``clock_tree.rst``: the core tree built by script, from 5.24 ns and 1.20 ns to 2.91 ns and 0.37 ns (placement).
 * ``routing.rst``: global-route overflow over the bank column, its cause and the floorplan fix; repair on global routes.
 * ``signoff.rst``: the first routed database, its sign-off run and the project's checks.
+* ``column.rst``: runs ``route-9`` to ``route-11``: the whole ``make signoff`` run, and the read-data AND-OR moved out of
+  the bank column after global placement.
 * ``closure.rst``: runs ``route-4`` to ``route-8``: wire values fitted to extraction, the bank read path, the shift port
   skew, clock gates in test mode, the post-route repair, and the whole ``make signoff`` run.

@@ -9,38 +9,43 @@ signed off at 136.08 MHz at the slow corner.
 <img src="runs/routed.png" width="320" alt="vcs_chip routed">
 
 The design is placed, clock-tree built, routed, repaired on its extracted wires, routed again with no router
-violation and streamed to GDS with seal ring and fill (run `route-8`, commit `7f17431`). It is not signed off:
-setup misses by 0.876 ns at 7 endpoints at the slow corner, on the read-data path across the bank column, and the other
-misses are listed in `signoff/pending` and below. DRC and LVS pass.
+violation and streamed to GDS with seal ring and fill (run `route-11`, on the flow of commit `53f57e5`). It is not
+signed off. Setup is met in every mode at every corner, hold misses by 0.026 ns at one SRAM input at the fast corner,
+and two SRAM inputs are over their slew limit. These misses and the others are listed in `signoff/pending` and below.
+DRC and LVS pass.
+
+Run `route-9` is `make THREADS=8 signoff` from an empty build folder, in one command, on commit `408511c`, the flow
+before the read-data logic was moved out of the bank column (`runs/column.rst`). It repeated run `route-8`'s figures,
+with setup missed by 0.876 ns.
 
 ## Targets and results
 
-Figures from run `route-8` come from `signoff run signoff/vcs_chip.toml --record` and `make own-checks` on its
-results (`runs/closure.rst`).
+Figures from run `route-11` come from its `signoff run signoff/vcs_chip.toml --record` and `make THREADS=4
+own-checks` (`runs/column.rst`). `runs/signoff.csv` holds that run's figures.
 
-| target | limit | measured | run | commit |
+| target | limit | measured | run | flow commit |
 |---|---|---|---|---|
-| departure rate, every connection backlogged | at least 27.2 M cells/s | 27.221 M cells/s | bench `test=workload` (sign-off `bench`) | `route-8`, 7f17431 |
-| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | 30,348 at DEPTH 128 (sign-off `size`) | `route-8` | 7f17431 |
-| utilization, (cells + macros) / core | at most 52% | 46.3% (0.727 + 0.772 mm2 over 3.238 mm2) | `route-8`, `check-floorplan-final` | 7f17431 |
-| die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes) | `route-8` | 7f17431 |
-| setup, every mode, slow corner | no violation | -0.876 ns func, 7 endpoints, TNS -1.396 ns; shift met | `route-8` (sign-off `slack`) | 7f17431 |
-| hold, every mode, every corner | no violation | met (worst +0.014 ns) | `route-8` (sign-off `slack`) | 7f17431 |
-| shift-mode port skew | at most 1.2 ns (locked) | met (sign-off `clocks`, 13 of 13) | `route-8` | 7f17431 |
-| core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.734 ns slow, 1.768 typical, 1.129 fast | `route-8`, `check-clock-figures` | 7f17431 |
-| core clock skew | at most 0.6 ns | 0.465 ns slow, 0.332 typical, 0.203 fast | `route-8`, `check-clock-figures` | 7f17431 |
-| fabric clock insertion from the pad | at most 3.5 ns | 3.306 ns slow, 2.063 typical, 1.336 fast | `route-8`, `check-clock-figures` | 7f17431 |
-| scan | 16 chains, one domain each | 16 chains, 5,365 flops, shift exactly | `route-8`, `check-scan-shift` | 7f17431 |
-| no control output unknown after reset | none | none on the final netlist | `route-8`, `check-fourstate` | 7f17431 |
-| routing | Metal1 to Metal5, no violation | 0 router violations; 1 antenna net (ratio 265, limit 200) | `route-8` (sign-off `antenna`) | 7f17431 |
-| design rules on the final netlist | Liberty limits | 2 SRAM inputs over the slew limit, 1 SRAM output over its load limit | `route-8` (sign-off `electrical`) | 7f17431 |
-| TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `route-8`, `check-tm2-spacing` | 7f17431 |
-| static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `route-8`, `check-vddpll-drop` | 7f17431 |
-| static drop on other supplies | at most 3% (locked) | not measured (sign-off `power` does not build the final netlist) | `route-8` | 7f17431 |
-| idle power over full-load power | at most 15% | 4.42% (idle 1.218 mW, load 27.574 mW, typical corner) | `route-8`, `check-idle-power` | 7f17431 |
-| bench coverage | 90% of lines and branches | 100% lines (717 of 717), 99.64% branches (277 of 278) | `route-8` (sign-off `coverage`) | 7f17431 |
-| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26; `VDDPLL` joins only the PLL pin and its pad (`runs/closure.rst`, Run route-8) | `route-8` | 7f17431 |
-| DRC | clean | pass, 3 of 3 items (4,276 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | `route-8` | 7f17431 |
+| departure rate, every connection backlogged | at least 27.2 M cells/s | 27.221 M cells/s | bench `test=workload` (sign-off `bench`) | `route-11`, 53f57e5 |
+| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | 30,348 at DEPTH 128 (sign-off `size`) | `route-11` | 53f57e5 |
+| utilization, (cells + macros) / core | at most 52% | 46.4% (0.730 + 0.772 mm2 over 3.238 mm2) | `route-11`, `check-floorplan-final` | 53f57e5 |
+| die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes) | `route-11` | 53f57e5 |
+| setup, every mode, every corner | no violation | met (worst +0.130 ns) | `route-11` (sign-off `slack`) | 53f57e5 |
+| hold, every mode, every corner | no violation | -0.026 ns at 1 endpoint (an SRAM input) in both modes at the fast corner | `route-11` (sign-off `slack`) | 53f57e5 |
+| shift-mode port skew | at most 1.2 ns (locked) | met (sign-off `clocks`, 13 of 13) | `route-11` | 53f57e5 |
+| core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.733 ns slow, 1.783 typical, 1.143 fast | `route-11`, `check-clock-figures` | 53f57e5 |
+| core clock skew | at most 0.6 ns | 0.451 ns slow, 0.332 typical, 0.208 fast | `route-11`, `check-clock-figures` | 53f57e5 |
+| fabric clock insertion from the pad | at most 3.5 ns | 3.327 ns slow, 2.077 typical, 1.344 fast | `route-11`, `check-clock-figures` | 53f57e5 |
+| scan | 16 chains, one domain each | 16 chains, 5,365 flops, shift exactly | `route-11`, `check-scan-shift` | 53f57e5 |
+| no control output unknown after reset | none | none on the final netlist | `route-11`, `check-fourstate` | 53f57e5 |
+| routing | Metal1 to Metal5, no violation | 0 router violations, antenna clean | `route-11` (sign-off `antenna`) | 53f57e5 |
+| design rules on the final netlist | Liberty limits | 2 SRAM inputs over the slew limit at the slow corner, one also at the typical corner | `route-11` (sign-off `electrical`) | 53f57e5 |
+| TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `route-11`, `check-tm2-spacing` | 53f57e5 |
+| static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `route-11`, `check-vddpll-drop` | 53f57e5 |
+| static drop on other supplies | at most 3% (locked) | not measured (sign-off `power` does not build the final netlist) | `route-11` | 53f57e5 |
+| idle power over full-load power | at most 15% | 4.43% (idle 1.225 mW, load 27.633 mW, typical corner) | `route-11`, `check-idle-power` | 53f57e5 |
+| bench coverage | 90% of lines and branches | 100% lines (717 of 717), 99.64% branches (277 of 278) | `route-11` (sign-off `coverage`) | 53f57e5 |
+| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (1,716 s); `VDDPLL` joins only the PLL pin and its pad (the merge lines quoted in `runs/closure.rst`, Run route-8, recur in route-11's extraction) | `route-11` | 53f57e5 |
+| DRC | clean | pass, 3 of 3 items (3,454 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | `route-11` | 53f57e5 |
 
 Runs are described in `runs/runs.rst`. Open items are listed in `signoff/pending` and below.
 
@@ -75,15 +80,20 @@ a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed 
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (both
 modes, every corner) and then `make own-checks`, the project's own checks and their self-tests (`doc/verification.rst`,
-section Project checks). It takes hours and runs outside CI; sign-off's decks take most of it (DRC about 80 minutes).
-`runs/signoff.csv` holds the main figures of run `route-8`, written by `signoff run --record`, and sign-off's `record`
-check compares each later run with them.
+section Project checks). It runs outside CI and took 3 hours 14 minutes on 8 threads (run `route-9`), of which the
+second route took 58 minutes and sign-off's DRC 64.
+`runs/signoff.csv` holds the main figures of run `route-11`, written by `signoff run --record`, and sign-off's
+`record` check compares each later run with them (route-9 passed it against route-8's, which the file held then).
+`make RECORD=1 signoff` writes them anew, for a change that moves them. `make column-nets` counts the nets with pins
+in two or more channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names.
 
-Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement, scan
-stitching, design repair, detailed placement), `cts`, `cts-repair` (setup and hold in func, hold in shift),
-`global-route`, `route`, `eco` (repair on the extracted wires in func, hold repair in shift, and a second route:
+Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement,
+the read-data logic moved out of the bank column, scan stitching, design repair, detailed placement), `cts`,
+`cts-repair` (setup and hold in func, hold in shift), `global-route`, `route`, `eco` (critical cells moved out of the
+bank column, repair on the extracted wires in func, hold repair in shift, and a second route: `eco_move`,
 `eco_repair`, `eco_shift_hold`, `eco_route`), `final` (database, DEF, netlists, parasitics) and `gds`. A stage reruns
-when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is pinned, and results repeat at a fixed count.
+when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is pinned, and results repeat
+at a fixed count.
 
 ## Layout of the repository
 
@@ -101,20 +111,24 @@ when the content of its inputs changes. `THREADS` (default 4; the recorded runs 
 
 ## Open items
 
-- Setup: -0.876 ns at 7 endpoints, all from `bank_read_selected` through the read-data AND-OR, six to `departure_code`
-  and one to `arr_write_head[7]` (the link decode); only the worst is beyond -0.23 ns. The SRAMs
-  block Metal1 to Metal4 and Metal5 runs horizontally, so a wire between two channels of the bank column is routed
-  round a bank; the post-route move takes the worst paths' cells out of the column, and the next gates of the same
-  AND-OR bind. The fix lies in placement: keep every cell of that AND-OR but the capture registers out of the
-  channels (`runs/closure.rst`, Next).
-- 2 SRAM inputs over their slew limit and 1 SRAM output over its load limit; 1 net over the antenna rule.
-- Sign-off's `routing` counts the 69 signal ports above Metal5: they are the bond pads' TopMetal2 pins. Listed as a
-  fault of the command (`tool:`); the floorplan check stands in for the routing layers.
+- Hold: -0.026 ns at one endpoint in both modes at the fast corner, from `bank_flip_descriptor` to an SRAM data
+  input, where the SRAM's clock comes 0.31 ns after the register's. A delay cell on that pin, as a scripted ECO on the
+  routed database, is the next step.
+- The current flow has not yet run as one `make signoff` command from an empty build folder. Route-11 made the same
+  results through `make route`, `make gds`, and then sign-off and the project's checks side by side (`runs/column.rst`).
+  Route-9 is such a run, on the flow before the column move.
+- Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
+  because each is joined only to the other there. The move stage after the first route takes them today.
+- 2 SRAM data inputs over their slew limit at the slow corner, one also at the typical corner, on write-data nets.
+  The cause is not traced.
+- Sign-off's `routing` counts the 69 signal ports above Metal5, which are the bond pads' TopMetal2 pins. This is listed
+  as a fault of the command (`tool:`), and the floorplan check stands in for the routing layers.
 - The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`),
   which stops the final gate-level bench, `power` and `ir` (`tool:`). The four-state, scan shift and idle power checks
-  simulate the final netlist with their own set-up and pass; the synthesized netlist passes all 12 gate-level runs.
-- Mutants: 23 of 30 over all modules (85% needed), seven survivors unreachable from the pins (`signoff/pending`).
-- `make signoff` has run from an empty build folder (run `route-7`), but its project checks were stopped with it; the
-  run of record, `route-8`, began from route-7's first route and ran the later stages, sign-off and the project checks
-  as separate commands (`runs/closure.rst`).
+  simulate the final netlist with their own set-up and pass. The synthesized netlist passes all 12 gate-level runs.
+- Mutants: 26 of 30 over all modules are needed (85%). The current bench's lock-edge check catches the inverted PLL
+  reference. With it, route-11's sign-off caught 25, and two runs of the same bench while layout runs loaded the
+  machine caught 24, because the tool's proof that `core_in_reset` unreset changes no pin did not finish in its
+  minute. Route-9 ran the previous bench, which caught 23. Five survivors cannot be reached from the pins
+  (`signoff/pending`).
 - The state word still stores each connection's last stamp, which the revised stamp rule no longer reads.
