@@ -186,6 +186,38 @@ $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_DEF) &: $(BUILD)/stamps/final.md5
 $(FINAL_GDS): $(BUILD)/stamps/gds.md5
 	$(call STEP,gds,env GDS_ODB=$(FINAL_ODB) GDS_OUT=$@ $(PYTHON) flow/gds.py)
 
+# HAND-OFF VIEWS
+# Written from the final results into one folder; none is committed. A view that is missing or empty fails the target.
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := $(FINAL_GDS) $(FINAL_NETLIST) $(BUILD)/final_pg.v $(PLL_LEF) $(wildcard views/clkmul_pll*.lib) views/clkmul_pll.v
+VIEWS_INPUTS := flow/views.tcl flow/setup.tcl $(FINAL_ODB) $(VIEW_FILES) $(SDC_FUNC) $(SDC_SHIFT) \
+  $(foreach corner,$(CORNERS),$(FINAL_SPEF_DIR)/$(corner).spef)
+INPUTS_views = $(VIEWS_INPUTS)
+$(BUILD)/stamps/views.md5: $(FINAL_ODB) $(FINAL_GDS)
+VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF_DIR=$(FINAL_SPEF_DIR) SDC_FUNC=$(SDC_FUNC)
+
+$(VIEWS_DIR)/MANIFEST: $(BUILD)/stamps/views.md5
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call STEP,views_abstract,env VIEW_STEP=abstract VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_sdc_func,env VIEW_STEP=sdc_func VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_sdc_shift,env VIEW_STEP=sdc_shift VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_lib_slow_1p08V_125C,env VIEW_STEP=lib_slow_1p08V_125C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_lib_typ_1p20V_25C,env VIEW_STEP=lib_typ_1p20V_25C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_lib_fast_1p32V_m40C,env VIEW_STEP=lib_fast_1p32V_m40C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/vcs_chip.gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/vcs_chip.v
+	cp $(BUILD)/final_pg.v $(VIEWS_DIR)/vcs_chip_pg.v
+	for corner in $(CORNERS); do cp $(FINAL_SPEF_DIR)/$$corner.spef $(VIEWS_DIR)/vcs_chip_$$corner.spef; done
+	cp $(PLL_LEF) $(wildcard views/clkmul_pll*.lib) views/clkmul_pll.v $(VIEWS_DIR)/
+	rm -f $(VIEWS_DIR)/vcs_chip_func_views.sdc
+	cd $(VIEWS_DIR) && for view in vcs_chip.gds vcs_chip.lef vcs_chip.v vcs_chip_pg.v vcs_chip_pads.csv vcs_chip_pads.rst \
+	  vcs_chip_func.sdc vcs_chip_shift.sdc $(foreach corner,$(CORNERS),vcs_chip_$(corner).lib vcs_chip_$(corner).spef) \
+	  clkmul_pll.lef clkmul_pll.v $(notdir $(wildcard views/clkmul_pll*.lib)); do \
+	  test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; \
+	done
+	cd $(VIEWS_DIR) && md5sum $$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "views: $$(wc -l < $(VIEWS_DIR)/MANIFEST) files in $(VIEWS_DIR)"
+
 # REPORTS
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/stamps/timing_place.md5
 	@rm -f $@
@@ -197,7 +229,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -211,6 +243,7 @@ route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco_final.odb
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
+views: $(VIEWS_DIR)/MANIFEST
 
 # The stream must refuse a DEF with a via that no LEF defines, and one with a cell that has no layout.
 gds-selftest: $(BUILD)/detail_place.odb
@@ -294,6 +327,7 @@ own-checks:
 # RECORD=1 renews runs/signoff.csv from this run, for a change that moves the main figures.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) views || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
