@@ -229,7 +229,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -298,6 +298,13 @@ sram-slew:
 	@for corner in slow_1p08V_125C typ_1p20V_25C; do \
 	  SLEW_CORNER=$$corner SLEW_ODB=$(FINAL_ODB) SLEW_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
 	    $(OPENROAD) flow/sram_slew.tcl 2>&1 | grep -E "^worst slew|^A_|Error"; \
+	done
+
+# The core clock's root gate at every corner: its arrivals, its own delay and the sinks behind it, on the final database.
+root-gate:
+	@for corner in $(CORNERS); do \
+	  GATE_CORNER=$$corner GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
+	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^root gate|Error|FLOW ERROR"; \
 	done
 
 picture: $(BUILD)/detail_place.odb

@@ -128,7 +128,8 @@ proc extract_corners {dir} {
   write_spef $dir/typ.spef
   adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $dir/slow.spef
-  set down [expr {0.88 / 1.12}]
-  adjust_rc -res_factor 1.0 -cc_factor $down -gndc_factor $down
+
+  # Each adjust_rc scales the extracted values, not the last adjustment, so the fast factor is given as is.
+  adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
   write_spef $dir/fast.spef
 }
