@@ -204,6 +204,7 @@ $(VIEWS_DIR)/MANIFEST: $(BUILD)/stamps/views.md5
 	$(call STEP,views_lib_slow_1p08V_125C,env VIEW_STEP=lib_slow_1p08V_125C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 	$(call STEP,views_lib_typ_1p20V_25C,env VIEW_STEP=lib_typ_1p20V_25C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 	$(call STEP,views_lib_fast_1p32V_m40C,env VIEW_STEP=lib_fast_1p32V_m40C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_check,env VIEW_STEP=check $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/vcs_chip.gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/vcs_chip.v
 	cp $(BUILD)/final_pg.v $(VIEWS_DIR)/vcs_chip_pg.v

@@ -84,3 +84,9 @@ puts [format "root gate at %s: %d sinks and %d tree cells behind it, mean insert
   $corner $count $tree_cells [expr {$total / $count}] $latest]
 puts [format "root gate at %s: gate delay %.1f%% of the latest insertion and %.1f%% of the 3.0 ns limit" \
   $corner [expr {100.0 * $delay / $latest}] [expr {100.0 * $delay / 3.0}]]
+
+# REFERENCE CLOCK AT THE PLL
+# The board's edge as the SDC drives the port, through the input pad and the buffer after it.
+set ref_pin [get_pins u_pll/REF_CLK]
+puts [format "reference clock at %s: transition %.3f ns rise, %.3f ns fall at u_pll/REF_CLK (limit 0.4 ns)" $corner \
+  [get_property $ref_pin slew_max_rise] [get_property $ref_pin slew_max_fall]]

@@ -177,8 +177,42 @@ if {[regexp {^lib_(.+)$} $step -> corner]} {
 
   set ::clock_tree_built 1
   read_constraints $view_sdc
-  write_timing_model -library_name vcs_chip_$corner -cell_name vcs_chip $views/vcs_chip_$corner.lib
-  require_file $views/vcs_chip_$corner.lib
+  set liberty $views/vcs_chip_$corner.lib
+  write_timing_model -library_name vcs_chip_$corner -cell_name vcs_chip $liberty
+  require_file $liberty
+
+  # The writer gives the cell the sum of its instances' areas, on a line without a semicolon. The die's area is
+  # what a floorplan of the next level needs.
+  set die [[ord::get_db_block] getDieArea]
+  set die_area [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+  set source [open $liberty]
+  set text [read $source]
+  close $source
+  if {[regsub -all -line {^([ \t]*area[ \t]*:)[ \t]*[0-9.]+[ \t]*;?[ \t]*$} $text "\\1 $die_area ;" text] != 1} {
+    fail "$liberty has no single area line"
+  }
+  set target [open $liberty w]
+  puts -nonewline $target $text
+  close $target
+  exit 0
+}
+
+# READ BACK
+# Every Liberty view and the abstract must read in a fresh session.
+if {$step eq "check"} {
+  foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+    read_liberty $views/vcs_chip_$corner.lib
+    if {[get_lib_cells -quiet vcs_chip_$corner/vcs_chip] eq ""} {
+      fail "vcs_chip_$corner.lib does not read back with cell vcs_chip"
+    }
+  }
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef -library $views/vcs_chip.lef
+  set master [[ord::get_db] findMaster vcs_chip]
+  if {$master eq "NULL" || [llength [$master getMTerms]] != 75} {
+    fail "vcs_chip.lef does not read back with 75 pins"
+  }
+  puts "views read back: three Liberty views and the abstract with [llength [$master getMTerms]] pins"
   exit 0
 }
 
