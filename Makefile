@@ -230,7 +230,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -307,6 +307,13 @@ root-gate:
 	  GATE_CORNER=$$corner GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
 	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^root gate|Error|FLOW ERROR"; \
 	done
+
+# Setup, hold, clock-to-output at 10 pF and clock insertion at the pins, from the chip's Liberty views, as tables for
+# the integration notes.
+pin-timing: $(VIEWS_DIR)/MANIFEST
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) flow/pin_timing.py $(VIEWS_DIR) > $(BUILD)/reports/pin_timing.rst
+	@echo "pin-timing: $(BUILD)/reports/pin_timing.rst"
 
 picture: $(BUILD)/detail_place.odb
 	$(call STEP,picture,env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/detail_place.odb PICTURE=$(abspath $(BUILD))/detail_place.png $(OPENROAD) flow/picture.tcl)
