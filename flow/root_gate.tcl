@@ -88,5 +88,7 @@ puts [format "root gate at %s: gate delay %.1f%% of the latest insertion and %.1
 # REFERENCE CLOCK AT THE PLL
 # The board's edge as the SDC drives the port, through the input pad and the buffer after it.
 set ref_pin [get_pins u_pll/REF_CLK]
-puts [format "reference clock at %s: transition %.3f ns rise, %.3f ns fall at u_pll/REF_CLK (limit 0.4 ns)" $corner \
-  [get_property $ref_pin slew_max_rise] [get_property $ref_pin slew_max_fall]]
+set pad_pin [get_pins u_pad_ref_clk/pad]
+puts [format "reference clock at %s: transition %.3f ns at the pad, %.3f ns rise, %.3f ns fall at u_pll/REF_CLK (limit 0.4 ns)" \
+  $corner [get_property $pad_pin slew_max_rise] [get_property $ref_pin slew_max_rise] [get_property $ref_pin slew_max_fall]]
+
