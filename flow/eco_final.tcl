@@ -102,6 +102,26 @@ foreach pin [sram_inputs] {
   }
 }
 
+# SRAM output load
+# Design repair leaves a net that a macro drives alone, and the SRAM outputs are weak (0.064 pF limit). On run
+# route-13 the second route took bank 3's A_DOUT[34] to 0.069 pF for one flop 250 um away. Every SRAM output above
+# 80% of the limit on the extracted wires of the slow corner gets a buf_4 at its pin, which then drives the loads.
+set sram_load_limit 0.0512
+set output_buffers {}
+foreach cell [get_cells -hierarchical *u_sram] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set load [expr {[$net capacitance [sta::find_scene slow] max] * 1e12}]
+    if {$load > $sram_load_limit} {
+      puts "eco: [get_full_name $pin] load [format %.4f $load] pF"
+      lappend output_buffers [list [get_full_name $pin] [get_full_name $net]]
+    }
+  }
+}
+
 # Setup
 # repair_timing stops on the incremental global route here (GRT-0703), so setup is repaired by sizing. On run
 # route-12 the second route's one miss (-0.100 ns at an SRAM address) ran through four buf_1 that placement repair
@@ -124,10 +144,19 @@ foreach item $buffer {
     -buffer_name sram_slew_$count -net_name sram_slew_${count}_out
   incr count
 }
+set outputs 0
+foreach item $output_buffers {
+  lassign $item pin net
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+    -location [list [microns $x] [microns $y]] -buffer_name sram_load_$outputs -net_name sram_load_${outputs}_out
+  incr outputs
+}
 foreach driver [dict keys $resize] {
   replace_cell [get_cells $driver] sg13g2_buf_4
 }
-puts "eco: [dict size $resize] buffers sized up to buf_4, $count buf_4 inserted beside SRAM input drivers"
+puts "eco: [dict size $resize] buffers sized up to buf_4, $count buf_4 inserted beside SRAM input drivers,\
+  $outputs at SRAM outputs"
 report_worst_slack -max -digits 3
 
 # Design rules before hold, since a delay cell at an SRAM input adds load to the net ahead of it. The hold margin
