@@ -305,7 +305,7 @@ sram-slew:
 root-gate:
 	@for corner in $(CORNERS); do \
 	  GATE_CORNER=$$corner GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
-	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^root gate|Error|FLOW ERROR"; \
+	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^(root gate|reference clock)|Error|FLOW ERROR"; \
 	done
 
 # Setup, hold, clock-to-output at 10 pF and clock insertion at the pins, from the chip's Liberty views, as tables for
