@@ -361,3 +361,44 @@ the run is the second route itself: it takes every wire out, because routing the
 on DRT-1010. That stop came from extraction in the same session, which ``eco_final`` now avoids, and the whole of
 ``eco_final``, with its incremental route of 51 nets, took 16 minutes. An incremental second route of
 ``eco_repair``'s 714 nets is the next thing to try.
+
+Fast-corner capacitance
+-----------------------
+
+The difference left open above is the flow's own fast-corner extraction. ``extract_corners`` wrote the slow SPEF
+after ``adjust_rc -cc_factor 1.12 -gndc_factor 1.12`` and then asked for the fast one with a factor of 0.88/1.12,
+on the assumption that the second call compounds the first. OpenRCX applies each factor to the extracted values, so
+the fast SPEF carried 0.786 of nominal capacitance. Sign-off writes one extraction for every corner and scales it
+with the header (``*C_UNIT 0.88 PF`` at the fast corner).
+
+The net at ``u_bank[4]`` ``A_DIN[11]`` (``net13549``, a buf_4 driving two SRAM data inputs and two buffers), total
+capacitance in pF on route-12's final database, resistance 672.4 ohm in all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - written
+     - effective
+   * - flow, typical
+     - 0.0900
+     - 0.0900
+   * - flow, slow
+     - 0.1008
+     - 0.1008
+   * - flow, fast, before the fix
+     - 0.0707
+     - 0.0707
+   * - flow, fast, after the fix
+     - 0.0792
+     - 0.0792
+   * - sign-off, fast
+     - 0.0900
+     - 0.0792 (C_UNIT 0.88)
+
+Over the first 1,559 nets above 1 fF the flow's fast SPEF averaged 0.7857 of typical and the slow one 1.12. With
+the proc corrected (commit ``fb049c5``), route-12's final database extracted again reads +0.0295 ns of hold at
+``u_bank[4]`` ``A_DIN[11]`` (``flow/sram_hold.tcl``, func), the same as sign-off. The error made the flow's fast-corner
+hold repair in ``eco_repair``, ``eco_shift_hold`` and ``eco_final`` work against wires 10% lighter than sign-off's,
+so it repaired more than was needed, and it made the fast-corner figures of ``check-clock-figures`` and the fast
+hand-off SPEF too light. Run route-13 is the first on the corrected proc (run record Release 1.0).

@@ -170,6 +170,26 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 46.4%
+   * - route-13
+     - ``make THREADS=8 signoff`` from a fresh clone of ``65b4bb8`` with an empty build folder, in one command (fast
+       corner extracted at 0.88 of nominal); sign-off failed ``electrical`` on one SRAM output's load
+     - 30,348
+     - +0.302 (sign-off, extracted)
+     - 0.000
+     - +0.056 (fast, sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 46.4%
+   * - route-14
+     - release 1.0: ``eco_final`` of ``8b93fb5`` (SRAM outputs buffered) on route-13's second route, then ``make
+       THREADS=8 RECORD=1 signoff`` in the same folder; sign-off, views and the project's checks whole
+     - 30,348
+     - +0.302 (sign-off, extracted)
+     - 0.000
+     - +0.056 (fast, sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 46.4%
 
 Records:
 
@@ -185,3 +205,5 @@ Records:
   parasitics and the second route, the last repair stage, and the ``make signoff`` run of the current flow.
 * ``closure.rst``: runs ``route-4`` to ``route-8``: wire values fitted to extraction, the bank read path, the shift port
   skew, clock gates in test mode, the post-route repair, and the whole ``make signoff`` run.
+* ``release.rst``: runs ``route-13`` and ``route-14``: the release run of release 1.0, the SRAM output load that failed
+  route-13, and the figures of route-14.

@@ -8,47 +8,71 @@ signed off at 136.08 MHz at the slow corner.
 
 <img src="runs/routed.png" width="320" alt="vcs_chip routed">
 
-The design is placed, clock-tree built, routed, repaired on its extracted wires, routed again, repaired once more on
-the second route's wires with incremental routing, and streamed to GDS with seal ring and fill (run `route-12`, on
-the flow of commit `a1a40ab`). Sign-off reads SIGNOFF OPEN: setup and hold are met in every mode at every corner
-(worst +0.245 ns and +0.030 ns), design rules, antennas, clocks, DRC and LVS pass, and the five open checks are on
-`signoff/pending`: the mutant score (25 of 30 against 26 needed) and four rows where the command cannot serve this
-design (`tool:`), each with the project's own check that stands in.
+## Release 1.0
 
-Run `route-12` is `make THREADS=8 RECORD=1 signoff` from an empty build folder. It was stopped twice in its last
-repair stage, `eco_final`, and started again with the same command in the same folder, which redid only that stage
-and what follows (`runs/hold.rst`, Run route-12). Run `route-9`, on the flow before the column move, is the one run
-that went through in a single command.
+Release 1.0 is the commit that carries this README. Its figures come from run `route-14`, on the flow of commit
+`8b93fb5`. The chip is not signed off: sign-off reads SIGNOFF OPEN (24 checks passed), with setup and hold met in
+every mode at every corner (worst +0.302 ns and +0.056 ns), and design rules, antennas, clocks, DRC and LVS passing.
+What stays open is on `signoff/pending` and in the table below.
+
+The release run was not one command. Run `route-13` was `make THREADS=8 signoff` from a fresh clone of commit
+`65b4bb8` with an empty build folder, in one command (4 hours 1 minute on 8 threads), and sign-off failed it on one
+pin: bank 3's SRAM output `A_DOUT[34]` drove 69.2 fF against its 64 fF limit after the second route. Commit `8b93fb5`
+adds SRAM outputs to the last repair stage. Run `route-14` redid that stage and the final database in a copy of
+route-13's build folder (`make THREADS=8 final`), and then ran `make THREADS=8 RECORD=1 signoff` on `8b93fb5` there,
+which wrote the GDS, ran sign-off, wrote the views and ran the own checks (18 minutes for the first command and 1 hour
+54 minutes for the second). The earlier stages' inputs are the same in both commits, but no clean run of `8b93fb5` was
+made (`runs/release.rst`). The commits after `8b93fb5` change documents, run records and report targets that `make
+signoff` does not run.
+
+| open check | best figure (run) | cause | own check that stands in |
+|---|---|---|---|
+| `mutants` | 25 of 30 caught, 26 needed (`route-14`) | five survivors that no pin-level test reaches (`signoff/pending`) | none; listed miss |
+| `routing` | 69 ports above Metal5 (`route-14`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
+| `gatesim` | 12 of 13 items; the final netlist does not build (`route-14`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench` (48 of 48 pass), `check-fourstate`, `check-scan-shift` |
+| `power` | not measured (`route-14`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
+| `ir` | not measured (`route-14`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
+
+Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with
+seal ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist
+without and with supply connections, SPEF at each corner, the SDC of each mode as signed off with propagated clocks,
+the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note for the board and
+the package, with the pad list and the pin timing generated from route-14's views. The exit criteria's other items on
+route-14: the floorplan check's keep-out result (no cell in the PLL keep-out and only PLL nets in their corridors,
+`check-floorplan-final`), LVS with `VDDPLL` apart from `VDD` (26 of 26 items, `VDDPLL` and `VSSPLL` joined only to the
+PLL and their pads), and idle over full-load power (4.43%, `check-idle-power`).
 
 ## Targets and results
 
-Figures from run `route-12` come from its `signoff run signoff/vcs_chip.toml --record` and the `make own-checks`
-that `make signoff` runs after it. `runs/signoff.csv` holds that run's figures.
+Every figure is from run `route-14` (flow of commit `8b93fb5`): its `signoff run signoff/vcs_chip.toml --record`, the
+`make own-checks` that `make signoff` runs after it, and the report targets named. `runs/signoff.csv` holds that
+run's main figures.
 
-| target | limit | measured | run | flow commit |
-|---|---|---|---|---|
-| departure rate, every connection backlogged | at least 27.2 M cells/s | 27.221 M cells/s | bench `test=workload` (sign-off `bench`) | `route-12`, a1a40ab |
-| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | 30,348 at DEPTH 128 (sign-off `size`) | `route-12` | a1a40ab |
-| utilization, (cells + macros) / core | at most 52% | 46.4% (0.730 + 0.772 mm2 over 3.238 mm2) | `route-12`, `check-floorplan-final` | a1a40ab |
-| die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes); the locked goal of 6,451,600 um2 is met exactly (sign-off `goals`) | `route-12` | a1a40ab |
-| setup, every mode, every corner | no violation | met (worst +0.245 ns) | `route-12` (sign-off `slack`) | a1a40ab |
-| hold, every mode, every corner | no violation | met (worst +0.030 ns) | `route-12` (sign-off `slack`) | a1a40ab |
-| shift-mode port skew | at most 1.2 ns (locked) | met (sign-off `clocks`, 13 of 13) | `route-12` | a1a40ab |
-| core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.645 ns slow, 1.746 typical, 1.173 fast | `route-12`, `check-clock-figures` | a1a40ab |
-| core clock skew | at most 0.6 ns | 0.386 ns slow, 0.310 typical, 0.229 fast | `route-12`, `check-clock-figures` | a1a40ab |
-| fabric clock insertion from the pad | at most 3.5 ns | 3.320 ns slow, 2.080 typical, 1.364 fast | `route-12`, `check-clock-figures` | a1a40ab |
-| scan | 16 chains, one domain each | 16 chains, 5,365 flops, shift exactly | `route-12`, `check-scan-shift` | a1a40ab |
-| no control output unknown after reset | none | none on the final netlist (`arr_ready`, `dep_valid`, `irq`, `pll_lock`, `spi_miso` known in 900 samples after reset) | `route-12`, `check-fourstate` | a1a40ab |
-| routing | Metal1 to Metal5, no violation | 0 router violations, antenna clean | `route-12` (sign-off `antenna`) | a1a40ab |
-| design rules on the final netlist | Liberty limits | met (sign-off `electrical`); worst SRAM input slew 0.472 ns at the slow corner against 0.595 (`make sram-slew`, `runs/hold.rst`) | `route-12` | a1a40ab |
-| TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `route-12`, `check-tm2-spacing` | a1a40ab |
-| static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `route-12`, `check-vddpll-drop` | a1a40ab |
-| static drop on other supplies | at most 3% (locked) | `VDD` 0.270% (3.24 mV), `VSS` 0.240% (2.88 mV), typical corner, load-window power, fed at the five core supply pad pairs | `route-12`, `check-core-drop` | a1a40ab |
-| bench on the final netlist | 12 runs pass from every power-up state | 48 of 48 pass (12 runs from three random starts and all ones, level-sensitive reset models) | `route-12`, `check-gate-bench` | a1a40ab |
-| idle power over full-load power | at most 15% | 4.43% (idle 1.227 mW, load 27.668 mW, typical corner) | `route-12`, `check-idle-power` | a1a40ab |
-| bench coverage | 90% of lines and branches | 100% lines (717 of 717), 99.64% branches (277 of 278) | `route-12` (sign-off `coverage`) | a1a40ab |
-| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (1,643 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | `route-12` | a1a40ab |
-| DRC | clean | pass, 3 of 3 items (3,307 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | `route-12` | a1a40ab |
+| target | limit | measured | source |
+|---|---|---|---|
+| departure rate, every connection backlogged | at least 27.2 M cells/s | 27.221 M cells/s | bench `test=workload` (sign-off `bench`, `goals`) |
+| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | 30,277 at DEPTH 128 (sign-off `size`) | sign-off |
+| utilization, (cells + macros) / core | at most 52% | 46.4% (0.730 + 0.772 mm2 over 3.238 mm2) | `check-floorplan-final` |
+| die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes); the locked goal of 6,451,600 um2 is met exactly (sign-off `goals`) | sign-off |
+| setup, every mode, every corner | no violation | met (worst +0.302 ns) | sign-off `slack` |
+| hold, every mode, every corner | no violation | met (worst +0.056 ns, bank 4 `A_DIN[7]` at the fast corner) | sign-off `slack`, `make sram-hold` |
+| shift-mode port skew | at most 1.2 ns (locked) | 1.101 ns slow, 0.715 typical, 0.484 fast (sign-off `clocks`, 13 of 13) | sign-off |
+| core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.677 ns slow, 1.767 typical, 1.234 fast | `check-clock-figures` |
+| core clock skew | at most 0.6 ns | 0.417 ns slow, 0.329 typical, 0.268 fast | `check-clock-figures` |
+| fabric clock insertion from the pad | at most 3.5 ns | 3.321 ns slow, 2.075 typical, 1.379 fast | `check-clock-figures` |
+| scan | 16 chains, one domain each | 16 chains, 5,365 flops, shift exactly | `check-scan-shift` |
+| no control output unknown after reset | none | none on the final netlist (`arr_ready`, `dep_valid`, `irq`, `pll_lock`, `spi_miso` known in 900 samples after reset) | `check-fourstate` |
+| routing | Metal1 to Metal5, no violation | 0 router violations, antenna clean | sign-off `antenna` |
+| design rules on the final netlist | Liberty limits | met (sign-off `electrical`); worst SRAM input slew 0.513 ns at the slow corner against 0.595, worst SRAM output load 0.052 pF against 0.064 after buffering | sign-off, `make sram-slew` |
+| TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `check-tm2-spacing` |
+| static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `check-vddpll-drop` |
+| static drop on other supplies | at most 3% (locked) | `VDD` 0.268% (3.22 mV), `VSS` 0.240% (2.88 mV), typical corner, load-window power, fed at the five core supply pad pairs | `check-core-drop` |
+| bench on the final netlist | 12 runs pass from every power-up state | 48 of 48 pass (12 runs from three random starts and all ones, level-sensitive reset models) | `check-gate-bench` |
+| idle power over full-load power | at most 15% | 4.43% (idle 1.225 mW, load 27.654 mW, standard cells, typical corner, final-netlist activity in the workload run: load 440.4 to 521.2 us, idle 565.4 to 587.4 us) | `check-idle-power` |
+| bench coverage | 90% of lines and branches | 100% lines (717 of 717), 99.64% branches (277 of 278) | sign-off `coverage` |
+| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (1,799 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
+| PLL keep-out | no cell and no other net in it | none: only PLL nets, each in its corridor, over 40,716 routed nets | `check-floorplan-final` |
+| DRC | clean | pass, 3 of 3 items (3,856 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
 
 Runs are described in `runs/runs.rst`. Open items are listed in `signoff/pending` and below.
 
@@ -82,23 +106,27 @@ flow from synthesis through detailed placement with the timing report and the fl
 a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (both
-modes, every corner) and then `make own-checks`, the project's own checks and their self-tests (`doc/verification.rst`,
-section Project checks). It runs outside CI. On 8 threads run `route-12` spent 2 hours 5 minutes from
-synthesis to GDS (detailed route 40 minutes, second route 47), 55 minutes in sign-off (its DRC), and 26 minutes in
-the own checks, 3 hours 26 minutes without its two stopped attempts.
-`runs/signoff.csv` holds the main figures of run `route-12`, written by `signoff run --record`, and sign-off's
+modes, every corner), writes the hand-off views (`make views`) and then runs `make own-checks`, the project's own
+checks and their self-tests (`doc/verification.rst`, section Project checks). It runs outside CI. On 8 threads run
+`route-13` spent 2 hours 9 minutes from synthesis to GDS (detailed route 34 minutes, second route 60), and sign-off,
+views and own checks took 1 hour 52 minutes (4 hours 1 minute in all, with route-14's first stage running beside its sign-off) more.
+`runs/signoff.csv` holds the main figures of run `route-14`, written by `signoff run --record`, and sign-off's
 `record` check compares each later run with them. A run with `--record` writes the file instead of comparing, so
-route-12 was not compared by the tool; its changes from route-11 are listed in `runs/hold.rst`.
-`make RECORD=1 signoff` writes them anew, for a change that moves them. `make column-nets` counts the nets with pins
-in two or more channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names.
-`make sram-hold` lists the ten worst hold endpoints at SRAM inputs at the fast corner in both modes, and `make
-sram-slew` the worst slew of each SRAM input class at the slow and typical corners, on the final database.
+route-14 was not compared by the tool; its changes from route-12 are listed in `runs/release.rst`.
+`make RECORD=1 signoff` writes them anew, for a change that moves them.
+
+Reports on the final database, outside `make signoff`: `make sram-hold` lists the ten worst hold endpoints at SRAM
+inputs at the fast corner in both modes, `make sram-slew` the worst slew of each SRAM input class at the slow and
+typical corners, `make root-gate` the core clock root gate's arrivals, delay and sinks and the reference clock's
+transition at the PLL at every corner, and `make pin-timing` the pin timing tables of `doc/integration.rst` from the
+chip's Liberty views. `make column-nets` counts the nets with pins in two or more channels of the bank column, on
+the global-route database or the one that `COLUMN_ODB` names.
 
 Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement,
 the read-data logic moved out of the bank column, scan stitching, design repair, detailed placement), `cts`,
 `cts-repair` (setup and hold in func, hold in shift), `global-route`, `route`, `eco` (critical cells moved out of the
 bank column, repair on the extracted wires in func, hold repair in shift, a second route, and a last repair of SRAM
-input slew, design rules and hold on the second route's extracted wires with incremental routing: `eco_move`,
+input slew, SRAM output load, design rules and hold on the second route's extracted wires with incremental routing: `eco_move`,
 `eco_repair`, `eco_shift_hold`, `eco_route`, `eco_final`), `final` (database, DEF, netlists, parasitics) and `gds`. A stage reruns
 when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is pinned, and results repeat
 at a fixed count.
@@ -113,29 +141,29 @@ at a fixed count.
   repair, routing and GDS scripts.
 - `checks/`: the project's own checks, each a Make fragment with its self-test; their bad inputs are in `tests/cases/`.
 - `signoff/`: the sign-off configuration, the specification's limits (unchanged) and the pending list.
-- `doc/`: the specification (`plan.rst`), the pins and registers (`interface.rst`), the design review and the
-  verification note.
+- `doc/`: the specification (`plan.rst`), the pins and registers (`interface.rst`), the design review, the
+  verification note and the integration note (`integration.rst`).
 - `runs/`: the run table and the records of runs that decided something.
 
 ## Open items
 
-- Mutants: 26 of 30 over all modules are needed (85%). Route-12's sign-off caught 25, as route-11's did. Five
-  survivors cannot be reached from the pins (`signoff/pending`), and no better test for them was found. Runs of the
-  same bench while layout runs loaded the machine caught 24, because the tool's proof that `core_in_reset` unreset
-  changes no pin did not finish in its minute; route-12's mutants ran beside its own DRC and LVS.
+- Mutants: 26 of 30 over all modules are needed (85%). Route-14's sign-off caught 25, as route-11's and route-12's
+  did. Five survivors cannot be reached from the pins (`signoff/pending`), and no better test for them was found.
+  Runs of the same bench while layout runs loaded the machine caught 24 (route-13, and CI beside it), because the
+  tool's proof that `core_in_reset` unreset changes no pin did not finish in its minute.
 - Sign-off's `routing` counts the 69 signal ports above Metal5, which are the bond pads' TopMetal2 pins. This is listed
   as a fault of the command (`tool:`), and the floorplan check stands in for the routing layers.
 - The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`),
-  which stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d). Own checks stand in:
-  `check-gate-bench` runs the 12 bench runs on the final netlist in Verilator from three random power-up states and
-  all ones (48 of 48 pass on route-12), with the project's own level-sensitive reset models, because Verilator applies
-  a reset from the Liberty view's models only on its edge (with those, 12 of 48 passed on route-11).
-  `check-idle-power` gives the idle over full-load ratio, and `check-core-drop` solves the core supplies' static drop
-  with its load-window activity. No own check holds the absolute power to a limit.
-- Run route-12 was started again twice in its last stage (`runs/hold.rst`). The current flow has not gone through
-  `make signoff` in one command; route-9 did, on the flow before the column move.
-- Hold at `u_bank[4]` `A_DIN[11]` reads +0.0073 ns on the flow's final parasitics and +0.0295 ns on sign-off's
-  (sign-off's worst), although both now scale their corners alike. The difference was not traced.
+  which stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, retried alone on route-12's
+  database with the same result). Own checks stand in: `check-gate-bench` runs the 12 bench runs on the final
+  netlist in Verilator from three random power-up states and all ones (48 of 48 pass on route-14), with the project's
+  own level-sensitive reset models, because Verilator applies a reset from the Liberty view's models only on its
+  edge (with those, 12 of 48 passed on route-11). `check-idle-power` gives the idle over full-load ratio, and
+  `check-core-drop` solves the core supplies' static drop with its load-window activity. No own check holds the
+  absolute power to a limit.
+- The release figures come from two commands, not one: route-13 failed on one SRAM output's load, and route-14
+  continued in a copy of its build folder from the last repair stage (`runs/release.rst`). No run of the released
+  flow has gone from a clean checkout to sign-off in one command.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
 - Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
