@@ -190,6 +190,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 46.4%
+   * - trial-keep-wires
+     - ``eco_final`` (trial, 6 threads): route-13's first route, the ECO stages with their extraction in sessions of
+       their own, and a second route that keeps the untouched nets' wires (``flow/trial_second_route.sh``); no sign-off
+     - 30,348
+     - +0.199 (flow, extracted)
+     - 0.000
+     - +0.060 (fast, flow)
+     - 0
+     - 0 router violations
+     - 46.4%
 
 Records:
 
@@ -207,3 +217,6 @@ Records:
   skew, clock gates in test mode, the post-route repair, and the whole ``make signoff`` run.
 * ``release.rst``: runs ``route-13`` and ``route-14``: the release run of release 1.0, the SRAM output load that failed
   route-13, and the figures of route-14.
+* ``second_route.rst``: run ``trial-keep-wires``: a second route that keeps the first route's wires, its two failed
+  forms (DRT-1010 on wires extracted in the writing session, and guides across the SRAMs from the incremental global
+  route), and its times and figures against route-14.
