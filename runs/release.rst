@@ -1,5 +1,5 @@
-Release 1.0: runs route-13 and route-14
-=======================================
+Release 1.0: runs route-13 to route-15
+======================================
 
 Run route-13
 ------------
@@ -174,3 +174,85 @@ views 72 s, own checks about 45 minutes (beside route-13's own checks for the fi
 
 Not run or not checked: no clean run of ``8b93fb5`` in one command; the lock check of route-13 (N/A outside the
 project's parent folder); the five open sign-off items as listed in the README.
+
+Run route-15
+------------
+
+``make THREADS=8 signoff`` from an empty build folder on a clean checkout of commit ``4573e0d`` (flow of ``8b93fb5``),
+placed in the project's parent folder so that ``lock`` compares the locked files, in one command. It started at 06:55
+and ended at 11:10 on 2026-12-26 (15,321 s, exit 0). Beside it ran the tool-row retry below (its first four minutes, 4
+threads), the first runs of the trial of ``runs/second_route.rst`` during its layout stages (6 threads, 07:00 to
+08:48), and the trial's driver during its own checks (6 threads, from 10:20). Its sign-off, mutants included, ran with
+no other layout run on the machine. Stage times (the route-13 column is route-14's folder, whose stages up to the
+second route are route-13's and whose last stages are route-14's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - route-13 and route-14
+     - route-15
+   * - synthesis to global route and its repair
+     - 744 s
+     - 788 s
+   * - detailed route
+     - 2,046 s
+     - 2,105 s
+   * - ``eco_move``, ``eco_repair``, ``eco_shift_hold``
+     - 182 s
+     - 181 s
+   * - ``eco_route`` (second route)
+     - 3,617 s
+     - 3,744 s
+   * - ``eco_final`` and its extraction
+     - 1,044 s and 31 s
+     - 994 s and 33 s
+   * - ``final`` and ``gds``
+     - 29 s and 75 s
+     - 29 s and 78 s
+   * - sign-off
+     - about 66 minutes (DRC 3,856 s, LVS 1,799 s)
+     - 72 minutes (DRC 4,313 s, LVS 2,057 s)
+   * - views, own checks
+     - 72 s, about 45 minutes
+     - 82 s, 49 minutes
+
+Every stage's log equals that of route-13's or route-14's folder line for line apart from paths, dates and times, and
+``eco_final`` printed route-14's figures (setup -0.279 ns on the second route's wires, 15 buffers sized up, 13 beside
+SRAM input drivers, 3 at SRAM outputs, 61 nets routed again, then +0.302 ns and +0.056 ns). The final database, DEF,
+netlist and GDS are byte for byte route-14's, and the views differ from route-14's only in the SPEF date lines. The
+layout picture made from route-15's final database equals ``runs/routed.png``.
+
+Sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 150 s
+   PASS  slack        42 of 42 items passed, 154 s
+   OPEN  power        0 of 1 items passed, 170 s
+   OPEN  ir           0 of 1 items passed, 170 s
+   OPEN  gatesim      12 of 13 items passed, 228 s
+   OPEN  mutants      1 of 2 items passed, 459 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   OPEN  routing      5 of 6 items passed, 504 s
+   PASS  lvs          26 of 26 items passed, 2057 s
+   PASS  drc          3 of 3 items passed, 4313 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN vcs_chip (not signed off): 25 passed; open: mutants, gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the run's main figures with route-14's in ``runs/signoff.csv``, and they are equal: setup
++0.301545 ns, hold +0.05583 ns, cell area 731,490 um2, wire length 2,565,190 um. The project's own checks printed
+route-14's lines exactly, self-tests included.
+
+Mutants caught 24 where route-14 caught 25. The difference is mutant 24, ``core_in_reset`` unreset, which changes only
+an SRAM's pins while idle: route-14's sign-off set it aside and drew another, and route-15's left it a survivor, its
+sequential proof (``dprove`` under a 20 s CPU limit) having ended with no result. A run of mutants alone on the same
+sources with the machine otherwise running only route-15's DRC also read 24; one with ``patience = 12`` in a scratch
+copy of the configuration read 24 as well, with the same 20 s limit on each proof, so the configuration's patience
+does not reach it.
+
+The tool rows were retried alone on route-14's database before route-15 (``signoff run --only
+gatesim,power,ir,routing``, signoff 1.6d) and failed as before: ``Wire inputs its own output, creating circular logic
+(wire x=x)`` at the analog supply pads' model, and 69 ports above Metal5.

@@ -190,6 +190,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 46.4%
+   * - route-15
+     - ``make THREADS=8 signoff`` from an empty build folder on a clean checkout of ``4573e0d`` (flow of ``8b93fb5``),
+       in one command; layout, sign-off and own checks equal route-14's
+     - 30,348
+     - +0.302 (sign-off, extracted)
+     - 0.000
+     - +0.056 (fast, sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 46.4%
    * - trial-keep-wires
      - ``eco_final`` (trial, 6 threads): route-13's first route, the ECO stages with their extraction in sessions of
        their own, and a second route that keeps the untouched nets' wires (``flow/trial_second_route.sh``); no sign-off
@@ -215,8 +225,8 @@ Records:
   parasitics and the second route, the last repair stage, and the ``make signoff`` run of the current flow.
 * ``closure.rst``: runs ``route-4`` to ``route-8``: wire values fitted to extraction, the bank read path, the shift port
   skew, clock gates in test mode, the post-route repair, and the whole ``make signoff`` run.
-* ``release.rst``: runs ``route-13`` and ``route-14``: the release run of release 1.0, the SRAM output load that failed
-  route-13, and the figures of route-14.
+* ``release.rst``: runs ``route-13`` to ``route-15``: the release runs of release 1.0, the SRAM output load that failed
+  route-13, the figures of route-14, and route-15, the one-command run that repeated them.
 * ``second_route.rst``: run ``trial-keep-wires``: a second route that keeps the first route's wires, its two failed
   forms (DRT-1010 on wires extracted in the writing session, and guides across the SRAMs from the incremental global
   route), and its times and figures against route-14.

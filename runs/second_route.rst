@@ -50,7 +50,7 @@ above it. The guides were not written out, so whether the incremental global rou
 router left its guides was not looked at.
 
 Third attempt: plain global route, untouched wires kept
-------------------------------------------------------
+-------------------------------------------------------
 
 With a plain ``global_route`` after the touched wires were taken out (the settings of ``eco_route``), the global
 router routed only the nets without wires (the trial counted 1,174; the global route's length was 400,543 um, no net

@@ -10,43 +10,44 @@ signed off at 136.08 MHz at the slow corner.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its figures come from run `route-14`, on the flow of commit
-`8b93fb5`. The chip is not signed off: sign-off reads SIGNOFF OPEN (24 checks passed), with setup and hold met in
-every mode at every corner (worst +0.302 ns and +0.056 ns), and design rules, antennas, clocks, DRC and LVS passing.
-What stays open is on `signoff/pending` and in the table below.
+Release 1.0 is the commit that carries this README. Its figures come from run `route-15`: `make THREADS=8 signoff`
+from an empty build folder on a clean checkout of commit `4573e0d`, in one command (4 hours 15 minutes on 8 threads).
+The chip is not signed off: sign-off reads SIGNOFF OPEN (25 checks passed, `lock` and `record` among them), with setup
+and hold met in every mode at every corner (worst +0.302 ns and +0.056 ns), and design rules, antennas, clocks, DRC
+and LVS passing. What stays open is on `signoff/pending` and in the table below.
 
-The release run was not one command. Run `route-13` was `make THREADS=8 signoff` from a fresh clone of commit
-`65b4bb8` with an empty build folder, in one command (4 hours 1 minute on 8 threads), and sign-off failed it on one
-pin: bank 3's SRAM output `A_DOUT[34]` drove 69.2 fF against its 64 fF limit after the second route. Commit `8b93fb5`
-adds SRAM outputs to the last repair stage. Run `route-14` redid that stage and the final database in a copy of
-route-13's build folder (`make THREADS=8 final`), and then ran `make THREADS=8 RECORD=1 signoff` on `8b93fb5` there,
-which wrote the GDS, ran sign-off, wrote the views and ran the own checks (18 minutes for the first command and 1 hour
-54 minutes for the second). The earlier stages' inputs are the same in both commits, but no clean run of `8b93fb5` was
-made (`runs/release.rst`). The commits after `8b93fb5` change documents, run records and report targets that `make
-signoff` does not run.
+Route-15 repeated run `route-14` exactly: its final DEF, final netlist and GDS are byte for byte route-14's, its
+sign-off figures equal route-14's record in `runs/signoff.csv` (`record`, 19 of 19), and every own check printed
+route-14's figures. Route-14 had reached that layout in two commands: run `route-13` (one `make THREADS=8 signoff`
+from an empty build folder on `65b4bb8`) failed sign-off on one SRAM output's load, commit `8b93fb5` added SRAM
+outputs to the last repair stage, and route-14 redid that stage in a copy of route-13's build folder
+(`runs/release.rst`). The flow of `4573e0d` is that of `8b93fb5`; the commits after `4573e0d` change documents, run
+records, the pending texts and a trial script that `make` does not run.
 
 | open check | best figure (run) | cause | own check that stands in |
 |---|---|---|---|
-| `mutants` | 25 of 30 caught, 26 needed (`route-14`) | five survivors that no pin-level test reaches (`signoff/pending`) | none; listed miss |
-| `routing` | 69 ports above Metal5 (`route-14`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
-| `gatesim` | 12 of 13 items; the final netlist does not build (`route-14`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench` (48 of 48 pass), `check-fourstate`, `check-scan-shift` |
-| `power` | not measured (`route-14`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
-| `ir` | not measured (`route-14`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
+| `mutants` | 25 of 30 caught, 26 needed (`route-14`); 24 in `route-15` | five survivors that no pin-level test reaches, and a sixth (`core_in_reset` unreset) whose proof ended at the tool's CPU limit in route-15 (`signoff/pending`) | none; listed miss |
+| `routing` | 69 ports above Metal5 (`route-15`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
+| `gatesim` | 12 of 13 items; the final netlist does not build (`route-15`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench` (48 of 48 pass), `check-fourstate`, `check-scan-shift` |
+| `power` | not measured (`route-15`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
+| `ir` | not measured (`route-15`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
 
-Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with
-seal ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist
-without and with supply connections, SPEF at each corner, the SDC of each mode as signed off with propagated clocks,
-the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note for the board and
-the package, with the pad list and the pin timing generated from route-14's views. The exit criteria's other items on
-route-14: the floorplan check's keep-out result (no cell in the PLL keep-out and only PLL nets in their corridors,
-`check-floorplan-final`), LVS with `VDDPLL` apart from `VDD` (26 of 26 items, `VDDPLL` and `VSSPLL` joined only to the
-PLL and their pads), and idle over full-load power (4.43%, `check-idle-power`).
+Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with seal
+ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist without
+and with supply connections, SPEF at each corner, the SDC of each mode as signed off with propagated clocks, the pad
+list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note for the board and the package,
+with the pad list and the pin timing generated from route-14's views; route-15's views are the same files but for the
+SPEF date lines. The exit criteria's other items on route-15: the floorplan check's keep-out result (no cell in the PLL
+keep-out and only PLL nets in their corridors, `check-floorplan-final`), LVS with `VDDPLL` apart from `VDD` (26 of 26
+items, `VDDPLL` and `VSSPLL` joined only to the PLL and their pads), and idle over full-load power (4.43%,
+`check-idle-power`).
 
 ## Targets and results
 
-Every figure is from run `route-14` (flow of commit `8b93fb5`): its `signoff run signoff/vcs_chip.toml --record`, the
-`make own-checks` that `make signoff` runs after it, and the report targets named. `runs/signoff.csv` holds that
-run's main figures.
+Every figure is from run `route-15` (one `make THREADS=8 signoff` on commit `4573e0d`): its `signoff run
+signoff/vcs_chip.toml`, the `make own-checks` that `make signoff` runs after it, and, for the report targets named,
+route-14's final database, which route-15's equals. `runs/signoff.csv` holds route-14's main figures, and route-15's
+`record` found its own equal to them.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -70,9 +71,9 @@ run's main figures.
 | bench on the final netlist | 12 runs pass from every power-up state | 48 of 48 pass (12 runs from three random starts and all ones, level-sensitive reset models) | `check-gate-bench` |
 | idle power over full-load power | at most 15% | 4.43% (idle 1.225 mW, load 27.654 mW, standard cells, typical corner, final-netlist activity in the workload run: load 440.4 to 521.2 us, idle 565.4 to 587.4 us) | `check-idle-power` |
 | bench coverage | 90% of lines and branches | 100% lines (717 of 717), 99.64% branches (277 of 278) | sign-off `coverage` |
-| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (1,799 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
+| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (2,057 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
 | PLL keep-out | no cell and no other net in it | none: only PLL nets, each in its corridor, over 40,716 routed nets | `check-floorplan-final` |
-| DRC | clean | pass, 3 of 3 items (3,856 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
+| DRC | clean | pass, 3 of 3 items (4,313 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
 
 Runs are described in `runs/runs.rst`. Open items are listed in `signoff/pending` and below.
 
@@ -108,12 +109,13 @@ a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (both
 modes, every corner), writes the hand-off views (`make views`) and then runs `make own-checks`, the project's own
 checks and their self-tests (`doc/verification.rst`, section Project checks). It runs outside CI. On 8 threads run
-`route-13` spent 2 hours 9 minutes from synthesis to GDS (detailed route 34 minutes, second route 60), and sign-off,
-views and own checks took 1 hour 52 minutes (4 hours 1 minute in all, with route-14's first stage running beside its sign-off) more.
-`runs/signoff.csv` holds the main figures of run `route-14`, written by `signoff run --record`, and sign-off's
-`record` check compares each later run with them. A run with `--record` writes the file instead of comparing, so
-route-14 was not compared by the tool; its changes from route-12 are listed in `runs/release.rst`.
-`make RECORD=1 signoff` writes them anew, for a change that moves them.
+`route-15` took 4 hours 15 minutes: 2 hours 13 minutes from synthesis to GDS (detailed route 35 minutes, second route
+62, last repair 17), 72 minutes of sign-off (DRC 4,313 s beside LVS 2,057 s), 82 s of views and 49 minutes of own
+checks, which ran beside a trial layout run of 6 threads. `runs/second_route.rst` records a second route that keeps
+the first route's wires, which took 32 minutes on 6 threads against the full second route's hour; it is not in the
+flow. `runs/signoff.csv` holds the main figures of run `route-14`, written by `signoff run --record`, and sign-off's
+`record` check compares each later run with them (route-15: 19 of 19 within 2%). `make RECORD=1 signoff` writes them
+anew, for a change that moves them.
 
 Reports on the final database, outside `make signoff`: `make sram-hold` lists the ten worst hold endpoints at SRAM
 inputs at the fast corner in both modes, `make sram-slew` the worst slew of each SRAM input class at the slow and
@@ -148,22 +150,20 @@ at a fixed count.
 ## Open items
 
 - Mutants: 26 of 30 over all modules are needed (85%). Route-14's sign-off caught 25, as route-11's and route-12's
-  did. Five survivors cannot be reached from the pins (`signoff/pending`), and no better test for them was found.
-  Runs of the same bench while layout runs loaded the machine caught 24 (route-13, and CI beside it), because the
-  tool's proof that `core_in_reset` unreset changes no pin did not finish in its minute.
+  did; route-15's caught 24, and so did a run of mutants alone beside only a DRC. Five survivors cannot be reached
+  from the pins (`signoff/pending`), and no better test for them was found. The sixth, `core_in_reset` unreset,
+  changes only an SRAM's pins while idle: route-14's sign-off set it aside, and in route-15 its proof ended at the
+  tool's 20 s CPU limit without a result.
 - Sign-off's `routing` counts the 69 signal ports above Metal5, which are the bond pads' TopMetal2 pins. This is listed
   as a fault of the command (`tool:`), and the floorplan check stands in for the routing layers.
-- The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`),
-  which stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, retried alone on route-12's
-  database with the same result). Own checks stand in: `check-gate-bench` runs the 12 bench runs on the final
-  netlist in Verilator from three random power-up states and all ones (48 of 48 pass on route-14), with the project's
-  own level-sensitive reset models, because Verilator applies a reset from the Liberty view's models only on its
-  edge (with those, 12 of 48 passed on route-11). `check-idle-power` gives the idle over full-load ratio, and
-  `check-core-drop` solves the core supplies' static drop with its load-window activity. No own check holds the
+- The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`), which
+  stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, retried alone on route-12's and route-14's
+  databases with the same result, and the same in route-15). Own checks stand in: `check-gate-bench` runs the 12 bench
+  runs on the final netlist in Verilator from three random power-up states and all ones (48 of 48 pass on route-15),
+  with the project's own level-sensitive reset models, because Verilator applies a reset from the Liberty view's models
+  only on its edge (with those, 12 of 48 passed on route-11). `check-idle-power` gives the idle over full-load ratio,
+  and `check-core-drop` solves the core supplies' static drop with its load-window activity. No own check holds the
   absolute power to a limit.
-- The release figures come from two commands, not one: route-13 failed on one SRAM output's load, and route-14
-  continued in a copy of its build folder from the last repair stage (`runs/release.rst`). No run of the released
-  flow has gone from a clean checkout to sign-off in one command.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
 - Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
