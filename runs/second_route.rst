@@ -13,9 +13,11 @@ What was run
 
 On a build folder holding route-13's ``detail_route.odb`` (from route-14's folder, which copied route-13's), at 6
 threads, on 2026-12-26 while run route-15 (8 threads) routed beside it, so its times are from a machine with 14 of its
-15 cores busy. The steps were run by hand as the driver runs them; the driver itself was written from those commands
-afterwards and has been checked only for its stop on a missing ``detail_route.odb``. No sign-off, DRC or LVS was run
-on the trial's databases.
+15 cores busy. The steps were first run by hand; the driver was written from those commands and then run whole
+(``flow/trial_second_route.sh DIR 6``) on route-15's ``detail_route.odb``, which equals route-13's, beside route-15's
+own checks. Its logs equal the hand-run ones line for line apart from paths and times, and it took 3,561 s (second
+route 2,087 s, ``eco_final`` 1,234 s). The figures below are the hand-run ones. No sign-off, DRC or LVS was run on the
+trial's databases.
 
 First attempt: DRT-1010 on extracted wires
 ------------------------------------------
@@ -54,8 +56,8 @@ Third attempt: plain global route, untouched wires kept
 
 With a plain ``global_route`` after the touched wires were taken out (the settings of ``eco_route``), the global
 router routed only the nets without wires (the trial counted 1,174; the global route's length was 400,543 um, no net
-had more than nine pins, and no overflow was left).
-The untouched nets kept their wires, and the detailed router converged:
+had more than nine pins, and no overflow was left). The untouched nets kept their wires, and the detailed router
+converged:
 
 .. list-table::
    :header-rows: 1
