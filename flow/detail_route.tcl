@@ -11,7 +11,7 @@ detailed_route {*}$route_options
 # ANTENNAS
 # The nets that jumpers left open get diodes on the routed wires. Fill is taken out for them and put back, and the
 # router then mends only what changed.
-remove_fillers
+remove_fill_cells
 if {[repair_antennas -iterations 1 -ratio_margin 10]} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   detailed_route {*}$route_options

@@ -69,7 +69,7 @@ proc snapshot {} {
 lassign [snapshot] cells_before nets_before
 
 # REPAIR
-remove_fillers
+remove_fill_cells
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1

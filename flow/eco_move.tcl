@@ -92,7 +92,7 @@ puts "eco move: $endpoints endpoints within $move_slack ns, [dict size $moved] c
 
 # East of the column, 10 um clear of the SRAMs, at the same height; the legalizer finds the site.
 set east [expr {$col_x1 + [dbu 10]}]
-remove_fillers
+remove_fill_cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {

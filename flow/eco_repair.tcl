@@ -90,7 +90,7 @@ foreach stage {0 1} {
 # estimate had +0.15 (the wires it had touched took detours across the bank column), and the delay cells that hold
 # repair put at the SRAM inputs broke the SRAMs' slew limit (0.765 ns against 0.595), since design repair had run
 # before them. Design repair therefore runs again after hold repair, and hold repair once more after it.
-remove_fillers
+remove_fill_cells
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.25 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.08

@@ -36,7 +36,7 @@ detailed_route {*}$route_options
 # Diodes on the nets that still break the rule, up to three rounds (run route-6 left one net after two), each with
 # the router mending what changed.
 for {set round 1} {$round <= 3} {incr round} {
-  remove_fillers
+  remove_fill_cells
   set repaired [repair_antennas -iterations 1 -ratio_margin 10]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   if {!$repaired} break

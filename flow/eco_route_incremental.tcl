@@ -49,7 +49,7 @@ read_kit_liberty
 source $snapshot_file
 set block [ord::get_db_block]
 
-remove_fillers
+remove_fill_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.2
@@ -103,7 +103,7 @@ set route_options [list -output_drc $build/reports/eco_route_drc.rpt -droute_end
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route {*}$route_options
 for {set round 1} {$round <= 3} {incr round} {
-  remove_fillers
+  remove_fill_cells
   set repaired [repair_antennas -iterations 1 -ratio_margin 10]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   if {!$repaired} break

@@ -133,3 +133,18 @@ proc extract_corners {dir} {
   adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
   write_spef $dir/fast.spef
 }
+
+# The kit's LEF gives the decap cells the filler class, so remove_fillers would take them out with the fill. Only
+# the plain fill cells are removed here, and the decap cells stay where the decap stage locked them.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc remove_fill_cells {} {
+  global fill_masters
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed fill cells removed"
+}
