@@ -17,6 +17,7 @@ SYNTH_INPUTS := flow/synth.tcl flow/synth_map.v design.json $(wildcard rtl/*.sv)
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= flow/constraints/vcs_chip_func.sdc
 SDC_SHIFT ?= flow/constraints/vcs_chip_shift.sdc
+SDC_CAPTURE ?= flow/constraints/vcs_chip_capture.sdc
 PLL_LEF ?= views/clkmul_pll.lef
 PLL_LIB ?= views/clkmul_pll_slow_1p08V_125C.lib
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
@@ -33,22 +34,26 @@ FINAL_SPEF_DIR := $(BUILD)/spef
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/check_constraints.tcl $(FLOW_COMMON) $(NETLIST) $(PLL_LEF) $(PLL_LIB) $(SDC_FUNC) $(SDC_SHIFT)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/check_constraints.tcl $(FLOW_COMMON) $(NETLIST) $(PLL_LEF) $(PLL_LIB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb $(PLL_LIB) $(SDC_FUNC)
-SCAN_INPUTS := flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/global_place.odb
+SPARES_INPUTS := flow/spares.tcl $(FLOW_COMMON) $(BUILD)/global_place.odb
+SCAN_INPUTS := flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/spares.odb
 RESIZE_INPUTS := flow/resize.tcl $(FLOW_COMMON) $(BUILD)/scan.odb $(PLL_LIB) $(SDC_FUNC)
 DETAIL_PLACE_INPUTS := flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/resize.odb
 CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb $(PLL_LIB) $(SDC_FUNC)
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(PLL_LIB) $(SDC_FUNC)
 SHIFT_HOLD_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts_func.odb $(PLL_LIB) $(SDC_SHIFT)
+CAPTURE_HOLD_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts_shift.odb $(PLL_LIB) $(SDC_CAPTURE)
 ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/cts_repair.odb $(PLL_LIB) $(SDC_FUNC)
-GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/route_repair.odb $(PLL_LIB) $(SDC_FUNC)
+DECAP_INPUTS := flow/decap.tcl $(FLOW_COMMON) $(BUILD)/route_repair.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/decap.odb $(PLL_LIB) $(SDC_FUNC)
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/global_route.odb
-ECO_MOVE_INPUTS := flow/eco_move.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
-ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_move.odb $(PLL_LIB) $(SDC_FUNC)
-ECO_SHIFT_HOLD_INPUTS := flow/eco_shift_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_repair.odb $(PLL_LIB) $(SDC_SHIFT)
-ECO_ROUTE_INPUTS := flow/eco_route.tcl $(FLOW_COMMON) $(BUILD)/eco_shift_hold.odb
+ECO_MOVE_INPUTS := flow/eco_move.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
+ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_move.odb $(PLL_LIB) $(SDC_FUNC)
+ECO_SHIFT_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_repair.odb $(PLL_LIB) $(SDC_SHIFT)
+ECO_CAPTURE_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_shift_hold.odb $(PLL_LIB) $(SDC_CAPTURE)
+ECO_ROUTE_INPUTS := flow/eco_route.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb
 ECO_FINAL_INPUTS := flow/eco_final.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_route.odb $(PLL_LIB) $(SDC_FUNC)
 FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco_final.odb
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -58,7 +63,7 @@ TRIAL_CTS_INPUTS := flow/trial_cts.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb 
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the inputs' checksums
 # and settings, and is rewritten only when they differ, so its date moves only with the content.
-STAMP_SETTINGS = THREADS=$(THREADS) NETLIST=$(NETLIST) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+STAMP_SETTINGS = THREADS=$(THREADS) NETLIST=$(NETLIST) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SDC_CAPTURE=$(SDC_CAPTURE)
 
 $(BUILD)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
@@ -70,18 +75,22 @@ SETTINGS_synth = $(SYNTH_ENV)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_pdn = $(PDN_INPUTS)
 INPUTS_global_place = $(GLOBAL_PLACE_INPUTS)
+INPUTS_spares = $(SPARES_INPUTS)
 INPUTS_scan = $(SCAN_INPUTS)
 INPUTS_resize = $(RESIZE_INPUTS)
 INPUTS_detail_place = $(DETAIL_PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_cts_repair = $(CTS_REPAIR_INPUTS)
 INPUTS_shift_hold = $(SHIFT_HOLD_INPUTS)
+INPUTS_capture_hold = $(CAPTURE_HOLD_INPUTS)
 INPUTS_route_repair = $(ROUTE_REPAIR_INPUTS)
+INPUTS_decap = $(DECAP_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_detail_route = $(DETAIL_ROUTE_INPUTS)
 INPUTS_eco_move = $(ECO_MOVE_INPUTS)
 INPUTS_eco_repair = $(ECO_REPAIR_INPUTS)
 INPUTS_eco_shift_hold = $(ECO_SHIFT_HOLD_INPUTS)
+INPUTS_eco_capture_hold = $(ECO_CAPTURE_HOLD_INPUTS)
 INPUTS_eco_route = $(ECO_ROUTE_INPUTS)
 INPUTS_eco_final = $(ECO_FINAL_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
@@ -91,19 +100,23 @@ INPUTS_trial_cts = $(TRIAL_CTS_INPUTS)
 
 $(BUILD)/stamps/pdn.md5: $(BUILD)/floorplan.odb
 $(BUILD)/stamps/global_place.md5: $(BUILD)/pdn.odb
-$(BUILD)/stamps/scan.md5: $(BUILD)/global_place.odb
+$(BUILD)/stamps/spares.md5: $(BUILD)/global_place.odb
+$(BUILD)/stamps/scan.md5: $(BUILD)/spares.odb
 $(BUILD)/stamps/resize.md5: $(BUILD)/scan.odb
 $(BUILD)/stamps/detail_place.md5: $(BUILD)/resize.odb
 $(BUILD)/stamps/timing_place.md5 $(BUILD)/stamps/trial_cts.md5 $(BUILD)/stamps/cts.md5: $(BUILD)/detail_place.odb
 $(BUILD)/stamps/cts_repair.md5: $(BUILD)/cts.odb
 $(BUILD)/stamps/shift_hold.md5: $(BUILD)/cts_func.odb
+$(BUILD)/stamps/capture_hold.md5: $(BUILD)/cts_shift.odb
 $(BUILD)/stamps/route_repair.md5: $(BUILD)/cts_repair.odb
-$(BUILD)/stamps/global_route.md5: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/decap.md5: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/global_route.md5: $(BUILD)/decap.odb
 $(BUILD)/stamps/detail_route.md5: $(BUILD)/global_route.odb
 $(BUILD)/stamps/eco_move.md5: $(BUILD)/detail_route.odb
 $(BUILD)/stamps/eco_repair.md5: $(BUILD)/eco_move.odb
 $(BUILD)/stamps/eco_shift_hold.md5: $(BUILD)/eco_repair.odb
-$(BUILD)/stamps/eco_route.md5: $(BUILD)/eco_shift_hold.odb
+$(BUILD)/stamps/eco_capture_hold.md5: $(BUILD)/eco_shift_hold.odb
+$(BUILD)/stamps/eco_route.md5: $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb
 $(BUILD)/stamps/eco_final.md5: $(BUILD)/eco_route.odb
 $(BUILD)/stamps/final.md5: $(BUILD)/eco_final.odb
 $(BUILD)/stamps/gds.md5: $(FINAL_ODB)
@@ -126,12 +139,17 @@ $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.md5
 	$(call STEP,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	$(call STEP,constraints_func,env SDC=$(SDC_FUNC) $(OPENROAD) flow/check_constraints.tcl)
 	$(call STEP,constraints_shift,env SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_constraints.tcl)
+	$(call STEP,constraints_capture,env SDC=$(SDC_CAPTURE) $(OPENROAD) flow/check_constraints.tcl)
 
 $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 	$(call STEP,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.md5
 	$(call STEP,global_place,env SDC=$(SDC_FUNC) $(OPENROAD) flow/global_place.tcl)
+
+# Spare groups go in ahead of scan stitching, so that their flops join the chains.
+$(BUILD)/spares.odb: $(BUILD)/stamps/spares.md5
+	$(call STEP,spares,$(OPENROAD) flow/spares.tcl)
 
 $(BUILD)/scan.odb: $(BUILD)/stamps/scan.md5
 	$(call STEP,scan,$(OPENROAD) flow/scan_stitch.tcl)
@@ -146,13 +164,20 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts.md5
 	$(call STEP,cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/cts_func.odb: $(BUILD)/stamps/cts_repair.md5
-	$(call STEP,cts_repair,env SDC=$(SDC_FUNC) REPAIR_SETUP=1 REPAIR_INPUT=$(BUILD)/cts.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
+	$(call STEP,cts_repair,env SDC=$(SDC_FUNC) REPAIR_SETUP=1 REPAIR_DESIGN=1 REPAIR_INPUT=$(BUILD)/cts.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
 
-$(BUILD)/cts_repair.odb: $(BUILD)/stamps/shift_hold.md5
-	$(call STEP,shift_hold,env SDC=$(SDC_SHIFT) REPAIR_SETUP=0 REPAIR_INPUT=$(BUILD)/cts_func.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
+$(BUILD)/cts_shift.odb: $(BUILD)/stamps/shift_hold.md5
+	$(call STEP,shift_hold,env SDC=$(SDC_SHIFT) REPAIR_SETUP=0 REPAIR_DESIGN=0 REPAIR_INPUT=$(BUILD)/cts_func.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/cts_repair.odb: $(BUILD)/stamps/capture_hold.md5
+	$(call STEP,capture_hold,env SDC=$(SDC_CAPTURE) REPAIR_SETUP=0 REPAIR_DESIGN=1 REPAIR_INPUT=$(BUILD)/cts_shift.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
 
 $(BUILD)/route_repair.odb: $(BUILD)/stamps/route_repair.md5
 	$(call STEP,route_repair,env SDC=$(SDC_FUNC) $(OPENROAD) flow/route_repair.tcl)
+
+# Decap cells, locked, after the last hold repair that needs their sites and ahead of the only full route.
+$(BUILD)/decap.odb: $(BUILD)/stamps/decap.md5
+	$(call STEP,decap,$(OPENROAD) flow/decap.tcl)
 
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.md5
 	$(call STEP,global_route,env SDC=$(SDC_FUNC) $(OPENROAD) flow/global_route.tcl)
@@ -161,18 +186,25 @@ $(BUILD)/detail_route.odb: $(BUILD)/stamps/detail_route.md5
 	$(call STEP,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Critical logic moved out of the bank column, post-route repair on the extracted wires in the functional mode, hold
-# repair in the shift mode, and the routing of what they changed.
+# repair in the shift and capture modes, and the routing of what they changed. Each extraction runs in a session of
+# its own, so that the databases keep wires that the second route can take as they are.
 $(BUILD)/eco_move.odb: $(BUILD)/stamps/eco_move.md5
+	$(call STEP,eco_move_extract,env EXTRACT_ODB=$(BUILD)/detail_route.odb EXTRACT_DIR=$(BUILD)/eco_move $(OPENROAD) flow/extract.tcl)
 	$(call STEP,eco_move,env SDC=$(SDC_FUNC) $(OPENROAD) flow/eco_move.tcl)
 
 $(BUILD)/eco_repair.odb: $(BUILD)/stamps/eco_repair.md5
+	$(call STEP,eco_repair_extract,env EXTRACT_ODB=$(BUILD)/eco_move.odb EXTRACT_DIR=$(BUILD)/eco $(OPENROAD) flow/extract.tcl)
 	$(call STEP,eco_repair,env SDC=$(SDC_FUNC) $(OPENROAD) flow/eco_repair.tcl)
 
 $(BUILD)/eco_shift_hold.odb: $(BUILD)/stamps/eco_shift_hold.md5
-	$(call STEP,eco_shift_hold,env SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_shift_hold.tcl)
+	$(call STEP,eco_shift_hold,env SDC=$(SDC_SHIFT) HOLD_MODE=shift REPAIR_DESIGN=0 HOLD_INPUT=$(BUILD)/eco_repair.odb HOLD_OUTPUT=$@ $(OPENROAD) flow/eco_hold.tcl)
+
+$(BUILD)/eco_capture_hold.odb: $(BUILD)/stamps/eco_capture_hold.md5
+	$(call STEP,eco_capture_hold,env SDC=$(SDC_CAPTURE) HOLD_MODE=capture REPAIR_DESIGN=1 HOLD_INPUT=$(BUILD)/eco_shift_hold.odb HOLD_OUTPUT=$@ $(OPENROAD) flow/eco_hold.tcl)
 
 $(BUILD)/eco_route.odb: $(BUILD)/stamps/eco_route.md5
-	$(call STEP,eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call STEP,eco_route_snapshot,env ECO_STEP=snapshot $(OPENROAD) flow/eco_route.tcl)
+	$(call STEP,eco_route,env ECO_STEP=route $(OPENROAD) flow/eco_route.tcl)
 
 # Design rule and hold repair on the extracted wires of the second route, and the routing of what it changed.
 $(BUILD)/eco_final.odb: $(BUILD)/stamps/eco_final.md5
@@ -190,7 +222,7 @@ $(FINAL_GDS): $(BUILD)/stamps/gds.md5
 # Written from the final results into one folder; none is committed. A view that is missing or empty fails the target.
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES := $(FINAL_GDS) $(FINAL_NETLIST) $(BUILD)/final_pg.v $(PLL_LEF) $(wildcard views/clkmul_pll*.lib) views/clkmul_pll.v
-VIEWS_INPUTS := flow/views.tcl flow/setup.tcl $(FINAL_ODB) $(VIEW_FILES) $(SDC_FUNC) $(SDC_SHIFT) \
+VIEWS_INPUTS := flow/views.tcl flow/setup.tcl $(FINAL_ODB) $(VIEW_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) \
   $(foreach corner,$(CORNERS),$(FINAL_SPEF_DIR)/$(corner).spef)
 INPUTS_views = $(VIEWS_INPUTS)
 $(BUILD)/stamps/views.md5: $(FINAL_ODB) $(FINAL_GDS)
@@ -199,8 +231,9 @@ VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF_DIR=$(FINAL_SPE
 $(VIEWS_DIR)/MANIFEST: $(BUILD)/stamps/views.md5
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call STEP,views_abstract,env VIEW_STEP=abstract VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) $(OPENROAD) flow/views.tcl)
-	$(call STEP,views_sdc_func,env VIEW_STEP=sdc_func VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/views.tcl)
-	$(call STEP,views_sdc_shift,env VIEW_STEP=sdc_shift VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_sdc_func,env VIEW_STEP=sdc_func VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_sdc_shift,env VIEW_STEP=sdc_shift VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/views.tcl)
+	$(call STEP,views_sdc_capture,env VIEW_STEP=sdc_capture VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) SDC_CAPTURE=$(SDC_CAPTURE) $(OPENROAD) flow/views.tcl)
 	$(call STEP,views_lib_slow_1p08V_125C,env VIEW_STEP=lib_slow_1p08V_125C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 	$(call STEP,views_lib_typ_1p20V_25C,env VIEW_STEP=lib_typ_1p20V_25C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 	$(call STEP,views_lib_fast_1p32V_m40C,env VIEW_STEP=lib_fast_1p32V_m40C $(VIEW_ENV) $(OPENROAD) flow/views.tcl)
@@ -212,7 +245,7 @@ $(VIEWS_DIR)/MANIFEST: $(BUILD)/stamps/views.md5
 	cp $(PLL_LEF) $(wildcard views/clkmul_pll*.lib) views/clkmul_pll.v $(VIEWS_DIR)/
 	rm -f $(VIEWS_DIR)/vcs_chip_func_views.sdc
 	cd $(VIEWS_DIR) && for view in vcs_chip.gds vcs_chip.lef vcs_chip.v vcs_chip_pg.v vcs_chip_pads.csv vcs_chip_pads.rst \
-	  vcs_chip_func.sdc vcs_chip_shift.sdc $(foreach corner,$(CORNERS),vcs_chip_$(corner).lib vcs_chip_$(corner).spef) \
+	  vcs_chip_func.sdc vcs_chip_shift.sdc vcs_chip_capture.sdc $(foreach corner,$(CORNERS),vcs_chip_$(corner).lib vcs_chip_$(corner).spef) \
 	  clkmul_pll.lef clkmul_pll.v $(notdir $(wildcard views/clkmul_pll*.lib)); do \
 	  test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; \
 	done

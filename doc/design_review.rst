@@ -170,3 +170,64 @@ Second review
      - ``now`` follows the popped stamp and rises by 16 only with nothing backlogged. Arrivals to an empty connection are
        stamped from ``now`` alone, and the sweep only scrubs.
      - model tests (model/test_vcs_model.py); bench ``test=shares``
+
+Review of the production base layers
+------------------------------------
+
+The plan for release 1.1 (capture mode, spare cells, decap cells and the grid's current density) was reviewed once,
+before design work, against the requirements, the whole plan and release 1.0 as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Decap cells carry the filler class in the kit's LEF, and fill is taken out after the first route and in every ECO
+       stage and then put back as plain fill. Decap cells placed before detailed routing would disappear without a
+       message, and the floorplan check rejected any decap cell.
+     - serious
+     - Decap cells are placed locked after the last hold repair that needs their sites and before the last full route,
+       in part of the free sites only. Every stage removes plain fill cells alone. The floorplan check compares the
+       decap cells with the decap stage's record.
+     - run: decap count of the final database equal to the decap stage's (``check-floorplan-final``); sign-off ``drc``
+   * - P2
+     - A spare flop whose clock pin is tied can be neither used nor tested. The stitcher stops on a flop clocked from a
+       tie cell, a flop added later is on no chain, and a dont-touch flop stops the tree builder.
+     - serious
+     - Spare flops hang on their area's clock below the root gate and below no unit gate, are clustered with the other
+       sinks, and are stitched into their domain's chains with D tied low. Only spare gates are dont-touch.
+     - run: every spare flop on a chain and on its tree (``runs/spares.rst``); ``check-scan-shift``
+   * - P3
+     - No mode timed ``scan_en``: shift holds it at 1 and a capture mode would hold it at 0, so the ``SCE`` setup and
+       hold of every scan flop and inferred clock gate went unchecked. With the core flops clocked about 4 ns after the
+       ``fabric_clk`` pin, a ``scan_en`` change 2 ns after the edge reaches the near ``SCE`` pins first, about 1 ns of
+       hold miss at the slow corner.
+     - serious
+     - Capture holds only ``test_mode``. ``scan_en`` is a timed input with the scan port budget, and its setup and hold
+       are checked and repaired at every corner.
+     - run: sign-off ``slack`` in capture, worst ``SCE`` hold in ``runs/capture.rst``
+   * - P4
+     - Capture keeps two asynchronous paths. The PLL's lock flag is launched by ``clk_ref``, which runs in capture
+       (51.44 ns against 40 ns), and ``rst_n`` reaches every flop directly in test mode, which sign-off's crossings
+       check fails without an entry for that mode.
+     - serious
+     - The lock flag keeps shift's maximum delay and hold exception. ``rst_n`` is timed as a scan input in capture or
+       listed as a crossing of capture with its reason.
+     - run: sign-off ``constrained`` and ``crossings`` in capture
+   * - P5
+     - The RTL's own clock gates take their test enable from ``test_mode``, so they are open in capture, and their
+       enables are neither timed nor tested by scan. Only the inferred gates follow their enables.
+     - minor
+     - Stated in the plan and in the integration note.
+     - document: ``doc/integration.rst``, capture mode
+   * - P6
+     - An own current-density check would measure nothing that could fail: about 23 mA of core current through five
+       pad pairs and 4 mA on ``VDDPLL``, against top-metal limits of about 15 mA per um of strap width.
+     - minor
+     - No check. The specification derives the worst current density against the technology LEF's limits.
+     - document: ``doc/plan.rst``, Power

@@ -6,7 +6,7 @@ wait in per-connection linked lists in eight descriptor banks, and leave for the
 slot of five core cycles. The core runs at 136.08 MHz from a clock-multiplier PLL (a black-box hard macro). What is seen at the
 pins and registers is in doc/interface.rst, and this note covers how the chip is built.
 
-We sign off one flat level, ``vcs_chip``, in two modes: ``func`` and ``shift``.
+We sign off one flat level, ``vcs_chip``, in three modes: ``func``, ``shift`` and ``capture``.
 
 Units
 -----

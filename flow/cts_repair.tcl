@@ -10,11 +10,15 @@ set_flow_dont_use
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup at the slow corner first, then hold at both corners. The shift mode's session repairs hold alone, since its
-# 40 ns period leaves setup far from binding.
+# Setup at the slow corner first, then hold at both corners. The test modes' sessions repair hold alone, since their
+# 40 ns period leaves setup far from binding. Capture also repairs design rules, because scan_en is held constant in
+# the other modes and its buffer tree is timed there alone (309 fF on a 300 fF buf_1 at the slow corner on
+# release 1.0's layout, runs/capture.rst).
 set hold_margin 0.05
-if {$::env(REPAIR_SETUP)} {
+if {$::env(REPAIR_SETUP) || $::env(REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
+}
+if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

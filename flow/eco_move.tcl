@@ -25,7 +25,6 @@ set block [ord::get_db_block]
 # PARASITICS, as in flow/eco_repair.tcl.
 set move_dir $build/eco_move
 estimate_parasitics -placement
-extract_corners $move_dir
 read_spef -corner slow $move_dir/slow.spef
 read_spef -corner fast $move_dir/fast.spef
 report_worst_slack -max -digits 3

@@ -24,11 +24,12 @@ set block [ord::get_db_block]
 set_max_transition 1.2 [current_design]
 
 # PARASITICS
-# The routed wires extracted as in flow/final.tcl. Nets that the repair creates or changes take the placement
+# The routed wires are extracted by flow/extract.tcl in a session of its own ahead of this one. Extraction rewrites
+# wire ends at macro pins in the session's memory, and the second route keeps the wires of this database, which the
+# detailed router then rejects as diagonal (DRT-1010). Nets that the repair creates or changes take the placement
 # estimate.
 set eco_dir $build/eco
 estimate_parasitics -placement
-extract_corners $eco_dir
 read_spef -corner slow $eco_dir/slow.spef
 read_spef -corner fast $eco_dir/fast.spef
 

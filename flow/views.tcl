@@ -141,11 +141,11 @@ if {$step eq "abstract"} {
 }
 
 # CONSTRAINTS AS SIGNED OFF
-if {[regexp {^sdc_(func|shift)$} $step -> mode]} {
+if {[regexp {^sdc_(func|shift|capture)$} $step -> mode]} {
   read_corner_liberty slow_1p08V_125C
   read_db $final_odb
   set ::clock_tree_built 1
-  read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+  read_constraints $::env(SDC_[string toupper $mode])
   write_sdc -no_timestamp $views/vcs_chip_$mode.sdc
   require_file $views/vcs_chip_$mode.sdc
   if {[catch {exec grep -c set_propagated_clock $views/vcs_chip_$mode.sdc}]} {

@@ -1,16 +1,19 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/rc.tcl
 
-# POST-ROUTE HOLD REPAIR IN SHIFT MODE
+# POST-ROUTE HOLD REPAIR IN A TEST MODE
 # flow/eco_repair.tcl repairs the functional mode. Run route-6 left one shift-mode hold miss after it (-0.133 ns at
 # the fast corner, from the scan-in port arr_desc[11] to the SCD pin of a register of the SPI port), which that
-# session cannot see, since the functional constraints hold scan_en at 0. This session reads the shift constraints
-# and repairs hold alone; the 40 ns shift period leaves setup far from binding.
+# session cannot see, since the functional constraints hold scan_en at 0. Capture times the paths between the core,
+# fabric and SPI trees and the scan enable's fan-out, which no other mode checks. One session for each test mode
+# (HOLD_MODE) reads that mode's constraints and repairs hold alone, since the 40 ns scan period leaves setup far from
+# binding.
 #
 # Parasitics: the placement estimate with the flow's fitted layer values (flow/rc.tcl), not extraction, since the
 # previous stage has split and resized nets whose routed wires no longer match their pins. The margin of 0.1 ns
 # allows for the difference.
-read_db $build/eco_repair.odb
+set mode $::env(HOLD_MODE)
+read_db $::env(HOLD_INPUT)
 read_kit_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -21,13 +24,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-puts "== shift mode, before hold repair"
+puts "== $mode mode, before hold repair"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+# Capture times the scan enable's buffer tree, which the other modes hold constant, so its design rules are repaired
+# in that session (REPAIR_DESIGN) ahead of hold.
+if {$::env(REPAIR_DESIGN)} {
+  repair_design -slew_margin 20 -cap_margin 20
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
@@ -50,11 +58,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco shift hold: $changed cells new or resized"
+puts "eco $mode hold: $changed cells new or resized"
 
-puts "== shift mode, after hold repair"
+puts "== $mode mode, after hold repair"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 report_design_area
 
-write_db $build/eco_shift_hold.odb
+write_db $::env(HOLD_OUTPUT)
