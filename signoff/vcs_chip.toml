@@ -28,6 +28,10 @@ sdc = ["flow/constraints/vcs_chip_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/vcs_chip_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/vcs_chip_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -72,6 +76,13 @@ modes = ["func"]
 reason = "rst_n asserts every domain at once and is released through a two-flop synchronizer in each"
 
 [[crossing]]
+scheme = "other"
+from = ["u_pll.LOCK"]
+to = ["pll_lock"]
+modes = ["capture"]
+reason = "in capture the pll_lock pad carries the PLL's lock flag straight from the macro, a level that the tester reads at its own pace while the PLL is bypassed; the SDC bounds the wire by one scan period"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_arrival_port.u_fifo.read_binary[4]", "u_core.u_arrival_port.u_fifo.read_gray", "u_core.u_arrival_port.u_fifo.write_gray", "u_core.u_clock_reset.hold_applied", "u_core.u_clock_reset.hold_request", "u_core.u_departure_port.u_fifo.read_binary[4]", "u_core.u_departure_port.u_fifo.read_gray", "u_core.u_departure_port.u_fifo.write_gray", "u_core.u_spi_port.request_toggle", "u_pll.LOCK"]
 reason = "Gray pointers of both FIFOs (synthesis shares the top bit with the binary count), the fabric hold request and its acknowledgement, the SPI request toggle and the PLL lock, each into a two-flop synchronizer"
@@ -103,4 +114,5 @@ reason = "the core answers a read within a few core cycles of the synchronized r
 scheme = "other"
 from = ["arr_desc"]
 to = ["u_core.u_arrival_port.offered_desc"]
+modes = ["func"]
 reason = "arr_desc is synchronous to fabric_clk with the SDC's input delays; it counts as asynchronous only for its scan-in bound to the chains' SCD pins"
