@@ -17,6 +17,7 @@ SYNTH_INPUTS := flow/synth.tcl flow/synth_map.v design.json $(wildcard rtl/*.sv)
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= flow/constraints/vcs_chip_func.sdc
 SDC_SHIFT ?= flow/constraints/vcs_chip_shift.sdc
+SDC_CAPTURE ?= flow/constraints/vcs_chip_capture.sdc
 PLL_LEF ?= views/clkmul_pll.lef
 PLL_LIB ?= views/clkmul_pll_slow_1p08V_125C.lib
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
@@ -230,7 +231,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate capture-report pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -306,6 +307,14 @@ root-gate:
 	@for corner in $(CORNERS); do \
 	  GATE_CORNER=$$corner GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
 	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^(root gate|reference clock)|Error|FLOW ERROR"; \
+	done
+
+# Capture timing at every corner on the final database: tree insertions from the fabric_clk pin, the worst hold
+# endpoints between the trees and at the scan enables, and the worst setup.
+capture-report:
+	@for corner in $(CORNERS); do \
+	  CAPTURE_CORNER=$$corner CAPTURE_ODB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_CAPTURE) \
+	    $(OPENROAD) flow/capture_report.tcl 2>&1 | grep -E "^(insertion|bypass|hold|setup|scan_en) |Error|FLOW ERROR"; \
 	done
 
 # Setup, hold, clock-to-output at 10 pF and clock insertion at the pins, from the chip's Liberty views, as tables for
