@@ -36,7 +36,8 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/check_constraints.tcl $(FLOW_COMMON) $(NETLIST) $(PLL_LEF) $(PLL_LIB) $(SDC_FUNC) $(SDC_SHIFT)
 PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb $(PLL_LIB) $(SDC_FUNC)
-SCAN_INPUTS := flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/global_place.odb
+SPARES_INPUTS := flow/spares.tcl $(FLOW_COMMON) $(BUILD)/global_place.odb
+SCAN_INPUTS := flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/spares.odb
 RESIZE_INPUTS := flow/resize.tcl $(FLOW_COMMON) $(BUILD)/scan.odb $(PLL_LIB) $(SDC_FUNC)
 DETAIL_PLACE_INPUTS := flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/resize.odb
 CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb $(PLL_LIB) $(SDC_FUNC)
@@ -70,6 +71,7 @@ SETTINGS_synth = $(SYNTH_ENV)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_pdn = $(PDN_INPUTS)
 INPUTS_global_place = $(GLOBAL_PLACE_INPUTS)
+INPUTS_spares = $(SPARES_INPUTS)
 INPUTS_scan = $(SCAN_INPUTS)
 INPUTS_resize = $(RESIZE_INPUTS)
 INPUTS_detail_place = $(DETAIL_PLACE_INPUTS)
@@ -91,7 +93,8 @@ INPUTS_trial_cts = $(TRIAL_CTS_INPUTS)
 
 $(BUILD)/stamps/pdn.md5: $(BUILD)/floorplan.odb
 $(BUILD)/stamps/global_place.md5: $(BUILD)/pdn.odb
-$(BUILD)/stamps/scan.md5: $(BUILD)/global_place.odb
+$(BUILD)/stamps/spares.md5: $(BUILD)/global_place.odb
+$(BUILD)/stamps/scan.md5: $(BUILD)/spares.odb
 $(BUILD)/stamps/resize.md5: $(BUILD)/scan.odb
 $(BUILD)/stamps/detail_place.md5: $(BUILD)/resize.odb
 $(BUILD)/stamps/timing_place.md5 $(BUILD)/stamps/trial_cts.md5 $(BUILD)/stamps/cts.md5: $(BUILD)/detail_place.odb
@@ -132,6 +135,10 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.md5
 	$(call STEP,global_place,env SDC=$(SDC_FUNC) $(OPENROAD) flow/global_place.tcl)
+
+# Spare cell groups on a grid over the rows, wired to their area's clock and kept from repair.
+$(BUILD)/spares.odb: $(BUILD)/stamps/spares.md5
+	$(call STEP,spares,$(OPENROAD) flow/spares.tcl)
 
 $(BUILD)/scan.odb: $(BUILD)/stamps/scan.md5
 	$(call STEP,scan,$(OPENROAD) flow/scan_stitch.tcl)

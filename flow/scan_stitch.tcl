@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/global_place.odb
+read_db $build/spares.odb
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS

@@ -70,3 +70,31 @@ set pll_supply_jog_width 5.0             ;# TopMetal2 no wider than 5 um needs n
 set max_utilization 0.52
 set place_density 0.60
 set timing_driven 1
+
+# SPARE CELLS
+# Every group can rebuild a register bit with enable and clear, a small decoder term and a read-mux term.
+set spare_group_cells {
+  flop0 sg13g2_sdfrbpq_1
+  flop1 sg13g2_sdfrbpq_1
+  nand0 sg13g2_nand2_1
+  nand1 sg13g2_nand2_1
+  nor0 sg13g2_nor2_1
+  nor1 sg13g2_nor2_1
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  buf0 sg13g2_buf_2
+  mux0 sg13g2_mux2_1
+  andor0 sg13g2_a21o_1
+  orand0 sg13g2_o21ai_1
+  xor0 sg13g2_xor2_1
+  tielo sg13g2_tielo
+  tiehi sg13g2_tiehi
+}
+set spare_coarse_pitch 300.0
+set spare_fine_pitch 150.0
+set spare_control_units {u_core.u_spi_port u_core.u_queue_manager u_core.u_departure_port}
+set spare_fine_registers 6              ;# control registers a fine point's square must hold
+set spare_group_width 26.0
+set spare_clearance 20.0                ;# from blockages and macro halos to the group's point
+set spare_domain_radius 150.0
+set spare_domain_min_groups 2
