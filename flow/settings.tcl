@@ -98,3 +98,4 @@ set spare_group_width 26.0
 set spare_clearance 20.0                ;# from blockages and macro halos to the group's point
 set spare_domain_radius 150.0
 set spare_domain_min_groups 2
+set spare_domain_min_share 0.15

@@ -264,8 +264,10 @@ puts "spares: [llength $candidates] grid points, $moved moved and $dropped dropp
 
 # DOMAIN OF EACH POINT
 # A point takes the clock source of most scan flops within the domain radius, or of the nearest flop if none is that
-# close. The SPI flops are outnumbered by core flops of the same unit wherever they sit, so a domain that wins fewer
-# than spare_domain_min_groups points takes those where its own share of the nearby flops is largest.
+# close. The SPI flops are outnumbered by core flops of the same unit wherever they sit, and so are the departure
+# port's fabric flops. A domain that wins fewer than spare_domain_min_groups points therefore takes those where its
+# share of the nearby flops is largest, and a domain that holds spare_domain_min_share of the flops near a point with
+# no group of its own within a coarse pitch takes that point.
 set radius [dbu $spare_domain_radius]
 set domains {core fabric spi}
 set point_index 0
@@ -315,6 +317,26 @@ foreach domain $domains {
     }
     set point_domain([lindex $entry 0]) $domain
     incr won
+  }
+}
+
+for {set index 0} {$index < [llength $points]} {incr index} {
+  lassign [lindex $points $index] x y
+  foreach domain $domains {
+    if {$domain eq $point_domain($index) || $total_votes($index) == 0
+      || double($votes($index,$domain)) / $total_votes($index) < $spare_domain_min_share} {
+      continue
+    }
+    set covered 0
+    for {set other 0} {$other < [llength $points]} {incr other} {
+      lassign [lindex $points $other] ox oy
+      if {$point_domain($other) eq $domain && hypot($ox - $x, $oy - $y) <= $coarse} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      set point_domain($index) $domain
+    }
   }
 }
 
