@@ -237,7 +237,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate spare-reach pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -314,6 +314,16 @@ root-gate:
 	  GATE_CORNER=$$corner GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
 	    $(OPENROAD) flow/root_gate.tcl 2>&1 | grep -E "^(root gate|reference clock)|Error|FLOW ERROR"; \
 	done
+
+# Spare groups in reach of each unit's registers and their distance to the nearest spare flop, on any stage's
+# database (default: the final one).
+SPARE_ODB ?= $(FINAL_ODB)
+SPARE_REPORT ?= $(BUILD)/reports/spare_reach.rst
+spare-reach:
+	@mkdir -p $(BUILD)/reports
+	SPARE_ODB=$(SPARE_ODB) SPARE_REPORT=$(SPARE_REPORT) $(OPENROAD) flow/spare_reach.tcl 2>&1 \
+	  | grep -E "^spare reach|Error|FLOW ERROR"
+	@cat $(SPARE_REPORT)
 
 # Setup, hold, clock-to-output at 10 pF and clock insertion at the pins, from the chip's Liberty views, as tables for
 # the integration notes.
