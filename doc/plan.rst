@@ -351,6 +351,89 @@ Power: core ring and straps on TopMetal1 and TopMetal2 fed by the ten core suppl
 the SRAMs' Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um from a parallel line that runs beside them for over
 50 um. ``VDDPLL`` and ``VSSPLL`` run from their pads to the PLL alone.
 
+Spare cells
+-----------
+
+Spare cell groups are added by the flow after global placement, so that a later functional change can be made in the
+metal layers alone. Each group is a small cluster of cells around one point of a grid, and holds enough to rebuild a
+register bit with its enable and clear, a two-input decoder term and a term of a read mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register bits, or the two stages of a synchronizer
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decoder terms, enables
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity of selects and clears
+   * - ``sg13g2_mux2_1``
+     - 1
+     - hold path of an enabled register, two-way read select
+   * - ``sg13g2_a21o_1`` (AND-OR), ``sg13g2_o21ai_1`` (OR-AND)
+     - 1 each
+     - synchronous clear with enable, a term of a one-hot read mux
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare, parity or toggle
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive for a longer wire
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the group's own constants
+
+A group takes 64.8 um of row, and is laid out in three rows of at most 26 um. Cells are named
+``spare_<group>_<cell>`` (``spare_12_nand0``), the tie nets ``spare_<group>_lo`` and ``spare_<group>_hi`` and the flop
+outputs ``spare_<group>_flop<n>_q``.
+
+Places
+~~~~~~
+
+* A coarse grid of 300 um pitch covers the core, and a fine grid of 150 um, with the same origin, adds points where a
+  150 um square holds at least 6 registers of the SPI port, the queue manager or the departure port. A late change is
+  more likely in this control logic than in the regular sorter array.
+* A group must clear placement blockages and macro halos by 20 um, and rows must run under it. The bank channels count
+  as blocked up to their banks, including the open pin rows and the clock root's part of the lowest channel.
+* A point that fails this moves to the nearest free spot on 10 um rings, up to half its pitch, and is dropped if none is
+  free or it comes within 75 um of a group already laid.
+
+On route-15's placement (run ``spares-1`` in runs/) this gives 48 groups out of 72 candidates, 25 on coarse and 23 on
+fine points. The groups hold 576 logic cells (flops and gates, buffers and ties aside), 1.90% of the 30,277 logic cells
+of synthesis, inside the planned 1% to 3%. Their 11,760 um2 of cells add 0.4% to the core's utilization. Every
+register of the sorter lies within 290 um of a spare flop, and the registers of the other units are 63 to 166 um from
+one on average. The queue manager's capture registers in the bank channels are the farthest, at up to 739 um, because
+no group may go there. ``make spare-reach`` renews these figures on any database.
+
+Clocking and scan
+~~~~~~~~~~~~~~~~~
+
+Spare gates have every input on the group's low tie net and their outputs open. They, their tie cells and the tie nets
+are marked dont_touch, so that repair neither sizes, buffers nor removes them. A change that uses a spare gate must
+clear the mark first.
+
+Spare flops are clocked in the base layers from the tree of their area, with ``D`` low, ``RESET_B`` high and ``Q`` on a
+net of its own. A group's area is the clock domain of most scan flops within 150 um, walked back from their clock pins
+through clock gates as the scan stitcher does. The SPI flops and the departure port's fabric flops are outnumbered by
+core flops wherever they sit, so two rules are added: a domain holds at least two groups, and a domain that owns 15% of
+the flops near a point with no group of its own within 300 um takes that point. The flops then hang on these nets:
+
+* core: the output of the root gate (``u_core.u_clock_reset.u_root_gate``), so they join the register groups of the tree
+  below the tap and never sit behind a unit gate;
+* fabric: the ``fabric_clk`` pad's net, which the tree stage moves below ``clock_fabric_root``;
+* SPI: the output of the SPI clock mux (``u_core.u_clock_reset.u_spi_clock_mux``).
+
+Spare flops are not marked dont_touch, because the tree builder and the stitcher leave a marked cell alone. The
+stitcher takes them like any other scan flop, so they are counted in the chain lengths of their domain and shifted
+through by the scan shift check. In functional mode their ``D`` is constant and their ``Q`` reaches only a scan input,
+so equivalence with the synthesized netlist holds with ``scan_en`` at 0.
+
 Sizes and margins
 -----------------
 
