@@ -147,7 +147,8 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.md5
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.md5
 	$(call STEP,global_place,env SDC=$(SDC_FUNC) $(OPENROAD) flow/global_place.tcl)
 
-# Spare groups go in ahead of scan stitching, so that their flops join the chains.
+# Spare cell groups on a grid over the rows, wired to their area's clock and kept from repair, ahead of scan
+# stitching so that their flops join the chains.
 $(BUILD)/spares.odb: $(BUILD)/stamps/spares.md5
 	$(call STEP,spares,$(OPENROAD) flow/spares.tcl)
 
@@ -263,7 +264,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate capture-report pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate capture-report spare-reach pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -348,6 +349,16 @@ capture-report:
 	  CAPTURE_CORNER=$$corner CAPTURE_ODB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_CAPTURE) \
 	    $(OPENROAD) flow/capture_report.tcl 2>&1 | grep -E "^(insertion|bypass|hold|setup|scan_en) |Error|FLOW ERROR"; \
 	done
+
+# Spare groups in reach of each unit's registers and their distance to the nearest spare flop, on any stage's
+# database (default: the final one).
+SPARE_ODB ?= $(FINAL_ODB)
+SPARE_REPORT ?= $(BUILD)/reports/spare_reach.rst
+spare-reach:
+	@mkdir -p $(BUILD)/reports
+	SPARE_ODB=$(SPARE_ODB) SPARE_REPORT=$(SPARE_REPORT) $(OPENROAD) flow/spare_reach.tcl 2>&1 \
+	  | grep -E "^spare reach|Error|FLOW ERROR"
+	@cat $(SPARE_REPORT)
 
 # Setup, hold, clock-to-output at 10 pF and clock insertion at the pins, from the chip's Liberty views, as tables for
 # the integration notes.
