@@ -424,12 +424,112 @@ Sizes and margins
   DRC reports and ``summary.txt`` there. Joints between a pad and a corner were not studied.
 * Utilization as (cells + macros) / core: macros 0.77 mm2 (eight 256x48, one 256x64, one 256x32 and the 0.0625 mm2 PLL),
   cells about 0.70 mm2 after scan and the tree, about 45% against the limit of 52%.
+  Decap and fill cells are physical-only and stay out of this figure. The floorplan check prints it with them too.
 * Core path: 7.348 ns less 0.25 ns uncertainty and 5% derate leaves 6.74 ns. SRAM read: 5.5 ns plus 5% from ``A_CLK``
   leaves about 1 ns for wire and setup, so the capture flops sit at the pins.
 * Sorter insert in c4: broadcast to ``DEPTH`` entries (about 1.2 ns through a balanced tree), 16-bit wraparound compare
   (about 2 ns), the neighbour's decision and the 4:1 choice (about 1 ns).
 * Core clock insertion: mux 0.2, root gate 0.3, root buffer and trunk 0.5, tap levels 0.5, gate, branch and leaf 1.0 ns,
   about 2.6 ns at the slow corner against 3.0 ns, with up to 0.3 ns of balancing buffers on the early branches.
+
+Power
+-----
+
+The core cells draw 27.654 mW at the typical corner (1.2 V) in the sustained workload's load window, at 136.08 MHz
+(run ``route-15``, ``check-idle-power``). The SRAMs' power is not in that figure. Both the decoupling and the current
+densities below are planned from it.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8``, and ``sg13g2_decap_4`` where the larger one no longer fits) are placed in part of the free
+sites of three regions where switching is densest:
+
+* the sorter array: every 20 um bin that holds at least two cells of ``u_sorter`` (its registers and unit gates)
+* the clock root and trunk: within 20 um of the bypass mux, the root gate, the wake buffer, the root buffer, the trunk
+  buffers and the tap
+* the SRAM data paths: a 20 um strip in front of each SRAM's pin edge (the channels' pin rows and the north side of the
+  state and rate memories), and the bins of every cell on an SRAM pin, which are the capture registers and the read and
+  write logic on the bank column's east side
+
+A bin belongs to the first region that claims it, in the order above. The kit's LEF gives the decap cells the filler
+class, and their Metal1 must be in place before detailed routing. They are therefore placed and locked by their own stage
+after route repair, the last hold repair that needs their sites, and before global routing. Every stage removes only the
+plain fill cells, so the decap cells stay until the end. The floorplan check compares the final database with the decap
+stage's report, cell by cell.
+
+The amount follows from the charge that the core draws in one cycle at full load and from a droop budget:
+
+* Switching charge per core cycle: Q = P / (V f) = 27.654 mW / (1.2 V x 136.08 MHz) = 169.3 pC, a switched capacitance of
+  141 pF.
+* Droop budget: 5% of VDD (60 mV) in the first cycle of a step from idle to full load, which is what the core sees when the
+  root gate opens on an arrival. The slow corner is 10% below nominal, the static drop may take 3% of that (the locked
+  limit), and 2% is left for the board supply.
+* Share of the local decap: 10% of the first cycle's charge (16.9 pC). The pads' current and the intrinsic capacitance of
+  the cells that do not switch in that cycle are taken to supply the rest. This share was not derived from a droop
+  simulation. It is chosen so that the target fits in well under half of the dense regions' free sites.
+* Target: C = 0.1 x 169.3 pC / 60 mV = 282 pF, about 7,950 ``sg13g2_decap_8``.
+
+The cells' capacitance between VDD and VSS was simulated with the kit's models at 1 MHz (``flow/decap_capacitance.sh``
+generates these figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - width
+     - 1.2 V, 25 C, typical
+     - 1.08 V, 125 C, slow
+   * - ``sg13g2_decap_8``
+     - 3.36 um (7 sites)
+     - 35.47 fF
+     - 33.77 fF
+   * - ``sg13g2_decap_4``
+     - 1.92 um (4 sites)
+     - 17.92 fF
+     - 17.07 fF
+
+At the slow corner the target's cells hold 5% less, so the same charge would droop by 63 mV.
+
+The regions are filled to at most 60% (clock) and 50% (SRAM, sorter) of their free sites, which holds 331 pF. The decap
+stage scales these fractions down together until the target is just reached, so that the last repairs after routing still
+find room beside the SRAM pins and the spare groups. On run ``route-15``'s route repair database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free sites
+     - filled
+     - ``decap_8``
+     - ``decap_4``
+     - capacitance
+   * - clock
+     - 4,194
+     - 50.1%
+     - 290
+     - 18
+     - 10.6 pF
+   * - SRAM
+     - 31,640
+     - 41.6%
+     - 1,749
+     - 233
+     - 66.2 pF
+   * - sorter
+     - 98,054
+     - 41.6%
+     - 5,423
+     - 716
+     - 205.2 pF
+   * - total
+     - 133,888
+     - 41.9%
+     - 7,462
+     - 967
+     - 282.0 pF
+
+The 8,429 cells cover 0.102 mm2 of the core.
 
 Size
 ----

@@ -70,3 +70,17 @@ set pll_supply_jog_width 5.0             ;# TopMetal2 no wider than 5 um needs n
 set max_utilization 0.52
 set place_density 0.60
 set timing_driven 1
+
+# DECAP
+# Capacitance between VDD and VSS at 1.2 V typical, from flow/decap_capacitance.sh. The target and the fractions of
+# each region's free sites are derived in the specification under Power.
+set decap_capacitance(sg13g2_decap_8) 35.47   ;# fF
+set decap_capacitance(sg13g2_decap_4) 17.92   ;# fF
+set decap_target 282.0                        ;# pF
+set decap_bin 20.0
+set decap_clock_reach 20.0
+set decap_sram_depth 20.0
+set decap_sorter_cells 2                      ;# sorter cells in a bin that make it part of the sorter region
+set decap_fraction(clock) 0.6
+set decap_fraction(sram) 0.5
+set decap_fraction(sorter) 0.5
