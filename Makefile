@@ -43,7 +43,8 @@ CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb $(PLL_LIB) $
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(PLL_LIB) $(SDC_FUNC)
 SHIFT_HOLD_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts_func.odb $(PLL_LIB) $(SDC_SHIFT)
 ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/cts_repair.odb $(PLL_LIB) $(SDC_FUNC)
-GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/route_repair.odb $(PLL_LIB) $(SDC_FUNC)
+DECAP_INPUTS := flow/decap.tcl $(FLOW_COMMON) $(BUILD)/route_repair.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/decap.odb $(PLL_LIB) $(SDC_FUNC)
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/global_route.odb
 ECO_MOVE_INPUTS := flow/eco_move.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
 ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_move.odb $(PLL_LIB) $(SDC_FUNC)
@@ -77,6 +78,7 @@ INPUTS_cts = $(CTS_INPUTS)
 INPUTS_cts_repair = $(CTS_REPAIR_INPUTS)
 INPUTS_shift_hold = $(SHIFT_HOLD_INPUTS)
 INPUTS_route_repair = $(ROUTE_REPAIR_INPUTS)
+INPUTS_decap = $(DECAP_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_detail_route = $(DETAIL_ROUTE_INPUTS)
 INPUTS_eco_move = $(ECO_MOVE_INPUTS)
@@ -98,7 +100,8 @@ $(BUILD)/stamps/timing_place.md5 $(BUILD)/stamps/trial_cts.md5 $(BUILD)/stamps/c
 $(BUILD)/stamps/cts_repair.md5: $(BUILD)/cts.odb
 $(BUILD)/stamps/shift_hold.md5: $(BUILD)/cts_func.odb
 $(BUILD)/stamps/route_repair.md5: $(BUILD)/cts_repair.odb
-$(BUILD)/stamps/global_route.md5: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/decap.md5: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/global_route.md5: $(BUILD)/decap.odb
 $(BUILD)/stamps/detail_route.md5: $(BUILD)/global_route.odb
 $(BUILD)/stamps/eco_move.md5: $(BUILD)/detail_route.odb
 $(BUILD)/stamps/eco_repair.md5: $(BUILD)/eco_move.odb
@@ -153,6 +156,10 @@ $(BUILD)/cts_repair.odb: $(BUILD)/stamps/shift_hold.md5
 
 $(BUILD)/route_repair.odb: $(BUILD)/stamps/route_repair.md5
 	$(call STEP,route_repair,env SDC=$(SDC_FUNC) $(OPENROAD) flow/route_repair.tcl)
+
+# Decap cells locked into part of the free sites of the dense regions, with the report the floorplan check counts.
+$(BUILD)/decap.odb $(BUILD)/reports/decap.rpt &: $(BUILD)/stamps/decap.md5
+	$(call STEP,decap,$(OPENROAD) flow/decap.tcl)
 
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.md5
 	$(call STEP,global_route,env SDC=$(SDC_FUNC) $(OPENROAD) flow/global_route.tcl)
@@ -230,7 +237,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -239,6 +246,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
 cts-repair: $(BUILD)/cts_repair.odb
+decap: $(BUILD)/decap.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco_final.odb

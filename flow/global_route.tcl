@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/route_repair.odb
+read_db $build/decap.odb
 read_kit_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
