@@ -237,7 +237,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -268,26 +268,43 @@ check-floorplan: $(BUILD)/detail_place.odb
 	CHECK_ODB=$(BUILD)/detail_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log \
 	  | grep -E "^(PASS|FAIL)|floorplan check"
 
-# The same check on the routed database, where the keep-out must also be free of other nets' wiring.
+# The same check on the routed database, where the keep-out must also be free of other nets' wiring, and the decap
+# cells must be those of the decap stage's report.
 check-floorplan-final:
 	@mkdir -p $(BUILD)/logs
 	@test -f $(FINAL_ODB) || { echo "FAIL floorplan check: $(FINAL_ODB) not found"; exit 1; }
-	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
+	CHECK_ODB=$(FINAL_ODB) DECAP_REPORT=$(BUILD)/reports/decap.rpt $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
 	  | grep -E "^(PASS|FAIL)|floorplan check"
 
-# The check must reject a copy of the placed design with a cell in the keep-out, an SRAM turned R90 and a logic
-# wire across the keep-out.
+# The check must reject a copy of the placed design with a cell in the keep-out, an SRAM turned R90, a logic wire
+# across the keep-out and a decap cell ahead of the decap stage.
 check-floorplan-selftest: $(BUILD)/detail_place.odb
 	@mkdir -p $(BUILD)/selftest
 	SOURCE_ODB=$(BUILD)/detail_place.odb BAD_ODB=$(BUILD)/selftest/bad_floorplan.odb \
 	  $(OPENROAD) tests/cases/floorplan_bad_input.tcl > $(BUILD)/selftest/bad_floorplan.log 2>&1
 	if CHECK_ODB=$(BUILD)/selftest/bad_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a bad floorplan"; exit 1; fi
-	for item in "keep-out cells" "keep-out wires" "macro orientation and position"; do \
+	for item in "keep-out cells" "keep-out wires" "macro orientation and position" "decap cells"; do \
 	  grep -q "^FAIL $$item:" $(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no FAIL for $$item"; exit 1; }; \
 	done
 	grep "^FAIL" $(BUILD)/selftest/check.log
 	@echo "check-floorplan-selftest: the bad floorplan was rejected"
+
+# Against the decap stage's report, the check must reject a copy of that stage's database with one decap cell removed
+# and another unlocked.
+check-floorplan-decap-selftest: $(BUILD)/decap.odb
+	@mkdir -p $(BUILD)/selftest
+	SOURCE_ODB=$(BUILD)/decap.odb BAD_ODB=$(BUILD)/selftest/bad_decap.odb \
+	  $(OPENROAD) tests/cases/decap_bad_input.tcl > $(BUILD)/selftest/bad_decap.log 2>&1
+	if CHECK_ODB=$(BUILD)/selftest/bad_decap.odb DECAP_REPORT=$(BUILD)/reports/decap.rpt \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check_decap.log 2>&1; then \
+	  echo "check-floorplan-decap-selftest: the check passed a bad decap placement"; exit 1; fi
+	grep -q "^FAIL decap cells:.*missing" $(BUILD)/selftest/check_decap.log \
+	  || { echo "check-floorplan-decap-selftest: no FAIL for the missing decap cell"; exit 1; }
+	grep -q "^FAIL decap cells:.*not LOCKED" $(BUILD)/selftest/check_decap.log \
+	  || { echo "check-floorplan-decap-selftest: no FAIL for the unlocked decap cell"; exit 1; }
+	grep "^FAIL" $(BUILD)/selftest/check_decap.log
+	@echo "check-floorplan-decap-selftest: the bad decap placement was rejected"
 
 # Nets across the bank column's channels, on any stage's database (default: global route).
 COLUMN_ODB ?= $(BUILD)/global_route.odb
@@ -336,7 +353,7 @@ include $(wildcard checks/*.mk)
 # check-core-drop reads the activity that check-idle-power leaves, so it comes after it.
 OWN_CHECKS := check-floorplan-final check-scan-shift check-fourstate check-clock-figures check-idle-power \
   check-core-drop check-tm2-spacing check-vddpll-drop check-gate-bench
-OWN_SELFTESTS := gds-selftest check-floorplan-selftest check-scan-shift-selftest check-fourstate-selftest \
+OWN_SELFTESTS := gds-selftest check-floorplan-selftest check-floorplan-decap-selftest check-scan-shift-selftest check-fourstate-selftest \
   check-clock-figures-selftest check-idle-power-selftest check-core-drop-selftest check-tm2-spacing-selftest \
   check-vddpll-drop-selftest check-gate-bench-selftest
 

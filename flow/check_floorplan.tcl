@@ -51,21 +51,30 @@ set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # UTILIZATION
+# Decap and fill (the kit's spacer class) are physical-only and stay out of the figure, which is printed with them too.
 set cell_area 0.0
+set spacer_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  switch [$master getType] {
-    CORE { set cell_area [expr {$cell_area + $area}] }
-    BLOCK { set macro_area [expr {$macro_area + $area}] }
+  set type [$master getType]
+  if {$type eq "CORE_SPACER"} {
+    set spacer_area [expr {$spacer_area + $area}]
+  } elseif {[string match CORE* $type]} {
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {$type eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-report utilization [expr {$utilization <= $max_utilization}] [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), limit %.0f%%" \
+set with_spacers [expr {($cell_area + $spacer_area + $macro_area) / $core_area}]
+report utilization [expr {$utilization <= $max_utilization}] [format \
+  "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), limit %.0f%%; %.1f%% with %.3f mm2 of decap and fill" \
   [expr {100 * $utilization}] [expr {$cell_area / $units / $units / 1e6}] [expr {$macro_area / $units / $units / 1e6}] \
-  [expr {$core_area / $units / $units / 1e6}] [expr {100 * $max_utilization}]]
+  [expr {$core_area / $units / $units / 1e6}] [expr {100 * $max_utilization}] [expr {100 * $with_spacers}] \
+  [expr {$spacer_area / $units / $units / 1e6}]]
 
 # PLL KEEP-OUT
 set pll [$block findInst u_pll]
@@ -351,7 +360,7 @@ set stored_level [$block getMaxRoutingLayer]
 report "routing layers" [expr {$top_level == $metal5_level && $stored_level == $metal5_level}] \
   "flow setting $max_routing_layer, database top level $stored_level, Metal5 is level $metal5_level"
 
-# SCAN AND FILL
+# SCAN
 # A scan flop is any flop with scan data and enable pins, so resized scan flops count too.
 set plain {}
 set scan_flops 0
@@ -373,13 +382,72 @@ foreach inst [$block getInsts] {
 report "scan flops" [expr {[llength $plain] == 0 && $scan_flops > 0}] [expr {[llength $plain] ? "not scan: [lrange $plain 0 3]" : \
   "$scan_flops flops, all scan flops; $open_scan_inputs scan inputs open, as allowed until the chains are stitched"}]
 
+# DECAP CELLS
+# A database from the decap stage on holds exactly the cells of that stage's report, each locked where the report puts
+# it, and the report must reach the target. Without a report the database must hold none.
 set decaps {}
 foreach inst [$block getInsts] {
-  if {[string match -nocase *decap* [[$inst getMaster] getName]]} {
-    lappend decaps [$inst getName]
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    dict set decaps [$inst getName] $inst
   }
 }
-report "no decap cells" [expr {[llength $decaps] == 0}] [expr {[llength $decaps] ? "[llength $decaps] decap cells" : "none"}]
+set problems {}
+if {![info exists ::env(DECAP_REPORT)] || $::env(DECAP_REPORT) eq ""} {
+  if {[dict size $decaps]} {
+    lappend problems "[dict size $decaps] decap cells, but no decap report given"
+  }
+  set detail "none, and no decap report given"
+} elseif {![file exists $::env(DECAP_REPORT)]} {
+  lappend problems "report $::env(DECAP_REPORT) not found"
+} else {
+  set planned {}
+  set listed 0
+  set capacitance 0.0
+  set file [open $::env(DECAP_REPORT)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^cell (\S+) (sg13g2_decap_[48]) (-?\d+) (-?\d+) (\S+)$} $line -> name master_name x y orient]} {
+      dict set planned $name [list $master_name $x $y $orient]
+      set capacitance [expr {$capacitance + $decap_capacitance($master_name)}]
+    } elseif {[regexp {^total +\d+ +[\d.]+ +(\d+) +(\d+) } $line -> eights fours]} {
+      set listed [expr {$eights + $fours}]
+    } elseif {$line ne "" && ![regexp {^(target |region |(clock|sram|sorter) +\d)} $line]} {
+      lappend problems "unparsed report line: $line"
+    }
+  }
+  close $file
+  if {[dict size $planned] == 0 || [dict size $planned] != $listed} {
+    lappend problems "report lists [dict size $planned] cells against a total of $listed"
+  }
+  if {$capacitance < $decap_target * 1000.0} {
+    lappend problems [format "report holds %.1f pF, target %.1f pF" [expr {$capacitance / 1000}] $decap_target]
+  }
+  dict for {name entry} $planned {
+    lassign $entry master_name x y orient
+    if {![dict exists $decaps $name]} {
+      lappend problems "$name missing"
+      continue
+    }
+    set inst [dict get $decaps $name]
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master_name || $inst_x != $x || $inst_y != $y || [$inst getOrient] ne $orient} {
+      lappend problems "$name moved or changed"
+    }
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      lappend problems "$name [$inst getPlacementStatus], not LOCKED"
+    }
+  }
+  dict for {name inst} $decaps {
+    if {![dict exists $planned $name]} {
+      lappend problems "$name not in the report"
+    }
+  }
+  set detail [format "%d cells, %.1f pF against the target of %.1f pF, each locked where the decap stage put it" \
+    [dict size $planned] [expr {$capacitance / 1000}] $decap_target]
+}
+if {[llength $problems] > 4} {
+  set problems [concat [lrange $problems 0 3] [list "[expr {[llength $problems] - 4}] more"]]
+}
+report "decap cells" [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems {, }] : $detail}]
 
 # PLL SUPPLY
 set problems {}

@@ -41,4 +41,11 @@ $encoder addPoint [expr {[$pll_box xMax] + 40000}] [expr {[$pll_box yMin] + 1000
 $encoder end
 puts "routed [$net getName] across the keep-out"
 
+# One decap cell in a database from before the decap stage
+set core [$block getCoreArea]
+set decap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_decap_8] bad_decap]
+$decap setLocation [expr {[$core xMax] - 100000}] [expr {[$core yMax] - 100000}]
+$decap setPlacementStatus LOCKED
+puts "added [$decap getName]"
+
 write_db $::env(BAD_ODB)
