@@ -531,6 +531,144 @@ find room beside the SRAM pins and the spare groups. On run ``route-15``'s route
 
 The 8,429 cells cover 0.102 mm2 of the core.
 
+Current density
+~~~~~~~~~~~~~~~
+
+The core draws 27.654 mW / 1.2 V = 23 mA at full load, through five pad pairs, and the PLL 4 mA on ``VDDPLL``. The
+limits are the average DC current densities of the kit's technology LEF. The grid is the one that ``flow/pdn.tcl`` draws
+(widths and pitches under Power grid in ``flow/settings.tcl``), with the via arrays that pdngen made in run
+``route-15``. We take the worst currents as follows:
+
+* Ring, pad connections and straps: the whole core current in the one wire or via array. No real distribution comes near
+  this bound, so its margins are the least that the grid can have.
+* Metal1 rail: a rail is shared by two rows and tapped every 75.6 um at the ``VDD`` straps. Half a segment of both rows,
+  packed at three times the mean current per cell area (23 mA over 0.720 mm2 of cells), draws 27 uA. The strongest clock
+  buffer (``clock_tap_1002``, 53 uA at the typical corner, route-15's final database) is added to it, so 80 uA.
+* Rail via stack: a whole segment of both rows on the same terms, plus that buffer, 108 uA.
+* PLL supply: the 4 mA of the PLL in every wire and array of its route. ``VSSPLL`` is drawn alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer or via
+     - worst current
+     - width or cuts
+     - density
+     - limit
+     - margin
+   * - core ring, TopMetal1
+     - 23 mA
+     - 10 um
+     - 2.3 mA/um
+     - 15 mA/um
+     - 6.5
+   * - core ring, TopMetal2
+     - 23 mA
+     - 10 um
+     - 2.3 mA/um
+     - 16 mA/um
+     - 7.0
+   * - ring to pad ring, TopMetal2
+     - 23 mA
+     - 13.33 um
+     - 1.73 mA/um
+     - 16 mA/um
+     - 9.3
+   * - ring to pad ring, TopVia2
+     - 23 mA
+     - 30 cuts
+     - 0.77 mA/cut
+     - 10 mA/cut
+     - 13
+   * - straps, TopMetal1
+     - 23 mA
+     - 5 um
+     - 4.6 mA/um
+     - 15 mA/um
+     - 3.3
+   * - straps, TopMetal2
+     - 23 mA
+     - 5 um
+     - 4.6 mA/um
+     - 16 mA/um
+     - 3.5
+   * - strap end on the ring, TopVia2
+     - 23 mA
+     - 10 cuts
+     - 2.3 mA/cut
+     - 10 mA/cut
+     - 4.3
+   * - strap crossing, TopVia2
+     - 23 mA
+     - 4 cuts
+     - 5.75 mA/cut
+     - 10 mA/cut
+     - 1.7
+   * - Metal1 rail
+     - 0.080 mA
+     - 0.44 um
+     - 0.18 mA/um
+     - 1 mA/um
+     - 5.5
+   * - rail stack, Via1 to Via4
+     - 0.108 mA
+     - 12 cuts each
+     - 0.009 mA/cut
+     - 0.4 mA/cut
+     - 44
+   * - rail stack, TopVia1
+     - 0.108 mA
+     - 5 cuts
+     - 0.022 mA/cut
+     - 1.4 mA/cut
+     - 65
+   * - PLL supply at the pad, Metal3 to Metal5
+     - 4 mA
+     - 10 um
+     - 0.4 mA/um
+     - 2 mA/um
+     - 5.0
+   * - PLL supply stack, Via3 and Via4
+     - 4 mA
+     - 483 cuts each
+     - 0.0083 mA/cut
+     - 0.4 mA/cut
+     - 48
+   * - PLL supply stack, TopVia1
+     - 4 mA
+     - 120 cuts
+     - 0.033 mA/cut
+     - 1.4 mA/cut
+     - 42
+   * - PLL supply, TopMetal1
+     - 4 mA
+     - 10 um
+     - 0.4 mA/um
+     - 15 mA/um
+     - 37
+   * - PLL supply jog, TopMetal2
+     - 4 mA
+     - 5 um
+     - 0.8 mA/um
+     - 16 mA/um
+     - 20
+   * - PLL supply jog, TopVia2
+     - 4 mA
+     - 10 cuts
+     - 0.4 mA/cut
+     - 10 mA/cut
+     - 25
+   * - PLL supply at the pin, TopVia2
+     - 4 mA
+     - 30 cuts
+     - 0.13 mA/cut
+     - 10 mA/cut
+     - 75
+
+Every figure is within its limit, and the least margin (1.7) belongs to a strap crossing under the whole-current bound.
+The Metal1 rail is the nearest real case, at 5.5. The SRAMs' own current is not in the 23 mA, so their Metal5 stripes
+(3 um, 6 mA each at the limit) are not covered here. No check of the project holds these figures.
+
 Size
 ----
 
