@@ -264,8 +264,10 @@ a bad input and must see it fail. All run from ``make own-checks``, which ``make
        the technology LEF's resistances, against 2% of 1.08 V
      - the via arrays of ``VDDPLL`` cut to one cut
    * - ``check-floorplan-final``
-     - the floorplan check on the routed database, with the PLL keep-out free of other nets' wiring
-     - the placed-database self-test (a cell and a wire in the keep-out, an SRAM turned R90)
+     - the floorplan check on the routed database, with the PLL keep-out free of other nets' wiring, and the decap
+       cells exactly those of the decap stage's report, each locked in its place, at least the planned 282 pF
+     - the placed-database self-test (a cell and a wire in the keep-out, an SRAM turned R90, a decap cell without a
+       report), and a copy of the decap stage's database with one decap cell removed and another unlocked
    * - ``check-gate-bench``
      - the bench's twelve runs in Verilator on the final netlist, with level-sensitive reset models for the reset
        flops, from three random power-up states and from all ones; every run must end with ``BENCH PASS``
