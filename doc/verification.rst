@@ -265,7 +265,7 @@ a bad input and must see it fail. All run from ``make own-checks``, which ``make
      - the via arrays of ``VDDPLL`` cut to one cut
    * - ``check-floorplan-final``
      - the floorplan check on the routed database, with the PLL keep-out free of other nets' wiring, and the decap
-       cells exactly those of the decap stage's report, each locked in its place, at least the planned 282 pF
+       cells exactly those of the decap stage's report, each locked in its place, and the report at the planned target
      - the placed-database self-test (a cell and a wire in the keep-out, an SRAM turned R90, a decap cell without a
        report), and a copy of the decap stage's database with one decap cell removed and another unlocked
    * - ``check-gate-bench``
