@@ -27,16 +27,23 @@ proc claim_box {region x0 y0 x1 y1} {
 
 # Clock root and trunk
 set reach [dbu $decap_clock_reach]
+set root_names {u_core.u_clock_reset.u_core_clock_mux.u_cell u_core.u_clock_reset.u_root_gate.u_cell clock_wake_buffer
+  clock_root_buffer clock_tap}
 set clock_cells {}
+set found {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {$name in {u_core.u_clock_reset.u_core_clock_mux.u_cell u_core.u_clock_reset.u_root_gate.u_cell
-      clock_wake_buffer clock_root_buffer clock_tap} || [string match clock_trunk_* $name]} {
+  if {$name in $root_names} {
+    lappend found $name
+  }
+  if {$name in $root_names || [string match clock_trunk_* $name]} {
     lappend clock_cells $inst
   }
 }
-if {[llength $clock_cells] < 5} {
-  fail "clock root and trunk: only [llength $clock_cells] cells found"
+foreach name $root_names {
+  if {$name ni $found} {
+    fail "clock cell $name not found"
+  }
 }
 foreach inst $clock_cells {
   set box [$inst getBBox]
@@ -173,8 +180,7 @@ foreach run $runs {
 # PLAN
 # Each run is filled from its west end while its region stays under the region's share of the sites seen so far, so
 # that the cells spread over the region and every run keeps its east end free. An sg13g2_decap_4 goes only where an
-# sg13g2_decap_8 no longer fits. The shares are scaled down together
-# until the total just reaches the target.
+# sg13g2_decap_8 no longer fits. The shares are scaled down together until the total just reaches the target.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach master_name {sg13g2_decap_8 sg13g2_decap_4} {
   set master($master_name) [[ord::get_db] findMaster $master_name]
