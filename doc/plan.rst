@@ -507,12 +507,250 @@ Sizes and margins
   DRC reports and ``summary.txt`` there. Joints between a pad and a corner were not studied.
 * Utilization as (cells + macros) / core: macros 0.77 mm2 (eight 256x48, one 256x64, one 256x32 and the 0.0625 mm2 PLL),
   cells about 0.70 mm2 after scan and the tree, about 45% against the limit of 52%.
+  Decap and fill cells are physical-only and stay out of this figure. The floorplan check prints it with them too.
 * Core path: 7.348 ns less 0.25 ns uncertainty and 5% derate leaves 6.74 ns. SRAM read: 5.5 ns plus 5% from ``A_CLK``
   leaves about 1 ns for wire and setup, so the capture flops sit at the pins.
 * Sorter insert in c4: broadcast to ``DEPTH`` entries (about 1.2 ns through a balanced tree), 16-bit wraparound compare
   (about 2 ns), the neighbour's decision and the 4:1 choice (about 1 ns).
 * Core clock insertion: mux 0.2, root gate 0.3, root buffer and trunk 0.5, tap levels 0.5, gate, branch and leaf 1.0 ns,
   about 2.6 ns at the slow corner against 3.0 ns, with up to 0.3 ns of balancing buffers on the early branches.
+
+Power
+-----
+
+The core cells draw 27.654 mW at the typical corner (1.2 V) in the sustained workload's load window, at 136.08 MHz
+(run ``route-15``, ``check-idle-power``). The SRAMs' power is not in that figure. Both the decoupling and the current
+densities below are planned from it.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8``, and ``sg13g2_decap_4`` where the larger one no longer fits) are placed in part of the free
+sites of three regions where switching is densest:
+
+* the sorter array: every 20 um bin that holds at least two cells of ``u_sorter`` (its registers and unit gates)
+* the clock root and trunk: within 20 um of the bypass mux, the root gate, the wake buffer, the root buffer, the trunk
+  buffers and the tap
+* the SRAM data paths: a 20 um strip in front of each SRAM's pin edge (the channels' pin rows and the north side of the
+  state and rate memories), and the bins of every cell on an SRAM pin, which are the capture registers and the read and
+  write logic on the bank column's east side
+
+A bin belongs to the first region that claims it, in the order above. The kit's LEF gives the decap cells the filler
+class, and their Metal1 must be in place before detailed routing. They are therefore placed and locked by their own stage
+after route repair, the last hold repair that needs their sites, and before global routing. Every stage removes only the
+plain fill cells, so the decap cells stay until the end. The floorplan check compares the final database with the decap
+stage's report, cell by cell.
+
+The amount follows from the charge that the core draws in one cycle at full load and from a droop budget:
+
+* Switching charge per core cycle: Q = P / (V f) = 27.654 mW / (1.2 V x 136.08 MHz) = 169.3 pC, a switched capacitance of
+  141 pF.
+* Droop budget: 5% of VDD (60 mV) in the first cycle of a step from idle to full load, which is what the core sees when the
+  root gate opens on an arrival. The slow corner is 10% below nominal, the static drop may take 3% of that (the locked
+  limit), and 2% is left for the board supply.
+* Share of the local decap: 10% of the first cycle's charge (16.9 pC). The pads' current and the intrinsic capacitance of
+  the cells that do not switch in that cycle are taken to supply the rest. This share was not derived from a droop
+  simulation. It is chosen so that the target fits in well under half of the dense regions' free sites.
+* Target: C = 0.1 x 169.3 pC / 60 mV = 282 pF, about 7,950 ``sg13g2_decap_8``.
+
+The cells' capacitance between VDD and VSS was simulated with the kit's models at 1 MHz (``flow/decap_capacitance.sh``
+generates these figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - width
+     - 1.2 V, 25 C, typical
+     - 1.08 V, 125 C, slow
+   * - ``sg13g2_decap_8``
+     - 3.36 um (7 sites)
+     - 35.47 fF
+     - 33.77 fF
+   * - ``sg13g2_decap_4``
+     - 1.92 um (4 sites)
+     - 17.92 fF
+     - 17.07 fF
+
+At the slow corner the target's cells hold 5% less, so the same charge would droop by 63 mV.
+
+The regions are filled to at most 60% (clock) and 50% (SRAM, sorter) of their free sites, which holds 331 pF. The decap
+stage scales these fractions down together until the target is just reached, so that the last repairs after routing still
+find room beside the SRAM pins and the spare groups. On run ``route-15``'s route repair database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free sites
+     - filled
+     - ``decap_8``
+     - ``decap_4``
+     - capacitance
+   * - clock
+     - 4,194
+     - 50.1%
+     - 290
+     - 18
+     - 10.6 pF
+   * - SRAM
+     - 31,640
+     - 41.6%
+     - 1,749
+     - 233
+     - 66.2 pF
+   * - sorter
+     - 98,054
+     - 41.6%
+     - 5,423
+     - 716
+     - 205.2 pF
+   * - total
+     - 133,888
+     - 41.9%
+     - 7,462
+     - 967
+     - 282.0 pF
+
+The 8,429 cells cover 0.102 mm2 of the core.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The core draws 27.654 mW / 1.2 V = 23 mA at full load, through five pad pairs, and the PLL 4 mA on ``VDDPLL``. The
+limits are the average DC current densities of the kit's technology LEF. The grid is the one that ``flow/pdn.tcl`` draws
+(widths and pitches under Power grid in ``flow/settings.tcl``), with the via arrays that pdngen made in run
+``route-15``. We take the worst currents as follows:
+
+* Ring, pad connections and straps: the whole core current in the one wire or via array. No real distribution comes near
+  this bound, so its margins are the least that the grid can have.
+* Metal1 rail: a rail is shared by two rows and tapped every 75.6 um at the ``VDD`` straps. Half a segment of both rows,
+  packed at three times the mean current per cell area (23 mA over 0.720 mm2 of cells), draws 27 uA. The strongest clock
+  buffer (``clock_tap_1002``, 53 uA at the typical corner, route-15's final database) is added to it, so 80 uA.
+* Rail via stack: a whole segment of both rows on the same terms, plus that buffer, 108 uA.
+* PLL supply: the 4 mA of the PLL in every wire and array of its route. ``VSSPLL`` is drawn alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer or via
+     - worst current
+     - width or cuts
+     - density
+     - limit
+     - margin
+   * - core ring, TopMetal1
+     - 23 mA
+     - 10 um
+     - 2.3 mA/um
+     - 15 mA/um
+     - 6.5
+   * - core ring, TopMetal2
+     - 23 mA
+     - 10 um
+     - 2.3 mA/um
+     - 16 mA/um
+     - 7.0
+   * - ring to pad ring, TopMetal2
+     - 23 mA
+     - 13.33 um
+     - 1.73 mA/um
+     - 16 mA/um
+     - 9.3
+   * - ring to pad ring, TopVia2
+     - 23 mA
+     - 30 cuts
+     - 0.77 mA/cut
+     - 10 mA/cut
+     - 13
+   * - straps, TopMetal1
+     - 23 mA
+     - 5 um
+     - 4.6 mA/um
+     - 15 mA/um
+     - 3.3
+   * - straps, TopMetal2
+     - 23 mA
+     - 5 um
+     - 4.6 mA/um
+     - 16 mA/um
+     - 3.5
+   * - strap end on the ring, TopVia2
+     - 23 mA
+     - 10 cuts
+     - 2.3 mA/cut
+     - 10 mA/cut
+     - 4.3
+   * - strap crossing, TopVia2
+     - 23 mA
+     - 4 cuts
+     - 5.75 mA/cut
+     - 10 mA/cut
+     - 1.7
+   * - Metal1 rail
+     - 0.080 mA
+     - 0.44 um
+     - 0.18 mA/um
+     - 1 mA/um
+     - 5.5
+   * - rail stack, Via1 to Via4
+     - 0.108 mA
+     - 12 cuts each
+     - 0.009 mA/cut
+     - 0.4 mA/cut
+     - 44
+   * - rail stack, TopVia1
+     - 0.108 mA
+     - 5 cuts
+     - 0.022 mA/cut
+     - 1.4 mA/cut
+     - 65
+   * - PLL supply at the pad, Metal3 to Metal5
+     - 4 mA
+     - 10 um
+     - 0.4 mA/um
+     - 2 mA/um
+     - 5.0
+   * - PLL supply stack, Via3 and Via4
+     - 4 mA
+     - 483 cuts each
+     - 0.0083 mA/cut
+     - 0.4 mA/cut
+     - 48
+   * - PLL supply stack, TopVia1
+     - 4 mA
+     - 120 cuts
+     - 0.033 mA/cut
+     - 1.4 mA/cut
+     - 42
+   * - PLL supply, TopMetal1
+     - 4 mA
+     - 10 um
+     - 0.4 mA/um
+     - 15 mA/um
+     - 37
+   * - PLL supply jog, TopMetal2
+     - 4 mA
+     - 5 um
+     - 0.8 mA/um
+     - 16 mA/um
+     - 20
+   * - PLL supply jog, TopVia2
+     - 4 mA
+     - 10 cuts
+     - 0.4 mA/cut
+     - 10 mA/cut
+     - 25
+   * - PLL supply at the pin, TopVia2
+     - 4 mA
+     - 30 cuts
+     - 0.13 mA/cut
+     - 10 mA/cut
+     - 75
+
+Every figure is within its limit, and the least margin (1.7) belongs to a strap crossing under the whole-current bound.
+The Metal1 rail is the nearest real case, at 5.5. The SRAMs' own current is not in the 23 mA, so their Metal5 stripes
+(3 um, 6 mA each at the limit) are not covered here. No check of the project holds these figures.
 
 Size
 ----

@@ -99,3 +99,17 @@ set spare_clearance 20.0                ;# from blockages and macro halos to the
 set spare_domain_radius 150.0
 set spare_domain_min_groups 2
 set spare_domain_min_share 0.15
+
+# DECAP
+# Capacitance between VDD and VSS at 1.2 V typical, from flow/decap_capacitance.sh. The target and the fractions of
+# each region's free sites are derived in the specification under Power.
+set decap_capacitance(sg13g2_decap_8) 35.47   ;# fF
+set decap_capacitance(sg13g2_decap_4) 17.92   ;# fF
+set decap_target 282.0                        ;# pF
+set decap_bin 20.0
+set decap_clock_reach 20.0
+set decap_sram_depth 20.0
+set decap_sorter_cells 2                      ;# sorter cells in a bin that make it part of the sorter region
+set decap_fraction(clock) 0.6
+set decap_fraction(sram) 0.5
+set decap_fraction(sorter) 0.5
