@@ -265,7 +265,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report spare-reach pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -367,6 +367,14 @@ capture-report:
 	@for corner in $(CORNERS); do \
 	  CAPTURE_CORNER=$$corner CAPTURE_ODB=$(FINAL_ODB) CAPTURE_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_CAPTURE) \
 	    $(OPENROAD) flow/capture_report.tcl 2>&1 | grep -E "^(insertion|bypass|hold|setup|scan_en) |Error|FLOW ERROR"; \
+	done
+
+# Worst maximum-delay slack of each functional clock crossing and the worst functional setup slack, at every corner,
+# on the final database: the capture hold repair must leave both where they were.
+crossing-report:
+	@for corner in $(CORNERS); do \
+	  CROSSING_CORNER=$$corner CROSSING_ODB=$(FINAL_ODB) CROSSING_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef SDC=$(SDC_FUNC) \
+	    $(OPENROAD) flow/crossing_report.tcl 2>&1 | grep -E "^(crossing|setup) |Error|FLOW ERROR"; \
 	done
 
 # Spare groups in reach of each unit's registers and their distance to the nearest spare flop, on any stage's
