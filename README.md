@@ -121,18 +121,23 @@ Reports on the final database, outside `make signoff`: `make sram-hold` lists th
 inputs at the fast corner in both modes, `make sram-slew` the worst slew of each SRAM input class at the slow and
 typical corners, `make root-gate` the core clock root gate's arrivals, delay and sinks and the reference clock's
 transition at the PLL at every corner, `make spare-reach` the spare groups near each unit and the distance from its
-registers to the nearest spare flop (`SPARE_ODB` names another database), and `make pin-timing` the pin timing tables of
+registers to the nearest spare flop (`SPARE_ODB` names another database), `make capture-report` the tree insertions
+from the `fabric_clk` pin and the worst hold between the trees and at the scan enables in capture, `make
+crossing-report` the worst maximum-delay slack of each functional crossing and the worst functional setup, both at
+every corner, and `make pin-timing` the pin timing tables of
 `doc/integration.rst` from the chip's Liberty views. `make column-nets` counts the nets with pins in two or more
 channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names.
 
-Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement, the
-read-data logic moved out of the bank column, spare cell groups, scan stitching, design repair, detailed placement),
-`cts`, `cts-repair` (setup and hold in func, hold in shift), `global-route`, `route`, `eco` (critical cells moved out of
-the bank column, repair on the extracted wires in func, hold repair in shift, a second route, and a last repair of SRAM
-input slew, SRAM output load, design rules and hold on the second route's extracted wires with incremental routing:
-`eco_move`, `eco_repair`, `eco_shift_hold`, `eco_route`, `eco_final`), `final` (database, DEF, netlists, parasitics) and
-`gds`. A stage reruns when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is pinned,
-and results repeat at a fixed count.
+Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement,
+the read-data logic moved out of the bank column, the spare cell groups, scan stitching, design repair, detailed
+placement), `cts`, `cts-repair` (setup and hold in func, hold in shift, design rules and hold in capture), `decap`
+(decap cells locked into part of the free sites of the dense regions), `global-route`, `route`, `eco` (critical cells
+moved out of the bank column, repair on the extracted wires in func, hold repair in shift and in capture, a second
+route of the nets that these changed with every other wire kept, and a last repair of SRAM input slew, SRAM output
+load, design rules and hold on the second route's extracted wires with incremental routing: `eco_move`, `eco_repair`,
+`eco_shift_hold`, `eco_capture_hold`, `eco_route`, `eco_final`), `final` (database, DEF, netlists, parasitics) and
+`gds`. A stage reruns when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is
+pinned, and results repeat at a fixed count.
 
 ## Layout of the repository
 
