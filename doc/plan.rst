@@ -467,7 +467,7 @@ The amount follows from the charge that the core draws in one cycle at full load
   limit), and 2% is left for the board supply.
 * Share of the local decap: 10% of the first cycle's charge (16.9 pC). The pads' current and the intrinsic capacitance of
   the cells that do not switch in that cycle are taken to supply the rest. This share was not derived from a droop
-  simulation. It is chosen so that the target fits in well under half of the dense regions' free sites.
+  simulation. It is chosen so that the target fits in under half of the dense regions' free sites.
 * Target: C = 0.1 x 169.3 pC / 60 mV = 282 pF, about 7,950 ``sg13g2_decap_8``.
 
 The cells' capacitance between VDD and VSS was simulated with the kit's models at 1 MHz (``flow/decap_capacitance.sh``
@@ -493,7 +493,7 @@ At the slow corner the target's cells hold 5% less, so the same charge would dro
 
 The regions are filled to at most 60% (clock) and 50% (SRAM, sorter) of their free sites, which holds 331 pF. The decap
 stage scales these fractions down together until the target is just reached, so that the last repairs after routing still
-find room beside the SRAM pins and the spare groups. On run ``route-15``'s route repair database:
+find room beside the SRAM pins and the spare groups. On route-15's route repair database (run ``trial-decap``):
 
 .. list-table::
    :header-rows: 1

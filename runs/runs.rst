@@ -210,6 +210,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - 0 router violations
      - 46.4%
+   * - trial-decap
+     - decap stage and global route on route-15's route repair database (trial, 4 threads); the detailed route stopped
+       in its third iteration
+     - 30,348
+     - +0.001 (global route)
+     - 0.000
+     - +0.080 (global route)
+     - 0
+     - not finished
+     - 46.1%
 
 Records:
 
@@ -230,3 +240,5 @@ Records:
 * ``second_route.rst``: run ``trial-keep-wires``: a second route that keeps the first route's wires, its two failed
   forms (DRT-1010 on wires extracted in the writing session, and guides across the SRAMs from the incremental global
   route), and its times and figures against route-14.
+* ``decap.rst``: run ``trial-decap``: the decap stage's cells and report, the floorplan check's decap count and its bad
+  inputs, and global and detailed routing with the cells against route-15.
