@@ -452,7 +452,9 @@ sites of three regions where switching is densest:
   state and rate memories), and the bins of every cell on an SRAM pin, which are the capture registers and the read and
   write logic on the bank column's east side
 
-A bin belongs to the first region that claims it, in the order above. The kit's LEF gives the decap cells the filler
+A bin belongs to the first region that claims it, in the order above. A decap cell abuts its neighbours with no gap,
+since the kit's front-end and Metal1 rules pass with every kit cell abutted to either side of both decap cells (run
+``trial-decap``). The kit's LEF gives the decap cells the filler
 class, and their Metal1 must be in place before detailed routing. They are therefore placed and locked by their own stage
 after route repair, the last hold repair that needs their sites, and before global routing. Every stage removes only the
 plain fill cells, so the decap cells stay until the end. The floorplan check compares the final database with the decap

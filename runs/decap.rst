@@ -48,6 +48,24 @@ removed and another unlocked failed on that item alone:
    FAIL decap cells: decap_sram_0 missing, decap_sorter_8428 PLACED, not LOCKED
    floorplan check: 1 failed
 
+Neighbours of the decap cells
+-----------------------------
+
+The stage puts a decap cell against the cell west of its run with no gap. To see whether the kit's rules want one, the
+study ``tests/cases/decap_abutment.py`` abuts every kit cell (fill aside, 80 cells) to both sides of each decap cell, as
+drawn and mirrored, and runs the kit's DRC with the tables ``metal1``, ``cont``, ``activ``, ``nwell``, ``psd`` and
+``gatpoly`` (17 s). Abutted, the 321 rows have no marker. With a 0.1 um gap between the cells, its bad input, every
+joint is marked:
+
+.. code-block:: text
+
+   321 rows, gap 0.0 um, tables metal1, cont, activ, nwell, psd, gatpoly, 0 markers, 0 at a decap cell's edge
+   321 rows, gap 0.1 um, tables metal1, cont, activ, nwell, psd, gatpoly, 2568 markers, 2568 at a decap cell's edge
+   sg13g2_a21o_1 beside sg13g2_decap_8: Act.b 4, M1.b 4
+
+So the cells need no gap. The study is run from the top of the repository as
+``$PYTHON_EXE tests/cases/decap_abutment.py build/decap_abutment`` (a gap in um may follow).
+
 Global and detailed routing
 ---------------------------
 
@@ -99,6 +117,6 @@ of route-15's, so the cells gave the router no new conflicts that it could not c
 (68 against 46 minutes in iteration 0, 56 against 43 in iteration 1). The trial shared the machine with other runs, so we cannot tell how much of
 that belongs to the decap cells.
 
-Not checked: a finished detailed route and its ``route_drc`` count, the kit's Metal1 rules (M1.b) beside the decap
-cells in a DRC deck, antennas and timing after routing, the room that the ECO stages find near the SRAM pins, and
+Not checked: a finished detailed route and its ``route_drc`` count, the kit's rules on the routed layout (the
+router's Metal1 at pins beside the decap cells), antennas and timing after routing, the room that the ECO stages find near the SRAM pins, and
 ``check-floorplan-final`` on a final database that holds the cells.
