@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Generates the decap cells' capacitance between VDD and VSS that doc/plan.rst and flow/settings.tcl quote.
-# The kit's models and cell netlists are read in place, and the decks go into the folder given as the first argument.
+# Generates the decap cells' capacitance between VDD and VSS that the specification (section Power) and the DECAP
+# settings quote. The kit's models and cell netlists are read in place, and the decks go into the folder given as the
+# first argument.
 set -euo pipefail
 
 out=${1:-build/decap_capacitance}
