@@ -535,7 +535,9 @@ sites of three regions where switching is densest:
   state and rate memories), and the bins of every cell on an SRAM pin, which are the capture registers and the read and
   write logic on the bank column's east side
 
-A bin belongs to the first region that claims it, in the order above. The kit's LEF gives the decap cells the filler
+A bin belongs to the first region that claims it, in the order above. A decap cell abuts its neighbours with no gap,
+since the kit's front-end and Metal1 rules pass with every kit cell abutted to either side of both decap cells (run
+``trial-decap``). The kit's LEF gives the decap cells the filler
 class, and their Metal1 must be in place before detailed routing. They are therefore placed and locked by their own stage
 after route repair, the last hold repair that needs their sites, and before global routing. Every stage removes only the
 plain fill cells, so the decap cells stay until the end. The floorplan check compares the final database with the decap
@@ -550,7 +552,7 @@ The amount follows from the charge that the core draws in one cycle at full load
   limit), and 2% is left for the board supply.
 * Share of the local decap: 10% of the first cycle's charge (16.9 pC). The pads' current and the intrinsic capacitance of
   the cells that do not switch in that cycle are taken to supply the rest. This share was not derived from a droop
-  simulation. It is chosen so that the target fits in well under half of the dense regions' free sites.
+  simulation. It is chosen so that the target fits in under half of the dense regions' free sites.
 * Target: C = 0.1 x 169.3 pC / 60 mV = 282 pF, about 7,950 ``sg13g2_decap_8``.
 
 The cells' capacitance between VDD and VSS was simulated with the kit's models at 1 MHz (``flow/decap_capacitance.sh``
@@ -576,7 +578,7 @@ At the slow corner the target's cells hold 5% less, so the same charge would dro
 
 The regions are filled to at most 60% (clock) and 50% (SRAM, sorter) of their free sites, which holds 331 pF. The decap
 stage scales these fractions down together until the target is just reached, so that the last repairs after routing still
-find room beside the SRAM pins and the spare groups. On run ``route-15``'s route repair database:
+find room beside the SRAM pins and the spare groups. On route-15's route repair database (run ``trial-decap``):
 
 .. list-table::
    :header-rows: 1
