@@ -12,8 +12,9 @@ What was run
 
 On 2026-12-26, in a build folder of its own holding copies of route-15's ``route_repair.odb`` and netlist, on 4
 threads while other layout runs kept the machine at a load of 7 to 10 on its 15 cores. ``flow/decap.tcl`` and
-``flow/global_route.tcl`` (functional SDC) ran to the end. ``flow/detail_route.tcl`` ran for 44 minutes and then
-stopped in its third iteration without a message, and was not run again. No ECO stage, extraction, sign-off or DRC
+``flow/global_route.tcl`` (functional SDC) ran to the end. ``flow/detail_route.tcl`` ran for 44 minutes and was
+then stopped in its third iteration, since run ``route-16`` was routing the whole flow with the spare and decap cells
+at 8 threads and its detailed route replaces this one. No ECO stage, extraction, sign-off or DRC
 deck was run on the trial's databases.
 
 Decap stage

@@ -211,8 +211,8 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0 router violations
      - 46.4%
    * - trial-decap
-     - decap stage and global route on route-15's route repair database (trial, 4 threads); the detailed route stopped
-       in its third iteration
+     - decap stage and global route on route-15's route repair database (trial, 4 threads); the detailed route was
+       stopped in its third iteration, in favour of route-16's
      - 30,348
      - +0.001 (global route)
      - 0.000
