@@ -159,6 +159,13 @@ puts "eco: [dict size $resize] buffers sized up to buf_4, $count buf_4 inserted 
   $outputs at SRAM outputs"
 report_worst_slack -max -digits 3
 
+# SETUP
+# The second route keeps the first route's wires and routes the changed nets round them. On run route-16 that left a
+# bank read path 0.635 ns short, through long nets driven by single-size gates (an xor2_1 at 1.0 ns of slew), and
+# the buffer sizing above left -0.079 ns, so setup is repaired on the extracted wires ahead of hold.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
+report_worst_slack -max -digits 3
+
 # Design rules before hold, since a delay cell at an SRAM input adds load to the net ahead of it. The hold margin
 # of 0.05 ns covers the nets that the repair makes, which are timed on the placement estimate until they are routed.
 # Every cell that was there is locked while new and resized cells are legalized.
