@@ -136,6 +136,24 @@ foreach cell [concat [get_cells -filter "ref_name == sg13g2_buf_1" *] [get_cells
   }
 }
 
+# Any other gate with a slew over 0.5 ns on such a path gets a buf_4 beside it that takes all its loads. On run
+# route-16 the last miss (-0.040 ns, bank read select to dep_write_head) ran through an xor2_1, which has no larger
+# size, driving 78 fF at 1.02 ns of slew after the second route.
+set gate_buffers {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_*" *] {
+  if {[regexp {^sg13g2_(buf|IOPad|tie|fill|decap|antenna|dlygate|s?lgcp)} [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net ne "" && [get_property $output slew_max] > 0.5 && [get_property $output slack_max] < 0.1} {
+      puts "eco: [get_full_name $output] [get_property $cell ref_name], slew [format %.3f [get_property $output slew_max]] ns,\
+        setup slack [format %.3f [get_property $output slack_max]] ns"
+      lappend gate_buffers [list [get_full_name $cell] [get_full_name $net]]
+    }
+  }
+}
+
 set count 0
 foreach item $buffer {
   lassign $item pin driver
@@ -152,11 +170,19 @@ foreach item $output_buffers {
     -location [list [microns $x] [microns $y]] -buffer_name sram_load_$outputs -net_name sram_load_${outputs}_out
   incr outputs
 }
+set gates 0
+foreach item $gate_buffers {
+  lassign $item driver net
+  lassign [[sta::sta_to_db_inst [get_cells $driver]] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+    -location [list [microns $x] [microns $y]] -buffer_name gate_slew_$gates -net_name gate_slew_${gates}_out
+  incr gates
+}
 foreach driver [dict keys $resize] {
   replace_cell [get_cells $driver] sg13g2_buf_4
 }
 puts "eco: [dict size $resize] buffers sized up to buf_4, $count buf_4 inserted beside SRAM input drivers,\
-  $outputs at SRAM outputs"
+  $outputs at SRAM outputs, $gates beside other gates"
 report_worst_slack -max -digits 3
 
 # SETUP
