@@ -145,6 +145,11 @@ for window in load idle; do
     'BEGIN { exit !(first == s * 1000 && last <= e * 1000 && last > e * 1000 - 10000) }' \
     || fail "$window VCD covers $first to $last ps, not the window"
   echo "$window VCD $(du -h $out/$window.vcd | cut -f1), $first to $last ps"
+
+  # The timer's VCD reader takes an identifier that starts with # after a real value for a time stamp, and stops
+  # (stoll). On run route-17 the bench's spi_request_t got the identifier #/). Real values belong to the bench's own
+  # variables, never to a net of the netlist, so their changes are dropped.
+  sed -i '/^r/d' $out/$window.vcd
 done
 elapsed "dump runs" $step
 

@@ -271,3 +271,146 @@ Weaknesses and open points
   result comes from a separate ``crossings`` run.
 * ``lock``, ``record``, DRC, LVS and the functional checks were not run. ``record`` does not yet hold capture's
   figures.
+
+After the fix: release 1.1 (run route-17)
+-----------------------------------------
+
+The fix follows the figures above. The bypass line and the fabric tree were left as they are, and capture's hold is
+repaired at the crossing endpoints by two scripted stages, each at the slow and fast corners: ``capture_hold`` after
+the tree (``flow/cts_repair.tcl`` with the capture constraints, design rules and hold, 0.05 ns margin, placement
+estimate) and ``eco_capture_hold`` after the first route (``flow/eco_hold.tcl``, design rules and hold, 0.1 ns margin).
+Design repair in capture takes care of the ``scan_en`` fan-out, which the other modes hold constant. No delay was
+put on the ``scan_en`` fan-out, since its hold at the SCE pins was met before the fix.
+
+In route-17 ``capture_hold`` found 114 endpoints below its margin (-1.163 ns at worst on the placement estimate, the
+hold acknowledgement's first stage) and inserted 247 hold buffers. ``eco_capture_hold`` found capture at +0.070 ns on
+the first route and changed 12 cells. ``make capture-report`` on route-17's final database, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - core tree, 4,851 registers (min, mean, max)
+     - 3.437, 3.580, 3.835
+     - 2.158, 2.256, 2.451
+     - 1.451, 1.516, 1.680
+   * - fabric tree, 552 registers
+     - 2.398, 2.855, 3.032
+     - 1.490, 1.786, 1.897
+     - 0.996, 1.196, 1.270
+   * - SPI tree, 68 registers
+     - 2.962, 3.162, 3.473
+     - 1.841, 1.973, 2.175
+     - 1.231, 1.322, 1.458
+   * - worst hold, fabric to core
+     - +0.823
+     - +0.508
+     - +0.340
+   * - worst hold, SPI to core
+     - +0.945
+     - +0.572
+     - +0.358
+   * - worst hold, ``scan_en`` to SCE of the scan flops
+     - +0.206
+     - +0.721
+     - +1.004
+   * - worst hold, ``scan_en`` to SCE of the inferred gates
+     - +2.450
+     - +2.117
+     - +1.891
+   * - worst hold, every capture endpoint
+     - +0.081
+     - +0.155
+     - +0.050
+   * - worst setup, every capture endpoint
+     - +20.880
+     - +24.944
+     - +27.059
+
+The trees arrive as before (the spare flops add 82 core, 10 fabric and 4 SPI sinks). The worst endpoint is still
+the hold acknowledgement's first stage, now +0.823 ns at the slow corner where it was -0.781.
+
+The functional crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay sits on paths that ``func`` bounds by its 7.348 ns maximum delay between clocks. ``make crossing-report``
+gives each bound's worst slack and the worst ``func`` setup. Across the capture stages of route-17 the databases on
+either side are timed alike (``CROSSING_SPEF=none``: the flow's two corners on its placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ns
+     - ``cts_shift`` (before ``capture_hold``)
+     - ``cts_repair`` (after)
+     - ``eco_shift_hold`` (before ``eco_capture_hold``)
+     - ``eco_capture_hold`` (after)
+   * - ``clk_fabric`` to ``clk_core`` (bound 7.348)
+     - 4.097
+     - 2.563
+     - 2.472
+     - 2.472
+   * - ``clk_core`` to ``clk_fabric``
+     - 4.631
+     - 4.631
+     - 4.637
+     - 4.637
+   * - ``clk_spi`` to ``clk_core``
+     - 3.686
+     - 2.378
+     - 2.378
+     - 2.378
+   * - ``clk_core`` to ``clk_spi``
+     - 6.177
+     - 6.143
+     - 6.143
+     - 6.143
+   * - ``clk_ref`` to ``clk_core``
+     - 5.026
+     - 5.026
+     - 5.026
+     - 5.026
+   * - ``func`` setup, every endpoint
+     - -0.548
+     - -0.549
+     - +0.357
+     - +0.357
+
+``capture_hold`` took 1.5 ns and 1.3 ns of the two crossings into the core: its buffers sit on the arrival FIFO words
+into ``u_queue_manager.arr_desc`` and on the SPI request fields, which are both crossings in ``func``. Every crossing
+keeps over 2.3 ns to its bound. ``func`` setup moved by 1 ps in ``capture_hold`` (its worst path is a bank read path,
+repaired later by ``route_repair``) and not at all in ``eco_capture_hold``.
+
+On the final databases, with each corner's extracted parasitics (route-15 before the respin, route-17 after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ns, slow corner
+     - route-15
+     - route-17
+   * - ``clk_fabric`` to ``clk_core``
+     - 4.387
+     - 2.444
+   * - ``clk_core`` to ``clk_fabric``
+     - 4.376
+     - 4.574
+   * - ``clk_spi`` to ``clk_core``
+     - 3.551
+     - 2.309
+   * - ``clk_core`` to ``clk_spi``
+     - 6.157
+     - 6.134
+   * - ``clk_ref`` to ``clk_core``
+     - 5.292
+     - 5.281
+   * - ``func`` setup
+     - +0.302
+     - +0.283
+
+``func`` setup on the final database is 0.019 ns below route-15's. That difference comes from the respin (spare and
+decap cells, the second route that keeps the first route's wires and the last repair stage, ``runs/release_1_1.rst``)
+and not from the capture stages, which the table above shows unchanged.

@@ -202,7 +202,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 46.4%
    * - trial-keep-wires
      - ``eco_final`` (trial, 6 threads): route-13's first route, the ECO stages with their extraction in sessions of
-       their own, and a second route that keeps the untouched nets' wires (``flow/trial_second_route.sh``); no sign-off
+       their own, and a second route that keeps the untouched nets' wires (``flow/trial_second_route.sh`` of ``0a17378``); no sign-off
      - 30,348
      - +0.199 (flow, extracted)
      - 0.000
@@ -220,6 +220,46 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - not finished
      - 46.1%
+   * - spares-1
+     - spares stage on route-15's global placement, then scan, resize, detailed placement and the trees (trial, 4
+       threads); no route
+     - 30,348 (+576 spare)
+     - -1.279 (tree stage)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - capture-before
+     - sign-off's timing and crossings, all three modes, on route-15's final database, before any capture fix
+     - 30,348
+     - +0.302 (sign-off, func)
+     - 0.000
+     - -0.781 (capture, slow, sign-off)
+     - 0
+     - not run
+     - 46.4%
+   * - route-16
+     - ``make THREADS=8 signoff`` from an empty build folder on ``267579a`` (release 1.1 flow); stopped in
+       ``eco_final``, where the second route's extracted wires read -0.635 ns and the stage reached -0.040 after setup
+       repair (``d2f307a``)
+     - 30,348 (+576 spare)
+     - -0.040 (flow, extracted)
+     - -0.040
+     - +0.049 (flow)
+     - 0
+     - 0 router violations
+     - 47.0%
+   * - route-17
+     - release 1.1: ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on ``41609ff``, run on in the same
+       folder on ``5b834a3`` (``eco_final``) and ``acd8224`` (``final``); sign-off, views and own checks whole
+     - 30,348 (+576 spare)
+     - SIGNOFF_SETUP
+     - 0.000
+     - SIGNOFF_HOLD
+     - 0
+     - SIGNOFF_DRC
+     - 47.0%
 
 Records:
 
@@ -242,3 +282,9 @@ Records:
   route), and its times and figures against route-14.
 * ``decap.rst``: run ``trial-decap``: the decap stage's cells and report, the floorplan check's decap count and its bad
   inputs, and global and detailed routing with the cells against route-15.
+* ``spares.rst``: runs ``spares-1`` and ``route-17``: the spare groups, their chains and trees, and the distance from
+  each unit's registers to the nearest spare flop.
+* ``capture.rst``: runs ``capture-before`` and ``route-17``: capture on release 1.0's layout, the choice of fix, and
+  capture, the functional crossings and setup after it.
+* ``release_1_1.rst``: runs ``route-16`` and ``route-17``: the release runs of release 1.1, the setup miss after the
+  second route and the spare gates' supply pins that stopped them, and sign-off.

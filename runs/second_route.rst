@@ -5,8 +5,8 @@ The second route (``eco_route``) takes every signal and clock wire out after the
 design again. It is the longest stage of ``make signoff`` (route-13: 3,617 s on 8 threads, against 2,046 s for the
 first route), and the run record Hold and slew at the SRAM inputs (section Run route-12) named an incremental second
 route as the next thing to try. This trial keeps the first route's wires on every net that the ECO stages left as it
-was, and routes only the rest. It is not a stage of ``make``: ``flow/eco_route_incremental.tcl`` and its driver
-``flow/trial_second_route.sh`` hold it.
+was, and routes only the rest. The trial was not a stage of ``make``: ``flow/eco_route_incremental.tcl`` and its driver
+``flow/trial_second_route.sh`` held it, at commit ``0a17378``. Release 1.1 adopted it (last section).
 
 What was run
 ------------
@@ -120,7 +120,17 @@ of ``eco_final`` took 3,359 s on 6 threads against 4,873 s on 8 in route-13 and 
 0.024 ns of setup in its own repair, against a gain of 0.58 ns on the full route, and ended 0.103 ns below route-14
 with both met.
 
-Not adopted in this session: run route-15 was started on the flow of ``4573e0d`` as the one clean run that closure
-asks for, and a flow that changes ``eco_move``, ``eco_repair`` and ``eco_route`` needs a clean run and sign-off of its
-own. To adopt it, ``eco_move`` and ``eco_repair`` read their parasitics from an extraction step of their own, as
-``eco_final`` does, and ``eco_route`` becomes ``flow/eco_route_incremental.tcl``.
+Adopted in release 1.1
+----------------------
+
+Release 1.1 takes this second route into the flow: ``eco_move`` and ``eco_repair`` read their parasitics from
+extraction steps of their own (``eco_move_extract``, ``eco_repair_extract``), and ``flow/eco_route.tcl`` is the
+trial's script, run in two sessions (``eco_route_snapshot`` on the first route, ``eco_route`` on the last ECO
+stage's database). The trial's driver and the full second route are gone from the flow.
+
+In run route-17 (``runs/release_1_1.rst``) the second route took 1,911 s on 8 threads, with a second 8-thread run
+beside it, against 3,744 s for route-15's full second route. It routed clean (0 violations), but its extracted wires
+missed setup by 0.635 ns, where the trial on route-13 had +0.223 ns. The nets that the ECO stages changed on a bank
+read path were routed round the kept wires, and single-size gates drove them at up to 1.0 ns of slew. ``eco_final``
+now buffers such gates and repairs setup on the extracted wires, and ended at +0.283 ns and +0.050 ns. Sign-off of
+the result is in ``runs/release_1_1.rst``.

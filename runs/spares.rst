@@ -105,3 +105,15 @@ list passed: "16 chains shift exactly, 5461 flops in the chain list, 5461 scan f
 
 Not run: routing, the later repair stages and the whole sign-off, so the routed timing, the spare cells' effect on
 congestion and the shift through the routed netlist remain for the release run.
+
+Release 1.1 (run route-17)
+--------------------------
+
+The spares stage gave the same 48 groups in route-17, which starts from its own global placement, and ``make
+spare-reach`` on route-17's final database prints the reach table above figure for figure: the legalizer moved no
+group far enough to change a distance at this resolution. Sign-off's ``structure`` passed (6 of 6) on the final
+netlist with no ``[[allow]]`` entry, and ``equiv`` passed (6 of 6) with the 96 spare flops in it. The first sign-off
+run on route-17 found the spare gates' and ties' supply pins on no net, which ``flow/final.tcl`` now connects
+(``runs/release_1_1.rst``). No ``[[allow]]`` entry lists the spares' constant outputs and unread inputs, because
+the check reports none and an entry that matches nothing fails it.
+

@@ -1,0 +1,146 @@
+Release 1.1: runs route-16 and route-17
+=======================================
+
+Release 1.1 is a respin of the layout from the frozen RTL. It adds the capture mode, 48 spare cell groups and 8,442
+decap cells, and its second route keeps the first route's wires. Two runs made it, both with 8 threads on
+2026-12-26, and both side by side for most of their time, so their stage times are from a machine with 16 threads
+asked of 15 cores.
+
+* Route-16: ``make THREADS=8 signoff`` from an empty build folder on a clean checkout of ``267579a``, the first commit
+  with every new stage. It ran ahead of route-17 and found both faults below. It was stopped in ``eco_final`` and did
+  not reach sign-off.
+* Route-17: ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on a clean checkout of ``41609ff`` (the flow
+  of ``267579a``). Its logs equal route-16's line for line through ``eco_route``, apart from times. It was stopped
+  in ``eco_final`` and then in sign-off, for the two faults, and run on in the same folder twice with the same
+  command: on ``5b834a3`` from ``eco_final`` on, and on ``acd8224`` from ``final`` on. Make redid only the stages whose
+  inputs had changed, so every stage of route-17 ran with the scripts of ``acd8224``. ``make own-checks`` ran beside
+  its sign-off in the same folder.
+
+Release 1.1 therefore comes from one build folder and three commands, not from one clean ``make signoff``. A clean run
+of ``acd8224`` is still to be made.
+
+Layout
+------
+
+.. list-table:: Stage times of route-17 (s, 8 threads, route-16 beside it up to ``eco_final``)
+   :header-rows: 1
+
+   * - stage
+     - route-15
+     - route-17
+   * - synthesis to detailed placement, constraint checks (with ``spares``)
+     - 364
+     - 462
+   * - tree and its repairs (with ``capture_hold``)
+     - 169
+     - 284
+   * - ``route_repair``, ``decap``, ``global_route``
+     - 255
+     - 358
+   * - ``detail_route``
+     - 2,105
+     - 2,669
+   * - ECO stages up to the second route (extractions in sessions of their own, with ``eco_capture_hold``)
+     - 181
+     - 237
+   * - ``eco_route`` (second route)
+     - 3,744
+     - 1,911
+   * - ``eco_final``
+     - 1,028
+     - 1,260
+   * - ``final``, ``gds`` (route-17: the run on ``acd8224``)
+     - 107
+     - 140
+   * - synthesis to GDS
+     - 7,952
+     - 7,319
+
+Route-15 ran beside a 6-thread trial for part of its time, so neither column is a clean measure. The second route
+that keeps the first route's wires took 1,911 s, against route-15's full second route of 3,744 s.
+
+Figures along the flow (slow corner, the flow's own timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup ns
+     - hold ns
+     - other
+   * - global route (placement of spares and decap, no overflow)
+     - +0.170
+     - +0.083
+     - 3,401,114 um of global route; route-15 +0.001 and +0.080
+   * - first route
+     - 0 violations
+     -
+     - 2,669 s
+   * - ``eco_repair`` (extracted first route)
+     - +0.111 before, +0.284 after
+     - +0.016 before, +0.080 after
+     - 484 cells new, resized or moved
+   * - second route
+     - 0 violations
+     -
+     - 626 cells changed, wires of 627 nets taken out, 1,210 nets routed
+   * - second route, extracted
+     - -0.635
+     - +0.051
+     - TNS -6.611 ns
+   * - after ``eco_final``, routed and extracted
+     - +0.283
+     - +0.050
+     - 54 nets routed again, 0 violations
+
+The spares stage placed 48 groups of 15 cells (720 cells, 576 of them logic cells, 1.90% of the 30,277 logic cells
+of synthesis), and the decap stage 8,442 cells (7,450 ``sg13g2_decap_8`` and 992 ``sg13g2_decap_4``, 282.0 pF) in
+56,118 of the 132,141 free sites of the dense regions.
+
+Setup after the second route
+----------------------------
+
+With the first route's wires kept, the second route took the nets that the ECO stages had changed round the kept
+wires, and the extracted wires missed setup by 0.635 ns on a bank read path:
+
+.. code-block:: text
+
+     8    0.117    0.739    0.756    5.032 ^ fanout20049/X (sg13g2_buf_1)
+     1    0.050    0.615    0.813    5.846 v _23213_/Y (sg13g2_a22oi_1)
+   ...
+     1    0.076    1.000    0.886    8.943 ^ _24311_/X (sg13g2_xor2_1)
+                   0.134    0.000    9.733 ^ u_core.u_queue_manager.dep_write_head[4]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                    -0.635   slack (VIOLATED)
+
+``eco_final`` sized only buffers, and reached -0.079 ns (route-16). Setup repair on the extracted wires was added to
+the stage (``d2f307a``). It resized one cell and estimated +0.072 ns, but once the changed nets were routed the path
+read -0.040 ns, through the same ``xor2_1``, which has no larger size, driving 78 fF at 1.02 ns of slew. The stage
+now also puts a ``sg13g2_buf_4`` beside any gate whose output slew passes 0.5 ns on a path within 0.1 ns of failing
+setup (``5b834a3``). In route-17 that was eight gates (three ``xor2_1``, one ``xnor2_1``, two ``nand4_1`` and two
+``a22oi_1``, all on bank read paths), and the stage ended at +0.283 ns and +0.050 ns.
+
+Supply pins of the spare gates
+------------------------------
+
+The first sign-off run on route-17 failed one item:
+
+.. code-block:: text
+
+   FAIL  grid         14 of 15 items passed, 157 s
+           fail pins: 1248 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_5_tielo/VDD, spare_5_tielo/VSS, spare_5_buf0/VDD, spare_5_buf0/VSS, spare_5_xor0/VDD and 1243 more
+
+``global_connect`` passes over dont_touch cells, and the spare gates and their ties are marked dont_touch at the
+spares stage, so their 624 cells kept their supply pins on no net in every later stage, although they sit on the
+rails. The spare flops, which are not marked, were connected. ``flow/final.tcl`` now lifts the mark for its
+``global_connect`` and puts it back (``acd8224``); on route-17's ``eco_final.odb`` that left no supply pin open. The
+spares stage itself still leaves them open until ``final``, which changes nothing on the way, since no stage reads a
+cell's supply connection before it.
+
+That run was stopped at once. The other checks that it had finished by then (lock, design, size, structure, bench,
+antenna, placement, parasitics, electrical, equiv, slack with capture at every corner, crossings, corners, coverage)
+had passed.
+
+Sign-off
+--------
+
+(filled in from the run)
