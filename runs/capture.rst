@@ -330,7 +330,10 @@ the first route and changed 12 cells. ``make capture-report`` on route-17's fina
      - +24.944
      - +27.059
 
-The trees arrive as before (the spare flops add 82 core, 10 fabric and 4 SPI sinks). The worst endpoint is still
+Sign-off of route-17 passes capture at every corner (``slack`` 63 of 63 over the three modes): setup +20.880,
++24.944 and +27.059 ns, hold +0.081, +0.155 and +0.050 ns (slow, typical, fast), with ``electrical``, ``clocks``,
+``constrained`` and ``crossings`` passing in capture too. The trees arrive as before (the spare flops add 82 core, 10
+fabric and 4 SPI sinks). The worst endpoint is still
 the hold acknowledgement's first stage, now +0.823 ns at the slow corner where it was -0.781.
 
 The functional crossings

@@ -143,4 +143,82 @@ had passed.
 Sign-off
 --------
 
-(filled in from the run)
+The run on ``acd8224`` (``signoff run signoff/vcs_chip.toml --record``, 73 minutes, DRC 4,326 s beside LVS 2,303 s):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 221 s
+   PASS  grid         15 of 15 items passed, 193 s
+   PASS  lvs          26 of 26 items passed, 2303 s
+   PASS  drc          3 of 3 items passed, 4326 s
+   OPEN  mutants      1 of 2 items passed, 579 s
+   SIGNOFF OPEN vcs_chip (not signed off): 24 passed; open: mutants, gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check that passed in route-15 passed again, and ``capture`` joins ``func`` and ``shift`` in ``slack``,
+``electrical``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``. ``record`` is not applicable, because
+``--record`` wrote ``runs/signoff.csv`` from this run. The open items are route-15's: 24 of 30 mutants (26 needed) and
+the four ``tool:`` rows, whose errors are unchanged.
+
+.. list-table:: Worst slack in sign-off, ns
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - ``func``
+     - +0.283
+     - +4.422
+     - +0.101
+     - +0.155
+     - +0.050
+   * - ``shift``
+     - +20.880
+     - +27.059
+     - +0.081
+     - +0.155
+     - +0.050
+   * - ``capture``
+     - +20.880
+     - +27.059
+     - +0.081
+     - +0.155
+     - +0.050
+
+Own checks
+----------
+
+``make own-checks`` ran in the same folder beside sign-off. Every check and self-test passed but the idle power check,
+which stopped in the timer's VCD reader, and the core drop check and its self-test, which take its result:
+
+.. code-block:: text
+
+   IDLE POWER FAIL: the power analysis failed (see build/power/check/power_load.log and build/power/check/power_idle.log)
+   Error: idle_power.tcl, 50 stoll
+
+The reader takes an identifier that starts with ``#`` after a real value for a time stamp. The bench's real variable
+``spi_request_t`` had the identifier ``#/)`` in this netlist's VCD, and ``r562950 #/)`` stopped it. The check now drops
+real-valued changes from its VCDs (``a692cb1``), since no net of the netlist is real. Run again in the same folder,
+the three passed:
+
+.. code-block:: text
+
+   standard-cell power at the typical corner, parasitics extracted
+     load 29.433 mW, idle 1.567 mW, idle / load 5.32% (limit 15%)
+   PASS VDD drop: worst 3.54 mV (0.295% of 1.20 V) at (974.2, 1236.1) on Metal1, FILLER_228_1258/VDD, fed at 5 pads, limit 3% (36 mV)
+   PASS VSS drop: worst 2.96 mV (0.247% of 1.20 V) at (1121.3, 499.0) on Metal1, FILLER_33_1564/VSS, fed at 5 pads, limit 3% (36 mV)
+   check-core-drop-selftest: the bad grid was rejected
+
+Load power rose from route-15's 27.654 mW to 29.433 mW with the spare, decap and repair cells, and idle from 1.225 to
+1.567 mW. The other own checks: floorplan (decap cells 8,442 and 282.0 pF as the decap stage placed them, utilization
+47.0%), scan shift (16 chains, 5,461 flops, exact), four-state, clock figures at every corner, TopMetal2 spacing,
+``VDDPLL`` drop 0.463%, gate bench 48 of 48, and every self-test.
+
+A ``make pin-timing`` started by hand in the same folder during sign-off, with the default ``THREADS`` of 4, found
+every stage's stamp changed by the thread count and began to rebuild the flow there. It was stopped in its detailed
+route, and the own checks' self-tests, which need the placed and decap databases, rebuilt those at 8 threads. The
+rebuilt ``detail_place.odb`` equals route-16's byte for byte. The final database, netlist, parasitics, GDS and views
+that sign-off and the own checks read were written before and were not touched; ``check-floorplan-final`` was run
+again after the rebuild and passed.

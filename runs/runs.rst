@@ -254,11 +254,11 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - release 1.1: ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on ``41609ff``, run on in the same
        folder on ``5b834a3`` (``eco_final``) and ``acd8224`` (``final``); sign-off, views and own checks whole
      - 30,348 (+576 spare)
-     - SIGNOFF_SETUP
+     - +0.283 (sign-off, extracted)
      - 0.000
-     - SIGNOFF_HOLD
+     - +0.050 (fast, sign-off)
      - 0
-     - SIGNOFF_DRC
+     - clean (sign-off ``drc``)
      - 47.0%
 
 Records:

@@ -18,8 +18,8 @@ folder with the same command after two fixes that the run found (`5b834a3`, setu
 `eco_final` on; `acd8224`, the spare gates' supply pins, from `final` on), so that every stage ran with the scripts
 of `acd8224`. It is not yet the one clean `make signoff` of a single commit that a release asks for.
 
-The chip is not signed off: sign-off reads VERDICT_LINE. Setup and hold are met in every mode at every corner (worst
-+0.283 ns and +0.050 ns), capture included, and design rules, antennas, clocks, crossings, the grid, DRC_SUMMARY and
+The chip is not signed off: sign-off reads SIGNOFF OPEN (24 checks passed, `lock` among them; `record` not applicable, since the run wrote `runs/signoff.csv` anew). Setup and hold are met in every mode at every corner (worst
++0.283 ns and +0.050 ns), capture included, and design rules, antennas, clocks, crossings, the grid, DRC (4,326 s) and
 LVS pass. What stays open is on `signoff/pending` and in the table below.
 
 | open check | best figure (run) | cause | own check that stands in |
@@ -34,8 +34,8 @@ Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/vie
 ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist without
 and with supply connections, SPEF at each corner, the SDC of each mode (`func`, `shift`, `capture`) as signed off with
 propagated clocks, the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note
-for the board and the package. Its scan and capture sections are from route-17; its other figures (pad list, pin
-timing, drop, root gate) are still route-14's and are listed as such there.
+for the board and the package, with route-17's pad list, pin timing, supply drop, idle power, scan chains and
+capture timing.
 
 ### Release 1.0
 
@@ -56,15 +56,15 @@ report targets named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| departure rate, every connection backlogged | at least 27.2 M cells/s | BENCH_RATE M cells/s | bench `test=workload` (sign-off `bench`, `goals`) |
-| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | LOGIC_CELLS at DEPTH 128 (sign-off `size`), and 576 spare logic cells after synthesis (1.90%) | sign-off, `flow/spares.tcl` |
+| departure rate, every connection backlogged | at least 27.2 M cells/s | 27.221 M cells/s | bench `test=workload` (sign-off `bench`, `goals`) |
+| logic cells, buffers and ties aside | about 31,000 (DEPTH 96 to 128) | 30,277 at DEPTH 128 (sign-off `size`), and 576 spare logic cells after synthesis (1.90%) | sign-off, `flow/spares.tcl` |
 | utilization, (cells + macros) / core, decap and fill left out | at most 52% | 47.0% (0.750 + 0.772 mm2 over 3.238 mm2); 50.2% with the decap cells, 90.4% with decap and fill (1.405 mm2) | `check-floorplan-final` |
 | die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes); the locked goal of 6,451,600 um2 is met exactly (sign-off `goals`) | sign-off |
 | setup, every mode, every corner | no violation | met (worst +0.283 ns, `func`, slow) | sign-off `slack` |
 | hold, every mode, every corner | no violation | met (worst +0.050 ns, bank 2 SRAM at the fast corner in `func`); capture +0.050 ns fast, +0.081 slow | sign-off `slack` |
 | capture crossings between the trees | no hold violation | worst +0.823 ns slow, +0.340 fast (fabric to core); before the fix -0.781 ns (`runs/capture.rst`) | `make capture-report` |
 | `func` crossings after the capture fix | within 7.348 ns | at least 2.309 ns to spare (SPI to core, slow) | `make crossing-report` |
-| scan port skew (shift and capture) | at most 1.2 ns (locked) | PORT_SKEW (sign-off `clocks`) | sign-off |
+| scan port skew (shift and capture) | at most 1.2 ns (locked) | 1.103 ns at worst over shift and capture (sign-off `clocks`, 18 of 18) (sign-off `clocks`) | sign-off |
 | core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.632 ns slow, 1.709 typical, 1.186 fast | `check-clock-figures` |
 | core clock skew | at most 0.6 ns | 0.398 ns slow, 0.293 typical, 0.230 fast | `check-clock-figures` |
 | fabric clock insertion from the pad | at most 3.5 ns | 3.289 ns slow, 2.061 typical, 1.376 fast | `check-clock-figures` |
@@ -76,13 +76,13 @@ report targets named.
 | design rules on the final netlist | Liberty limits | met in all three modes (sign-off `electrical`, 28 of 28) | sign-off |
 | TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `check-tm2-spacing` |
 | static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `check-vddpll-drop` |
-| static drop on other supplies | at most 3% (locked) | CORE_DROP | `check-core-drop` |
+| static drop on other supplies | at most 3% (locked) | `VDD` 0.295% (3.54 mV), `VSS` 0.247% (2.96 mV), typical corner, load-window power, fed at the five core supply pad pairs | `check-core-drop` |
 | bench on the final netlist | 12 runs pass from every power-up state | 48 of 48 pass (12 runs from three random starts and all ones, level-sensitive reset models) | `check-gate-bench` |
-| idle power over full-load power | at most 15% | IDLE_POWER | `check-idle-power` |
-| bench coverage | 90% of lines and branches | COVERAGE | sign-off `coverage` |
+| idle power over full-load power | at most 15% | 5.32% (idle 1.567 mW, load 29.433 mW, standard cells, typical corner, final-netlist activity in the workload run: load 440.4 to 521.2 us, idle 565.4 to 587.4 us) | `check-idle-power` |
+| bench coverage | 90% of lines and branches | 100% lines, 99.64% branches | sign-off `coverage` |
 | LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (2,303 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
 | PLL keep-out | no cell and no other net in it | none: only PLL nets, each in its corridor, over 41,292 routed nets | `check-floorplan-final` |
-| DRC | clean | DRC_ROW | sign-off `drc` |
+| DRC | clean | pass, 3 of 3 items (4,326 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
 
 Runs are described in `runs/runs.rst`. Open items are listed in `signoff/pending` and below.
 
@@ -119,7 +119,7 @@ a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed 
 modes, every corner), writes the hand-off views (`make views`) and then runs `make own-checks`, the project's own
 checks and their self-tests (`doc/verification.rst`, section Project checks). It runs outside CI. On 8 threads, with a
 second 8-thread run beside it, route-17 took 2 hours 2 minutes from synthesis to GDS (detailed route 44 minutes,
-second route 32, last repair 21) and SIGNOFF_TIME of sign-off; its own checks ran beside sign-off. The second route
+second route 32, last repair 21) and 73 minutes of sign-off; its own checks ran beside sign-off. The second route
 keeps the first route's wires and routes only the nets that the ECO stages changed (`runs/second_route.rst`):
 1,911 s against route-15's 3,744 s for routing everything again. `runs/signoff.csv` holds the main figures of route-17,
 written by `signoff run --record`, and sign-off's `record` check compares each later run with them. `make RECORD=1
@@ -184,8 +184,6 @@ pinned, and results repeat at a fixed count.
   (`doc/plan.rst`, Power). The SRAMs' current is not in the grid's current-density figures.
 - The spares stage marks the spare gates dont_touch before any supply connection, and only `flow/final.tcl` connects
   their supply pins. The spares stage should connect them when it places them.
-- `doc/integration.rst` still gives route-14's pad list, pin timing, supply drop and root-gate figures. Its scan and
-  capture sections are route-17's.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
 - Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
