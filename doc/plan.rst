@@ -614,7 +614,9 @@ find room beside the SRAM pins and the spare groups. On route-15's route repair 
      - 967
      - 282.0 pF
 
-The 8,429 cells cover 0.102 mm2 of the core.
+The 8,429 cells cover 0.102 mm2 of the core. On release 1.1's own route repair database (run route-17, with the spare
+groups in place) the stage scaled the fractions by 0.843 and placed 8,442 cells (7,450 ``sg13g2_decap_8`` and 992
+``sg13g2_decap_4``, 282.0 pF) in 56,118 of 132,141 free sites.
 
 Current density
 ~~~~~~~~~~~~~~~
