@@ -97,6 +97,71 @@ The spares stage placed 48 groups of 15 cells (720 cells, 576 of them logic cell
 of synthesis), and the decap stage 8,442 cells (7,450 ``sg13g2_decap_8`` and 992 ``sg13g2_decap_4``, 282.0 pF) in
 56,118 of the 132,141 free sites of the dense regions.
 
+Release 1.0 beside release 1.1
+------------------------------
+
+.. list-table:: Cells that release 1.1 adds (route-17)
+   :header-rows: 1
+
+   * - source
+     - cells
+   * - spare groups (``spares``)
+     - 720 (96 flops, 528 gates and buffers, 96 tie cells)
+   * - decap cells (``decap``), physical only
+     - 8,442 (7,450 ``sg13g2_decap_8``, 992 ``sg13g2_decap_4``)
+   * - hold repair in capture after the tree (``capture_hold``)
+     - 247 hold buffers
+   * - hold repair in capture after the first route (``eco_capture_hold``)
+     - 12 new or resized
+   * - buffers beside slow gates in the last repair (``eco_final``)
+     - 8
+
+.. list-table:: Sign-off and own-check figures, route-15 (release 1.0) and route-17 (release 1.1)
+   :header-rows: 1
+
+   * - figure
+     - route-15
+     - route-17
+   * - modes signed off
+     - ``func``, ``shift``
+     - ``func``, ``shift``, ``capture``
+   * - placed cells, decap and fill aside
+     - 40,570
+     - 41,626
+   * - cell area, um2 (utilization)
+     - 731,490 (46.4%)
+     - 750,213 (47.0%)
+   * - routed wire, um (vias)
+     - 2,565,191 (313,248)
+     - 2,604,532 (319,674)
+   * - worst setup, ns
+     - +0.302
+     - +0.283
+   * - worst hold, ns
+     - +0.056
+     - +0.050
+   * - scan port skew, ns
+     - 1.101
+     - 1.103
+   * - timed endpoints (exceptions)
+     - 34,234 (25)
+     - 57,153 (29)
+   * - core clock insertion and skew, slow, ns
+     - 2.677, 0.417
+     - 2.632, 0.398
+   * - idle over load power (load mW)
+     - 4.43% (27.654)
+     - 5.32% (29.433)
+   * - ``VDD`` and ``VSS`` static drop
+     - 0.268%, 0.240%
+     - 0.295%, 0.247%
+   * - second route, s
+     - 3,744 (every net)
+     - 1,911 (changed nets)
+   * - sign-off verdict
+     - OPEN, 25 passed (``record`` among them)
+     - OPEN, 24 passed (``record`` not applicable)
+
 Setup after the second route
 ----------------------------
 
