@@ -4,20 +4,8 @@ read_db $build/eco_final.odb
 read_kit_liberty
 
 # SUPPLY PINS
-# global_connect passes over dont_touch cells, so the spare gates and their tie cells, marked at the spares stage,
-# kept their VDD and VSS pins on no net (1,248 pins in sign-off's grid check, run route-17), although they sit on the
-# rails. The mark is lifted for the call and put back.
-set kept {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch false
-    lappend kept $inst
-  }
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch true
-}
+# Connects the dont_touch cells' supply pins too (global_connect_kept in the setup script).
+global_connect_kept
 
 # HAND-OFF VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's patches.

@@ -148,3 +148,21 @@ proc remove_fill_cells {} {
   }
   puts "fill: $removed fill cells removed"
 }
+
+# global_connect passes over dont_touch cells, so the spare gates and their tie cells kept their VDD and VSS pins on no
+# net (1,248 pins in sign-off's grid check, run route-17), although they sit on the rails. The mark is lifted for the
+# call and put back. The spares stage connects them as it places them, and the final stage again.
+proc global_connect_kept {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch false
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch true
+  }
+  puts "supply: global_connect over [llength $kept] dont_touch cells"
+}

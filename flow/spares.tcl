@@ -405,6 +405,10 @@ foreach point $points {
 }
 close $report
 
+# SUPPLY PINS
+# The kept gates and ties are joined to the rails here, since later stages' global_connect passes over them.
+global_connect_kept
+
 # SUMMARY
 # The share is taken as sign-off counts logic cells, buffers and ties aside.
 set logic_cells 0
