@@ -94,8 +94,75 @@ foreach net [$block getNets] {
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, wires of $destroyed taken out;\
   $unrouted nets without wires to route"
 file mkdir $build/reports
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/congestion_eco.rpt
+
+# CONGESTION ROUND
+# The kept wires can fill a gcell that a changed net must cross: on fc3090f the global route ended with two
+# overflows at the bank column (capacity 3, usage 4, vertical), and the detailed router refused its guides
+# (DRT-0352). After such a route, every kept net with a pin within two gcells of an overflowed gcell, or whose pins
+# span it, loses its wires too, and the global route runs again. Three rounds at most; overflow after the last stops
+# the stage.
+proc congested_boxes {report} {
+  set boxes {}
+  if {![file exists $report]} {
+    fail "$report was not written"
+  }
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    } elseif {[string match "*bbox*" $line]} {
+      fail "unparsed line in $report: $line"
+    }
+  }
+  close $source
+  return $boxes
+}
+
+for {set round 1} {1} {incr round} {
+  set report $build/reports/congestion_eco_$round.rpt
+  global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $report
+  set boxes [congested_boxes $report]
+  puts "eco: global route round $round, [llength $boxes] overflowed gcells"
+  if {[llength $boxes] == 0} {
+    break
+  }
+  if {$round == 3} {
+    fail "global route still overflows after $round rounds ($report)"
+  }
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set margin [expr {2 * ($x1 - $x0)}]
+      if {[lindex $xs end] >= $x0 - $margin && [lindex $xs 0] <= $x1 + $margin \
+        && [lindex $ys end] >= $y0 - $margin && [lindex $ys 0] <= $y1 + $margin} {
+        odb::dbWire_destroy $wire
+        dict set touched [$net getName] 1
+        incr freed
+        break
+      }
+    }
+  }
+  puts "eco: wires of $freed more kept nets taken out near the overflow"
+}
+file copy -force $report $build/reports/congestion_eco.rpt
 
 set route_options [list -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
