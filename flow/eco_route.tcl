@@ -103,9 +103,6 @@ file mkdir $build/reports
 # the stage.
 proc congested_boxes {report} {
   set boxes {}
-  if {![file exists $report]} {
-    fail "$report was not written"
-  }
   set source [open $report]
   foreach line [split [read $source] "\n"] {
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
@@ -118,10 +115,27 @@ proc congested_boxes {report} {
   return $boxes
 }
 
+# The router writes its report from the database's marker categories and, once a category exists, writes its old
+# markers again after a round without overflow (on f26bbed, round 2 read the same two gcells at a total overflow of
+# 0). Each round therefore starts with the router's categories taken out and no report file; a round without
+# overflow writes none.
+set old_categories {}
+foreach category [$block getMarkerCategories] {
+  lappend old_categories [$category getName]
+}
 for {set round 1} {1} {incr round} {
   set report $build/reports/congestion_eco_$round.rpt
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] ni $old_categories} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  file delete -force $report
   global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $report
-  set boxes [congested_boxes $report]
+  set boxes {}
+  if {[file exists $report]} {
+    set boxes [congested_boxes $report]
+  }
   puts "eco: global route round $round, [llength $boxes] overflowed gcells"
   if {[llength $boxes] == 0} {
     break
@@ -162,7 +176,6 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco: wires of $freed more kept nets taken out near the overflow"
 }
-file copy -force $report $build/reports/congestion_eco.rpt
 
 set route_options [list -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
