@@ -418,11 +418,16 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
-# RECORD=1 renews runs/signoff.csv from this run, for a change that moves the main figures.
+# RECORD=1 renews runs/signoff.csv from this run, for a change that moves the main figures. The views and the own
+# checks run beside sign-off, since neither reads what the other writes; their output is in
+# $(BUILD)/logs/own_checks.log and is shown once sign-off has ended.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	status=0; signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) views || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || status=1; exit $$status
+	status=0; \
+	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) views || failed=1; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || failed=1; exit $$failed ) \
+	  > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
+	wait $$checks || status=1; cat $(BUILD)/logs/own_checks.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks, the model's tests, the flow through placement with its
