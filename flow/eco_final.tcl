@@ -154,6 +154,39 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*" *] {
   }
 }
 
+# Hold at pad inputs
+# repair_timing -hold puts no delay on a net that a pad drives. On the clean run of b2a0342 the second route's
+# congestion round rerouted the fabric input arr_conn[3] from its pad to its flop, 1.4 mm across the die, and that
+# flop's hold read +0.008 ns at the slow corner on the extracted wires, which the repair below left as it was; after
+# this stage's routing sign-off read -0.014 ns. Every endpoint below the hold margin whose net a pad drives gets a
+# delay cell at its pin, placed at the pin, when its setup slack is over 1 ns at every corner.
+set pad_holds {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  puts "eco: [get_full_name $pin] hold [format %.3f [get_property $path slack]] ns from pad\
+    [get_full_name $driver], setup slack [format %.3f $setup] ns"
+  if {$setup > 1.0 && [lsearch -exact $pad_holds [get_full_name $pin]] < 0} {
+    lappend pad_holds [get_full_name $pin]
+  }
+}
+set delays 0
+foreach pin $pad_holds {
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
+    -buffer_name pad_hold_$delays -net_name pad_hold_${delays}_out
+  incr delays
+}
+puts "eco: $delays delay cells at pad-driven hold endpoints"
+
 set count 0
 foreach item $buffer {
   lassign $item pin driver
