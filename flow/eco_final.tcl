@@ -160,9 +160,15 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*" *] {
 # flop's hold read +0.008 ns at the slow corner on the extracted wires, which the repair below left as it was; after
 # this stage's routing sign-off read -0.014 ns. Every endpoint below the hold margin whose net a pad drives gets a
 # delay cell at its pin, placed at the pin, when its setup slack is over 1 ns at every corner.
-set pad_holds {}
+# The path ends are read out before any other timing query, which frees them.
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
+  lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set pad_holds {}
+foreach end $hold_ends {
+  lassign $end pin_name hold
+  set pin [get_pins $pin_name]
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     continue
@@ -172,10 +178,10 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_coun
     continue
   }
   set setup [get_property $pin slack_max]
-  puts "eco: [get_full_name $pin] hold [format %.3f [get_property $path slack]] ns from pad\
+  puts "eco: $pin_name hold [format %.3f $hold] ns from pad\
     [get_full_name $driver], setup slack [format %.3f $setup] ns"
-  if {$setup > 1.0 && [lsearch -exact $pad_holds [get_full_name $pin]] < 0} {
-    lappend pad_holds [get_full_name $pin]
+  if {$setup > 1.0 && [lsearch -exact $pad_holds $pin_name] < 0} {
+    lappend pad_holds $pin_name
   }
 }
 set delays 0
