@@ -268,7 +268,12 @@ foreach {net_name master_name pin_name} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPa
       || ![regexp {Total power\s*:\s*([0-9.eE+-]+) W} $messages -> solver_power]} {
     cannot_run "no result from the solver for $net_name"
   }
-  if {abs($solver_power * 1e3 - $core_milliwatts) > 0.001 * $core_milliwatts} {
+  # The solver prints its total to three figures (3.75e-02 W), so the match allows half a unit of its last figure
+  # on top of 0.1%: on run route-18, 37.545 mW printed as 37.5.
+  set printed_digits [expr {[regexp {^[-+]?[0-9]+\.([0-9]+)} $solver_power -> fraction] ? [string length $fraction] : 0}]
+  set printed_exponent [expr {[regexp {[eE]([-+]?[0-9]+)$} $solver_power -> exponent] ? [scan $exponent %d] : 0}]
+  set printed_half_unit [expr {0.5 * pow(10, $printed_exponent - $printed_digits) * 1e3}]
+  if {abs($solver_power * 1e3 - $core_milliwatts) > 0.001 * $core_milliwatts + $printed_half_unit} {
     cannot_run [format "the solver took %.3f mW on %s, not the %.3f mW of its cells and SRAMs" \
       [expr {$solver_power * 1e3}] $net_name $core_milliwatts]
   }
