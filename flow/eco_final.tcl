@@ -155,10 +155,10 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*" *] {
 }
 
 # Hold at pad inputs
-# repair_timing -hold puts no delay on a net that a pad drives. On the clean run of b2a0342 the second route's
-# congestion round rerouted the fabric input arr_conn[3] from its pad to its flop, 1.4 mm across the die, and that
-# flop's hold read +0.008 ns at the slow corner on the extracted wires, which the repair below left as it was; after
-# this stage's routing sign-off read -0.014 ns. Every endpoint below the hold margin whose net a pad drives gets a
+# In run route-18 the second route's congestion round rerouted the fabric input arr_conn[3] from its pad to its flop,
+# 1.4 mm across the die, and that flop's hold read +0.008 ns at the slow corner on the extracted wires. The hold
+# repair below left it as it was, with no cell on the pad's net (why was not traced), and after this stage's routing
+# sign-off read -0.014 ns. Every endpoint below the hold margin whose net a pad drives gets a
 # delay cell at its pin, placed at the pin, when its setup slack is over 1 ns at every corner.
 # The path ends are read out before any other timing query, which frees them.
 set hold_ends {}

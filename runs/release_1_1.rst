@@ -16,8 +16,9 @@ asked of 15 cores.
   inputs had changed, so every stage of route-17 ran with the scripts of ``acd8224``. ``make own-checks`` ran beside
   its sign-off in the same folder.
 
-Release 1.1 therefore comes from one build folder and three commands, not from one clean ``make signoff``. A clean run
-of ``acd8224`` is still to be made.
+Release 1.1 therefore comes from one build folder and three commands, not from one clean ``make signoff``. The next
+attempt at a clean run, route-18, is in ``runs/route_18.rst``; it found two more faults and also ran on in its folder,
+and its figures replace route-17's as release 1.1's.
 
 Layout
 ------

@@ -260,6 +260,30 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 47.0%
+   * - route-18
+     - release 1.1: ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on ``fc3090f`` (spares stage joins
+       its cells' supply pins), stopped by overflow in the second route (DRT-0352); run on in the same folder on
+       ``f26bbed`` and ``b2a0342`` (congestion rounds, from ``eco_route_snapshot``), stopped by a -0.014 ns hold miss at a pad input,
+       and on ``459c725`` (crashed before any change) and ``4f05785`` (delay cell at pad-driven hold endpoints, from
+       ``eco_final_extract``); sign-off, views and
+       own checks whole
+     - 30,348 (+576 spare)
+     - +0.273 (sign-off, extracted)
+     - 0.000
+     - +0.051 (fast, sign-off)
+     - 0 (after the congestion round)
+     - clean (sign-off ``drc``)
+     - 47.0%
+   * - route-19
+     - ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on ``c3c7e6b``, beside route-18; stopped in
+       ``eco_repair`` once route-18's sign-off had found the hold miss that it would repeat
+     - 30,348 (+576 spare)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
 
 Records:
 
@@ -288,3 +312,5 @@ Records:
   capture, the functional crossings and setup after it.
 * ``release_1_1.rst``: runs ``route-16`` and ``route-17``: the release runs of release 1.1, the setup miss after the
   second route and the spare gates' supply pins that stopped them, and sign-off.
+* ``route_18.rst``: run ``route-18``: the spares stage's supply pins, the second route's overflow and its congestion
+  rounds, the hold miss at a pad input and its delay cell, sign-off and the own checks.

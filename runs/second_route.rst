@@ -134,3 +134,9 @@ missed setup by 0.635 ns, where the trial on route-13 had +0.223 ns. The nets th
 read path were routed round the kept wires, and single-size gates drove them at up to 1.0 ns of slew. ``eco_final``
 now buffers such gates and repairs setup on the extracted wires, and ended at +0.283 ns and +0.050 ns. Sign-off of
 the result is in ``runs/release_1_1.rst``.
+
+In run route-18 (``runs/route_18.rst``) the kept wires filled two gcells at the bank column that changed nets had to
+cross, and the second route's global route ended with two overflows, on which the detailed router stopped
+(DRT-0352). The stage now runs its global route in rounds: after a round with overflow, the kept nets with pins near
+each overflowed gcell lose their wires too, and it routes again, at most three times. In route-18, round 1 took out
+384 more nets and round 2 had no overflow; the second route then took 3,430 s with a second run beside it.

@@ -113,7 +113,8 @@ The spares stage gave the same 48 groups in route-17, which starts from its own 
 spare-reach`` on route-17's final database prints the reach table above figure for figure: the legalizer moved no
 group far enough to change a distance at this resolution. Sign-off's ``structure`` passed (6 of 6) on the final
 netlist with no ``[[allow]]`` entry, and ``equiv`` passed (6 of 6) with the 96 spare flops in it. The first sign-off
-run on route-17 found the spare gates' and ties' supply pins on no net, which ``flow/final.tcl`` now connects
-(``runs/release_1_1.rst``). No ``[[allow]]`` entry lists the spares' constant outputs and unread inputs, because
+run on route-17 found the spare gates' and ties' supply pins on no net, which ``flow/final.tcl`` connected
+(``runs/release_1_1.rst``); since ``fc3090f`` the spares stage connects them as it places them, and on route-17's
+global placement it leaves no supply pin on no net (run route-18, ``runs/route_18.rst``). No ``[[allow]]`` entry lists the spares' constant outputs and unread inputs, because
 the check reports none and an entry that matches nothing fails it.
 
