@@ -26,11 +26,12 @@ at the same thread count.
 The spares stage's supply pins
 ------------------------------
 
-On route-17's global placement the stage now leaves no supply pin on no net (it had left 11,294: the 1,248 of the
-kept spare gates and ties, and the pins of every cell that placement repair added, which later stages'
-``global_connect`` had joined). The spares, scan and placement logs of route-18 equal route-16's apart from the new
-line, but the first detailed route differs from route-16's from its first iteration on (156 violations after it,
-against 151). It routed clean in 3,072 s with nothing beside it, against route-16's 2,926 s beside route-17.
+On the global placement in route-17's build folder the stage now leaves no supply pin on no net (the stage before left
+11,294 there: the 1,248 of the kept spare gates and ties, and the pins of every cell that placement repair added, which
+later stages' ``global_connect`` had joined). The logs of the spares stage (apart from the new line), global and
+detailed placement, scan, design repair, the tree repair and global route equal route-16's, and the first detailed
+route's log equals route-16's through its first iterations (18,031, 7,656 and 6,901 violations) and differs after them.
+It routed clean in 3,072 s with nothing beside it, against route-16's 2,926 s beside route-17.
 
 The second route's overflow
 ---------------------------
@@ -82,8 +83,7 @@ it to -0.014 ns. Hold at the slow corner binds here because the fabric tree's in
 exceeds the input's 2.0 ns external delay plus the pad.
 
 Why the repair passed over a net that a pad drives was not traced. ``flow/eco_final.tcl`` now puts a
-``sg13g2_dlygate4sd1_1`` at each hold endpoint below the margin whose net a pad
-drives, at the pin, if its setup slack is over 1 ns (``459c725``, ``4f05785``). In route-18 that is this one
+``sg13g2_dlygate4sd1_1`` at each hold endpoint below the margin whose net a pad drives, at the pin, if its setup slack is over 1 ns (``459c725``, ``4f05785``). In route-18 that is this one
 endpoint (setup slack 10.746 ns):
 
 .. code-block:: text
@@ -94,7 +94,8 @@ endpoint (setup slack 10.746 ns):
    worst slack max 0.273
    worst slack min 0.051
 
-The stage routed its 52 changed nets clean after 13 iterations and three antenna rounds, in 2,822 s in all.
+The stage routed its 52 changed nets clean after 13 iterations of its first detailed route and an antenna repair,
+in 2,822 s in all.
 
 Sign-off
 --------
