@@ -82,8 +82,7 @@ with the worst endpoint elsewhere, with no cell on the pad's net. The routing of
 it to -0.014 ns. Hold at the slow corner binds here because the fabric tree's insertion (2.886 ns to this flop)
 exceeds the input's 2.0 ns external delay plus the pad.
 
-Why the repair passed over a net that a pad drives was not traced. ``flow/eco_final.tcl`` now puts a
-``sg13g2_dlygate4sd1_1`` at each hold endpoint below the margin whose net a pad drives, at the pin, if its setup slack is over 1 ns (``459c725``, ``4f05785``). In route-18 that is this one
+``flow/eco_final.tcl`` now puts a ``sg13g2_dlygate4sd1_1`` at each hold endpoint below the margin whose net a pad drives, at the pin, if its setup slack is over 1 ns (``459c725``, ``4f05785``). In route-18 that is this one
 endpoint (setup slack 10.746 ns):
 
 .. code-block:: text
@@ -96,6 +95,36 @@ endpoint (setup slack 10.746 ns):
 
 The stage routed its 52 changed nets clean after 13 iterations of its first detailed route and an antenna repair,
 in 2,822 s in all.
+
+Why the repair passed over the pad's net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on 2026-12-27 repeated ``b2a0342``'s last repair on route-18's own inputs (``eco_route.odb`` and the
+stage's slow and fast extraction, which ``4f05785`` did not change), 4 threads: ``flow/eco_final.tcl`` up to its hold
+repair, with the pad-input step left out and the pad's net read before and after ``repair_design`` and
+``repair_timing -hold -verbose``. The net ``arr_conn_core[3]`` joins the pad's ``p2c``, the flop's ``D`` and one
+antenna diode.
+
+.. code-block:: text
+
+   probe before_design: cap slow 0.1928 pF
+   probe before_design: hold slack slow 0.008
+   probe after_design: cap slow 0.1928 pF
+   probe after_design: hold slack slow 0.008
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   0.008 |   0.000 | u_core.u_arrival_port.offered_conn[3]$_DFF_PN0_/D
+       final |       0 |       1 |            0 |    +0.0% |   0.050 |   0.000 | u_core.u_queue_manager.u_bank[4].u_ram.u_sram/A_MEN
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   probe after_hold: net arr_conn_core\[3\] pins {u_core.u_arrival_port.offered_conn\[3\]$_DFF_PN0_/D} ANTENNA_1/A {g_pad_arr_conn\[3\].u_pad/p2c}
+   probe after_hold: cap slow 0.2827 pF
+   probe after_hold: hold slack slow 0.409
+
+The repair started on this endpoint and left its net with the same three pins, but the net's load then read
+0.283 pF where the extraction gives 0.193 pF, and hold +0.409 ns: the repair ended with the net on the placement
+estimate instead of its extracted wires, and on that estimate the endpoint meets hold, so nothing was added. Which
+step of the repair dropped the net's extracted parasitics was not read, since the tool's source is not on this
+machine. The comment in ``flow/eco_final.tcl`` that calls the cause untraced predates this probe and is left as it
+stands, so that the scripts of the release run stay as they ran.
 
 Sign-off
 --------

@@ -284,6 +284,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - not read
      - not run
      - not read
+   * - route-20
+     - release 1.1: ``make THREADS=8 RECORD=1 signoff``, one command, from an empty build folder on a clean checkout
+       of ``84feaa3``; sign-off, views and own checks whole; GDS, DEF and final netlist equal to route-18's
+     - 30,348 (+576 spare)
+     - +0.273 (sign-off, extracted)
+     - 0.000
+     - +0.051 (fast, sign-off)
+     - 0 (after the congestion round)
+     - clean (sign-off ``drc``)
+     - 47.0%
 
 Records:
 
@@ -313,4 +323,7 @@ Records:
 * ``release_1_1.rst``: runs ``route-16`` and ``route-17``: the release runs of release 1.1, the setup miss after the
   second route and the spare gates' supply pins that stopped them, and sign-off.
 * ``route_18.rst``: run ``route-18``: the spares stage's supply pins, the second route's overflow and its congestion
-  rounds, the hold miss at a pad input and its delay cell, sign-off and the own checks.
+  rounds, the hold miss at a pad input and its delay cell, why the hold repair passed over that pad's net, sign-off
+  and the own checks.
+* ``route_20.rst``: run ``route-20``, release 1.1's one clean ``make signoff``: its identity with route-18, sign-off,
+  the own checks and stage times.

@@ -12,33 +12,31 @@ signed off at 136.08 MHz at the slow corner.
 
 Release 1.1 is the commit that carries this README. It is a respin of release 1.0's layout from the same frozen RTL, and
 adds a third signed-off mode, `capture`, 48 spare cell groups in the base layers, 8,442 decap cells, and a second route
-that keeps the first route's wires. Its figures come from run `route-18` (`runs/route_18.rst`): `make THREADS=8 RECORD=1
-signoff` from an empty build folder on a clean checkout of `fc3090f`, run on four times in the same folder with the same
-command after fixes that the run found (`f26bbed` and `b2a0342`, overflow in the second route's global route, from
-`eco_route_snapshot` on; `459c725` and `4f05785`, a hold miss at a pad input, from `eco_final_extract` on), so that
-every stage ran with the scripts of `4f05785`. It is not yet the one clean `make signoff` of a single commit that a
-release asks for; route-17 (`runs/release_1_1.rst`) came from three commands in the same way.
+that keeps the first route's wires. Its figures come from run `route-20` (`runs/route_20.rst`), one command, `make
+THREADS=8 RECORD=1 signoff`, from an empty build folder on a clean checkout of `84feaa3`. The commits after `84feaa3`
+change documents and the pending list only. Route-20's GDS, DEF and final netlist are bit for bit those of
+route-18 (`runs/route_18.rst`), which had reached them in five commands in one folder. Every figure repeated but the mutant count
+(24 of 30 against route-18's 25, for a proof that ran out of its CPU time on a slower host).
 
 The chip is not signed off: sign-off reads SIGNOFF OPEN (24 checks passed, `lock` among them; `record` not applicable,
-since the run wrote `runs/signoff.csv` anew). Setup and hold are met in every mode at every corner (worst +0.273 ns and
-+0.051 ns), capture included, and design rules, antennas, clocks, crossings, the grid, DRC (3,542 s) and LVS pass. What
+since the run wrote `runs/signoff.csv`, which came out as route-18's). Setup and hold are met in every mode at every corner (worst +0.273 ns and
++0.051 ns), capture included, and design rules, antennas, clocks, crossings, the grid, DRC (5,561 s) and LVS pass. What
 stays open is on `signoff/pending` and in the table below.
 
 | open check | best figure (run) | cause | own check that stands in |
 |---|---|---|---|
-| `mutants` | 25 of 30 caught, 26 needed (`route-18`, as in `route-14`); 24 in `route-15` and `route-17` | five survivors that no pin-level test reaches; a sixth (`core_in_reset` unreset) was set aside in route-18 and route-14, and its proof ended at the tool's CPU limit in route-15 and route-17 (`signoff/pending`) | none; listed miss |
-| `routing` | 69 ports above Metal5 (`route-18`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
-| `gatesim` | 12 of 13 items; the final netlist does not build (`route-18`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench`, `check-fourstate`, `check-scan-shift` |
-| `power` | not measured (`route-18`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
-| `ir` | not measured (`route-18`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
+| `mutants` | 24 of 30 caught, 26 needed (`route-20`, as in `route-15` and `route-17`); 25 in `route-14` and `route-18` | five survivors that no pin-level test reaches; a sixth (`core_in_reset` unreset) was set aside in route-14 and route-18, and its proof ended at the tool's 20 s CPU limit in route-15, route-17 and route-20 (`signoff/pending`) | none; listed miss |
+| `routing` | 69 ports above Metal5 (`route-20`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
+| `gatesim` | 12 of 13 items; the final netlist does not build (`route-20`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench`, `check-fourstate`, `check-scan-shift` |
+| `power` | not measured (`route-20`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
+| `ir` | not measured (`route-20`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
 
 Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with seal
 ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist without
 and with supply connections, SPEF at each corner, the SDC of each mode (`func`, `shift`, `capture`) as signed off with
 propagated clocks, the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note
-for the board and the package, with route-17's pad list, pin timing, supply drop, idle power, scan chains and
-capture timing; route-18 changed the layout in the second route and the last repair, and the note's figures were not
-measured again on it.
+for the board and the package, with route-20's pad list, pin timing, supply drop, idle power, scan chains and
+capture timing.
 
 ### Release 1.0
 
@@ -53,7 +51,7 @@ other figure repeats route-15's. Release 1.0 has two modes, no spare and no deca
 
 ## Targets and results
 
-Every figure is from run `route-18` with the scripts of `4f05785`: its `signoff run signoff/vcs_chip.toml --record`,
+Every figure is from run `route-20` on `84feaa3`: its `signoff run signoff/vcs_chip.toml --record`,
 which renewed `runs/signoff.csv`, and the project's own checks, which `make signoff` ran beside it, unless the row
 names another run.
 
@@ -67,7 +65,7 @@ names another run.
 | hold, every mode, every corner | no violation | met (worst +0.051 ns, bank 4 SRAM at the fast corner in `func`); capture +0.051 ns fast, +0.056 slow | sign-off `slack` |
 | capture crossings between the trees | no hold violation | worst +0.857 ns slow, +0.357 fast (fabric to core); before the fix -0.781 ns (`runs/capture.rst`) | `make capture-report` |
 | `func` crossings after the capture fix | within 7.348 ns | at least 2.309 ns to spare (SPI to core, slow) | `make crossing-report` |
-| scan port skew (shift and capture) | at most 1.2 ns (locked) | met (sign-off `clocks`, 18 of 18); `route-17` read 1.103 ns at worst | sign-off |
+| scan port skew (shift and capture) | at most 1.2 ns (locked) | met (sign-off `clocks`, 18 of 18), 1.073 ns at worst (slow corner) | sign-off |
 | core clock insertion from `u_pll/CLK_OUT` | at most 3.0 ns | 2.644 ns slow, 1.726 typical, 1.205 fast | `check-clock-figures` |
 | core clock skew | at most 0.6 ns | 0.412 ns slow, 0.310 typical, 0.249 fast | `check-clock-figures` |
 | fabric clock insertion from the pad | at most 3.5 ns | 3.322 ns slow, 2.082 typical, 1.390 fast | `check-clock-figures` |
@@ -79,13 +77,13 @@ names another run.
 | design rules on the final netlist | Liberty limits | met in all three modes (sign-off `electrical`, 28 of 28) | sign-off |
 | TopMetal2 wide-line spacing | 5 um | met (closest 5.000 um, between the VDD and VSS rings) | `check-tm2-spacing` |
 | static drop on `VDDPLL` | at most 2% | 0.463% (`VSSPLL` 0.385%) | `check-vddpll-drop` |
-| static drop on other supplies | at most 3% (locked) | `VDD` 0.297% (3.56 mV), `VSS` 0.247% (2.96 mV), typical corner, load-window power, fed at the five core supply pad pairs; run again after the check's fix (`612f6f7`, below) | `check-core-drop` |
+| static drop on other supplies | at most 3% (locked) | `VDD` 0.297% (3.56 mV), `VSS` 0.247% (2.96 mV), typical corner, load-window power, fed at the five core supply pad pairs | `check-core-drop` |
 | bench on the final netlist | 12 runs pass from every power-up state | 48 of 48 pass (12 runs from three random starts and all ones, level-sensitive reset models) | `check-gate-bench` |
 | idle power over full-load power | at most 15% | 5.32% (idle 1.565 mW, load 29.413 mW, standard cells, typical corner, final-netlist activity in the workload run: load 440.4 to 521.2 us, idle 565.4 to 587.4 us) | `check-idle-power` |
 | bench coverage | 90% of lines and branches | 100% lines, 99.64% branches | sign-off `coverage` |
-| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (2,303 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
+| LVS | clean, `VDDPLL` apart from `VDD` | pass, 26 of 26 (2,559 s); `VDDPLL` and `VSSPLL` join only the PLL and their pads (`check-floorplan-final`) | sign-off `lvs` |
 | PLL keep-out | no cell and no other net in it | none: only PLL nets, each in its corridor, over 41,293 routed nets | `check-floorplan-final` |
-| DRC | clean | pass, 3 of 3 items (4,326 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
+| DRC | clean | pass, 3 of 3 items (5,561 s); 1,049 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted by sign-off | sign-off `drc` |
 
 Runs are described in `runs/runs.rst`. Open items are listed in `signoff/pending` and below.
 
@@ -121,12 +119,13 @@ a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (three
 modes, every corner) and, beside it, writes the hand-off views (`make views`) and runs `make own-checks`, the
 project's own checks and their self-tests (`doc/verification.rst`, section Project checks), whose output lands in
-`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. It runs outside CI. On 8 threads, route-18's
-stages added up to 2 hours 54 minutes from synthesis to GDS (detailed route 51 minutes, second route 57 with a second
-run beside it, last repair 47), and sign-off took 59 minutes; route-17 took 2 hours 2 minutes to GDS beside
-another run. The second route keeps the first route's wires and routes only the nets that the ECO stages changed,
-in rounds that free the kept wires near any overflow (`runs/second_route.rst`): 1,911 s in route-17 and 3,430 s in
-route-18, against route-15's 3,744 s for routing everything again. `runs/signoff.csv` holds the main figures of route-18,
+`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. It runs outside CI. On 8 threads, route-20 took
+6 hours 2 minutes in all: 4 hours 29 minutes from synthesis to GDS (detailed route 76 minutes, second route 83, last repair 81)
+and 93 minutes of sign-off, on a host about 1.5 times slower than route-18's, whose stages took 2 hours 54 minutes to
+GDS (`runs/route_20.rst`, Stage times). The second route keeps the first route's wires and routes only the nets that
+the ECO stages changed, in rounds that free the kept wires near any overflow (`runs/second_route.rst`): 1,911 s in
+route-17, 3,430 s in route-18 and 4,960 s in route-20, against route-15's 3,744 s for routing everything again.
+`runs/signoff.csv` holds the main figures of route-20,
 written by `signoff run --record`, and sign-off's `record` check compares each later run with them. `make RECORD=1
 signoff` writes them anew, for a change that moves them. Run no other make target in a build folder while a layout
 stage runs there: a target with the final results among its prerequisites (`make pin-timing` with the default
@@ -170,34 +169,32 @@ pinned, and results repeat at a fixed count.
 
 ## Open items
 
-- Release 1.1 comes from one build folder and five commands (route-18), as route-17 came from three, not yet from one
-  clean `make signoff` of a single commit. A clean run of `c3c7e6b` (route-19) was stopped in `eco_repair` once
-  route-18's sign-off had found the hold miss that it would repeat. The next run to make is a clean one of this
-  commit; at 8 threads with nothing beside it, it takes about three hours to GDS and sign-off beside the own checks.
-- Mutants: 26 of 30 over all modules are needed (85%). Route-14's and route-18's sign-off caught 25; route-15's and
-  route-17's caught 24. Five survivors cannot be reached from the pins (`signoff/pending`), and no better test for
+- A clean `make signoff` takes long: route-20 took 6 hours 2 minutes at 8 threads on a host about 1.5 times slower than
+  route-18's, most of it in the three detailed routes (first route, second route, last repair) and in DRC.
+- Mutants: 26 of 30 over all modules are needed (85%). Route-14's and route-18's sign-off caught 25; route-15's,
+  route-17's and route-20's caught 24. Five survivors cannot be reached from the pins (`signoff/pending`), and no better test for
   them was found. The sixth, `core_in_reset` unreset, changes only an SRAM's pins while idle: route-14's and
-  route-18's sign-off set it aside, and in route-15 and route-17 its proof ended at the tool's 20 s CPU limit without
-  a result.
+  route-18's sign-off set it aside, and in route-15, route-17 and route-20 its proof ended at the tool's 20 s CPU
+  limit without a result (route-20 ran on a host about 1.5 times slower than route-18's, on the same layout).
 - Sign-off's `routing` counts the 69 signal ports above Metal5, which are the bond pads' TopMetal2 pins. This is listed
   as a fault of the command (`tool:`), and the floorplan check stands in for the routing layers.
 - The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`), which
-  stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, the same in route-17 and route-18). Own
+  stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, the same in route-17, route-18 and route-20). Own
   checks stand in: `check-gate-bench` runs the 12 bench runs on the final netlist in Verilator from three random
-  power-up states and all ones (48 of 48 pass on route-18), with the project's own level-sensitive reset models, because Verilator
+  power-up states and all ones (48 of 48 pass on route-20), with the project's own level-sensitive reset models, because Verilator
   applies a reset from the Liberty view's models only on its edge. `check-idle-power` gives the idle over full-load
   ratio, and `check-core-drop` solves the core supplies' static drop with its load-window activity. No own check holds
   the absolute power to a limit.
-- In route-18's `make signoff`, `check-core-drop` stopped as unable to run, and its self-test with it: the solver
-  prints its total power to three figures (37.5 mW), and the check's match with the cells' 37.545 mW allowed 0.1%
-  only. The match now allows half a unit of the printed figure as well (`612f6f7`); the check and its self-test were
-  run again by hand on route-18's results and passed (the self-test's bad grid fails on `VDD`, 13.8%).
 - The decap amount rests on a chosen 10% local share of the first cycle's switching charge, not on a droop simulation
   (`doc/plan.rst`, Power). The SRAMs' current is not in the grid's current-density figures.
 - The second route's congestion rounds take out the wires of every kept net with a pin near an overflowed gcell, by
   the pins' box, not by the wires that cross it: 384 nets in route-18 for two gcells, which more than doubled the
   stage's nets. The last repair's delay cell at pad inputs answers the one endpoint that repair_timing left as it
-  was in route-18; why repair_timing passed over a net that a pad drives was not traced.
+  was in route-18. A probe on route-18's inputs shows why the repair passed over it: after `repair_timing -hold` the
+  pad's net read 0.283 pF on the placement estimate instead of 0.193 pF extracted, and hold +0.409 ns instead of
+  +0.008 ns, with no cell added (`runs/route_18.rst`, Why the repair passed over the pad's net). Which step of the
+  repair dropped the net's extracted parasitics was not found, and other nets that the repair touches may be judged
+  the same way; the comment in `flow/eco_final.tcl` still calls the cause untraced.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
 - Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
