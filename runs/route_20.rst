@@ -5,9 +5,10 @@ Route-20 is release 1.1's clean run: one command, ``make THREADS=8 RECORD=1 sign
 clean checkout of ``84feaa3``. It started at 00:10 on 2026-12-27 and ended at 06:12 with exit status 0, after
 21,703 s (6 hours 2 minutes). The commits after ``84feaa3`` change documents and the pending list only.
 
-Beside it ran, in its first half hour (synthesis to the tree's repairs), a 4-thread probe on route-18's build folder
-(``route_18.rst``, section Why the repair passed over the pad's net) and then ``make root-gate``, ``capture-report``,
-``crossing-report`` and ``pin-timing`` in that folder. Nothing ran beside it from the first detailed route on.
+Beside it ran, from 00:14 to about 00:40 (global placement into the first minutes of the first detailed route), a
+4-thread probe on route-18's build folder (``route_18.rst``, section Why the repair passed over the pad's net) and then
+``make root-gate``, ``capture-report``, ``crossing-report`` and ``pin-timing`` in that folder. Nothing ran beside it
+after that.
 
 The same layout as route-18
 ---------------------------
