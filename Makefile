@@ -46,16 +46,16 @@ CTS_REPAIR_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(PLL_L
 SHIFT_HOLD_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts_func.odb $(PLL_LIB) $(SDC_SHIFT)
 CAPTURE_HOLD_INPUTS := flow/cts_repair.tcl $(FLOW_COMMON) $(BUILD)/cts_shift.odb $(PLL_LIB) $(SDC_CAPTURE)
 ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/cts_repair.odb $(PLL_LIB) $(SDC_FUNC)
+ROUTE_SHIFT_INPUTS := flow/route_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/route_func.odb $(PLL_LIB) $(SDC_SHIFT)
+ROUTE_CAPTURE_INPUTS := flow/route_repair.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/route_shift.odb $(PLL_LIB) $(SDC_CAPTURE)
 DECAP_INPUTS := flow/decap.tcl $(FLOW_COMMON) $(BUILD)/route_repair.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/decap.odb $(PLL_LIB) $(SDC_FUNC)
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/global_route.odb
-ECO_MOVE_INPUTS := flow/eco_move.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
-ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_move.odb $(PLL_LIB) $(SDC_FUNC)
+ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
 ECO_SHIFT_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_repair.odb $(PLL_LIB) $(SDC_SHIFT)
 ECO_CAPTURE_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_shift_hold.odb $(PLL_LIB) $(SDC_CAPTURE)
 ECO_ROUTE_INPUTS := flow/eco_route.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb
-ECO_FINAL_INPUTS := flow/eco_final.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_route.odb $(PLL_LIB) $(SDC_FUNC)
-FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco_final.odb
+FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco_route.odb
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_INPUTS := flow/gds.py flow/settings.tcl $(FINAL_ODB) $(PLL_LEF)
 TIMING_PLACE_INPUTS := flow/report_timing.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb $(PLL_LIB) $(SDC_FUNC)
@@ -84,15 +84,15 @@ INPUTS_cts_repair = $(CTS_REPAIR_INPUTS)
 INPUTS_shift_hold = $(SHIFT_HOLD_INPUTS)
 INPUTS_capture_hold = $(CAPTURE_HOLD_INPUTS)
 INPUTS_route_repair = $(ROUTE_REPAIR_INPUTS)
+INPUTS_route_shift = $(ROUTE_SHIFT_INPUTS)
+INPUTS_route_capture = $(ROUTE_CAPTURE_INPUTS)
 INPUTS_decap = $(DECAP_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_detail_route = $(DETAIL_ROUTE_INPUTS)
-INPUTS_eco_move = $(ECO_MOVE_INPUTS)
 INPUTS_eco_repair = $(ECO_REPAIR_INPUTS)
 INPUTS_eco_shift_hold = $(ECO_SHIFT_HOLD_INPUTS)
 INPUTS_eco_capture_hold = $(ECO_CAPTURE_HOLD_INPUTS)
 INPUTS_eco_route = $(ECO_ROUTE_INPUTS)
-INPUTS_eco_final = $(ECO_FINAL_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 INPUTS_gds = $(GDS_INPUTS)
 INPUTS_timing_place = $(TIMING_PLACE_INPUTS)
@@ -109,16 +109,16 @@ $(BUILD)/stamps/cts_repair.md5: $(BUILD)/cts.odb
 $(BUILD)/stamps/shift_hold.md5: $(BUILD)/cts_func.odb
 $(BUILD)/stamps/capture_hold.md5: $(BUILD)/cts_shift.odb
 $(BUILD)/stamps/route_repair.md5: $(BUILD)/cts_repair.odb
+$(BUILD)/stamps/route_shift.md5: $(BUILD)/route_func.odb
+$(BUILD)/stamps/route_capture.md5: $(BUILD)/route_shift.odb
 $(BUILD)/stamps/decap.md5: $(BUILD)/route_repair.odb
 $(BUILD)/stamps/global_route.md5: $(BUILD)/decap.odb
 $(BUILD)/stamps/detail_route.md5: $(BUILD)/global_route.odb
-$(BUILD)/stamps/eco_move.md5: $(BUILD)/detail_route.odb
-$(BUILD)/stamps/eco_repair.md5: $(BUILD)/eco_move.odb
+$(BUILD)/stamps/eco_repair.md5: $(BUILD)/detail_route.odb
 $(BUILD)/stamps/eco_shift_hold.md5: $(BUILD)/eco_repair.odb
 $(BUILD)/stamps/eco_capture_hold.md5: $(BUILD)/eco_shift_hold.odb
 $(BUILD)/stamps/eco_route.md5: $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb
-$(BUILD)/stamps/eco_final.md5: $(BUILD)/eco_route.odb
-$(BUILD)/stamps/final.md5: $(BUILD)/eco_final.odb
+$(BUILD)/stamps/final.md5: $(BUILD)/eco_route.odb
 $(BUILD)/stamps/gds.md5: $(FINAL_ODB)
 
 # Each step logs to $(BUILD)/logs/STEP.log and records its wall time in STEP.time; a failure shows the log's tail.
@@ -173,8 +173,15 @@ $(BUILD)/cts_shift.odb: $(BUILD)/stamps/shift_hold.md5
 $(BUILD)/cts_repair.odb: $(BUILD)/stamps/capture_hold.md5
 	$(call STEP,capture_hold,env SDC=$(SDC_CAPTURE) REPAIR_SETUP=0 REPAIR_DESIGN=1 REPAIR_INPUT=$(BUILD)/cts_shift.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/cts_repair.tcl)
 
-$(BUILD)/route_repair.odb: $(BUILD)/stamps/route_repair.md5
-	$(call STEP,route_repair,env SDC=$(SDC_FUNC) $(OPENROAD) flow/route_repair.tcl)
+# Repair on the global routes, one mode at a time, ahead of the only detailed route.
+$(BUILD)/route_func.odb: $(BUILD)/stamps/route_repair.md5
+	$(call STEP,route_repair,env SDC=$(SDC_FUNC) REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/cts_repair.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD)/route_shift.odb: $(BUILD)/stamps/route_shift.md5
+	$(call STEP,route_shift,env SDC=$(SDC_SHIFT) REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/route_func.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD)/route_repair.odb: $(BUILD)/stamps/route_capture.md5
+	$(call STEP,route_capture,env SDC=$(SDC_CAPTURE) REPAIR_MODE=capture REPAIR_INPUT=$(BUILD)/route_shift.odb REPAIR_OUTPUT=$@ $(OPENROAD) flow/route_repair.tcl)
 
 # Decap cells locked into part of the free sites of the dense regions, after the last hold repair that needs their
 # sites and ahead of the only full route, with the report the floorplan check counts.
@@ -187,15 +194,11 @@ $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.md5
 $(BUILD)/detail_route.odb: $(BUILD)/stamps/detail_route.md5
 	$(call STEP,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Critical logic moved out of the bank column, post-route repair on the extracted wires in the functional mode, hold
-# repair in the shift and capture modes, and the routing of what they changed. Each extraction runs in a session of
-# its own, so that the databases keep wires that the second route can take as they are.
-$(BUILD)/eco_move.odb: $(BUILD)/stamps/eco_move.md5
-	$(call STEP,eco_move_extract,env EXTRACT_ODB=$(BUILD)/detail_route.odb EXTRACT_DIR=$(BUILD)/eco_move $(OPENROAD) flow/extract.tcl)
-	$(call STEP,eco_move,env SDC=$(SDC_FUNC) $(OPENROAD) flow/eco_move.tcl)
-
+# The ECO stage: repair on the extracted wires in the functional mode, hold repair in the shift and capture modes,
+# and the routing of what they and the antenna repair changed, with every other wire kept. The extraction runs in a
+# session of its own, so that the database keeps wires that the ECO route can take as they are.
 $(BUILD)/eco_repair.odb: $(BUILD)/stamps/eco_repair.md5
-	$(call STEP,eco_repair_extract,env EXTRACT_ODB=$(BUILD)/eco_move.odb EXTRACT_DIR=$(BUILD)/eco $(OPENROAD) flow/extract.tcl)
+	$(call STEP,eco_repair_extract,env EXTRACT_ODB=$(BUILD)/detail_route.odb EXTRACT_DIR=$(BUILD)/eco $(OPENROAD) flow/extract.tcl)
 	$(call STEP,eco_repair,env SDC=$(SDC_FUNC) $(OPENROAD) flow/eco_repair.tcl)
 
 $(BUILD)/eco_shift_hold.odb: $(BUILD)/stamps/eco_shift_hold.md5
@@ -205,13 +208,7 @@ $(BUILD)/eco_capture_hold.odb: $(BUILD)/stamps/eco_capture_hold.md5
 	$(call STEP,eco_capture_hold,env SDC=$(SDC_CAPTURE) HOLD_MODE=capture REPAIR_DESIGN=1 HOLD_INPUT=$(BUILD)/eco_shift_hold.odb HOLD_OUTPUT=$@ $(OPENROAD) flow/eco_hold.tcl)
 
 $(BUILD)/eco_route.odb: $(BUILD)/stamps/eco_route.md5
-	$(call STEP,eco_route_snapshot,env ECO_STEP=snapshot $(OPENROAD) flow/eco_route.tcl)
-	$(call STEP,eco_route,env ECO_STEP=route $(OPENROAD) flow/eco_route.tcl)
-
-# Design rule and hold repair on the extracted wires of the second route, and the routing of what it changed.
-$(BUILD)/eco_final.odb: $(BUILD)/stamps/eco_final.md5
-	$(call STEP,eco_final_extract,env EXTRACT_ODB=$(BUILD)/eco_route.odb EXTRACT_DIR=$(BUILD)/eco_final $(OPENROAD) flow/extract.tcl)
-	$(call STEP,eco_final,env SDC=$(SDC_FUNC) $(OPENROAD) flow/eco_final.tcl)
+	$(call STEP,eco_route,$(OPENROAD) flow/eco_route.tcl)
 
 $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_DEF) &: $(BUILD)/stamps/final.md5
 	$(call STEP,final,$(OPENROAD) flow/final.tcl)
@@ -265,7 +262,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair route-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -274,10 +271,11 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
 cts-repair: $(BUILD)/cts_repair.odb
+route-repair: $(BUILD)/route_repair.odb
 decap: $(BUILD)/decap.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
-eco: $(BUILD)/eco_final.odb
+eco: $(BUILD)/eco_route.odb
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/MANIFEST

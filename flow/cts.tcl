@@ -311,6 +311,7 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -buf_list {sg13g2_buf
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -no_insertion_delay -apply_ndr none
 global_connect
+claim_bank_pin_cells
 detailed_placement -max_displacement {1500 200}
 
 # BALANCE
@@ -467,6 +468,7 @@ puts [format "cts: %d delay buffers ahead of the fabric root; fabric registers a
   registers in shift" $fabric_delays $fabric_now [expr {$core_shift - $fabric_now}]]
 
 global_connect
+claim_bank_pin_cells
 detailed_placement -max_displacement {1500 200}
 check_placement
 

@@ -39,7 +39,7 @@ if {$::env(REPAIR_DESIGN)} {
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
-# New and resized cells are legalized around the locked others, as in flow/eco_repair.tcl.
+# New and resized cells are legalized around the locked others.
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
+claim_bank_pin_cells
 detailed_placement -max_displacement {1500 200}
 foreach inst $locked {
   $inst setPlacementStatus PLACED

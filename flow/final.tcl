@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/eco_final.odb
+read_db $build/eco_route.odb
 read_kit_liberty
 
 # SUPPLY PINS

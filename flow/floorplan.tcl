@@ -209,22 +209,26 @@ foreach name [lreverse $banks] {
 }
 puts "floorplan: bank channels of $bank_channel um"
 
-# Each channel under a bank is kept free of cells but for four rows along the pins, where the tie cells of the test
-# inputs, the capture registers and their clock leaves go, with room for antenna diodes. Placed in the channels, the eight-way read select gathered every bank's read data across the other
-# banks, where no vertical track is free, and global routing overflowed over the banks. The capture registers and the
-# select now sit east of the column, and each bank's nets leave through its own channel.
-set tie_rows 4
+# BANK CHANNELS
+# Each channel under a bank is blocked but for the rows along the bank's pins, which are kept for the cells that
+# belong there: the capture registers and their clock gate, and the tie cells, clock leaves and antenna diodes that
+# later stages add for that bank. Repair buffers and the read select's gates, which the placer and legalizer had put
+# in these rows on every earlier layout, must stay east of the column, so that each bank's nets leave through its own
+# channel and no net joins two channels across a bank. The rows are blocked too until global placement has ended,
+# since the global placer diverged on an exclusive region there (GPL-0304); flow/global_place.tcl then makes them
+# the exclusive region of the bank's group (claim_bank_pin_cells in flow/setup.tcl).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # The lowest channel starts at the keep-out, where the clock root cells sit, so its blockage starts east of them.
 foreach name $banks {
   set box [[$block findInst $name] getBBox]
-  set top [expr {[$box yMin] - [dbu $macro_halo] - $tie_rows * $row_height}]
+  set top [lindex [bank_pin_rows [$block findInst $name]] 1]
   set bottom [expr {[$box yMin] - [dbu $bank_channel]}]
   set west [$box xMin]
   if {$bottom < $keep_out_y1 + [dbu $macro_channel]} {
     set west [expr {$keep_out_x1 + [dbu $clock_root_reach]}]
   }
   odb::dbBlockage_create $block $west $bottom [$box xMax] $top
+  odb::dbBlockage_create $block {*}[bank_pin_rows [$block findInst $name]]
 }
 
 foreach inst [macro_instances] {

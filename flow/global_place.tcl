@@ -10,6 +10,53 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
 
+# CAPTURE REGISTERS
+# The pin rows are blocked during global placement, and a capture register placed freely went wherever its read
+# select was, up to 1.8 mm east, and legalization then pulled it back alone. Each read data register is put under
+# its SRAM output, in the two rows next to the pins, and the read flag register and clock gate under the clock pin,
+# fixed while the placer runs, so that the read select is placed against them.
+set block [ord::get_db_block]
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  fail "no row at y [microns $y]"
+}
+set held {}
+foreach bank [macro_instances] {
+  if {![regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$bank getName] -> index]} {
+    continue
+  }
+  lassign [bank_pin_rows $bank] rows_x0 rows_y0 rows_x1 rows_y1
+  set row_height [[[row_at $rows_y0] getSite] getHeight]
+  set site_width [[[row_at $rows_y0] getSite] getWidth]
+  set clock_x [lindex [[$bank findITerm A_CLK] getAvgXY] 1]
+  set slot 0
+  foreach inst [$block getInsts] {
+    if {![regexp "u_bank\\\\?\\\[$index\\\\?\\\]\\.u_ram\\.(.*)\$" [$inst getName] -> local] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^read_data\\?\[(\d+)\\?\]} $local -> bit]} {
+      set pin_x [lindex [[$bank findITerm "A_DOUT\[$bit\]"] getAvgXY] 1]
+      set row [expr {$bit % 2}]
+    } else {
+      set pin_x $clock_x
+      set row [expr {2 + $slot}]
+      incr slot
+    }
+    set y [expr {$rows_y1 - ($row + 1) * $row_height}]
+    set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {$rows_x0 + max(0, round(double($x - $rows_x0) / $site_width)) * $site_width}]
+    $inst setOrient [[row_at $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "capture registers: [llength $held] cells placed under their banks' pins"
+
 # GLOBAL PLACEMENT
 set place_options [list -density $place_density -routability_driven]
 if {$timing_driven} {
@@ -17,107 +64,65 @@ if {$timing_driven} {
 }
 global_placement {*}$place_options
 
-# LOGIC OUT OF THE BANK COLUMN
-# The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so a wire between two channels of the bank column
-# cannot cross a bank: it leaves the column at its east side, runs past the bank and comes back. The placer's wire
-# model draws it straight across, and on runs route-7 and route-8 it put most of the read-data AND-OR's gates in the
-# channels, between the capture registers of two banks; after routing those nets ran up to 3.5 times their
-# half-perimeter and every setup miss went through them (runs/closure.rst). Each cell in the column that is joined to
-# a cell in another channel than its own, to cells in two channels, or only to cells east of the column, moves to the
-# column's east side at the same height, where upright wires are free; the legalizer finds the sites. Cells with a pin on a macro, a pad or a net with over 100 pins (resets, scan enable, clocks), tie cells and
-# clock gates stay.
-proc column_band {x y} {
-  global column_banks column_x1
-  if {$x > $column_x1} {
-    return east
-  }
-  set band 0
-  foreach box $column_banks {
-    if {$y < [$box yMin]} {
-      return $band
-    }
-    incr band
-  }
-  return $band
-}
-set block [ord::get_db_block]
-set column_banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match "u_core.u_queue_manager.u_bank*" [$inst getName]]} {
-    lappend column_banks [$inst getBBox]
-  }
-}
-if {[llength $column_banks] != 8} {
-  fail "expected eight bank SRAMs, found [llength $column_banks]"
-}
-set column_banks [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column_banks]
-set column_x1 [[lindex $column_banks 0] xMax]
-proc column_bands {inst} {
-  set bands {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set others [$net getITerms]
-    if {[llength $others] > 100} continue
-    foreach other $others {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} continue
-      if {[[$other_inst getMaster] isBlock] || [[$other_inst getMaster] isPad]} {
-        return stays
-      }
-      lassign [$other_inst getLocation] other_x other_y
-      dict set bands [column_band $other_x $other_y] 1
-    }
-  }
-  return [dict keys $bands]
-}
-proc column_leaves {inst} {
-  global column_x1
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$inst isFixed]} {
-    return 0
-  }
-  if {[string match sg13g2_tie* [$master getName]] || [string match *lgcp* [$master getName]]} {
-    return 0
-  }
-  lassign [$inst getLocation] x y
-  if {$x > $column_x1} {
-    return 0
-  }
-  set bands [column_bands $inst]
-  if {$bands eq "stays" || $bands eq ""} {
-    return 0
-  }
-  set channels [lsearch -all -inline -not $bands east]
-  return [expr {[llength $channels] >= 2 || [llength $channels] == 0
-    || ([llength $channels] == 1 && [lindex $channels 0] != [column_band $x $y])}]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
-# The cells joined across channels are found first, then those that the moves leave joined only to cells east of
-# the column, until none is left.
-set column_east [expr {$column_x1 + [dbu 10]}]
-set column_moves {}
-foreach inst [$block getInsts] {
-  if {[column_leaves $inst]} {
-    lappend column_moves $inst
+# BANK PIN ROWS
+# The rows' blockage from the floorplan gives way to an exclusive region for each bank's group.
+foreach inst [macro_instances] {
+  if {![regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$inst getName] -> index]} {
+    continue
   }
-}
-set moving $column_moves
-while {[llength $moving] > 0} {
-  foreach inst $moving {
-    $inst setLocation $column_east [lindex [$inst getLocation] 1]
-  }
-  set moving {}
-  foreach inst [$block getInsts] {
-    if {[column_leaves $inst]} {
-      lappend moving $inst
-      lappend column_moves $inst
+  set rows [bank_pin_rows $inst]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $rows} {
+      odb::dbBlockage_destroy $blockage
+      incr found
     }
   }
+  if {$found != 1} {
+    fail "bank $index: expected one blockage over its pin rows, found $found"
+  }
+  set region [odb::dbRegion_create $block bank_pins_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$rows
+  odb::dbGroup_create $region bank_pins_$index
 }
-# Stacked at one x, the moved gates packed the channels' mouths, where every channel's wires turn, and the router
-# stalled at 364 Metal2 shorts there (run route-10). Each moved cell goes instead to the mean height of the cells it is
-# joined to, twice over so that chains of moved cells settle, in eight columns 10 um apart.
+claim_bank_pin_cells
+
+# OUT OF THE COLUMN
+# The placer puts the read select's gates and buffers against the capture registers, in the pin rows, and the
+# legalizer would take each to the nearest free site, at the column's east edge in its channel's mouth, where every
+# channel's wires turn (364 Metal2 shorts there on run route-10). Each cell on a bank, in a pin row or in a channel
+# blockage that is no member of a bank's group goes instead to the mean height of the cells it is joined to, twice over so that chains
+# of moved cells settle, in eight columns 10 um east of the column, and the legalizer finds its site from there.
+set column_x1 0
+set column_y0 [[$block getCoreArea] yMax]
+set column_y1 0
+set keep_clear {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keep_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft]} {
+    lappend keep_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach bank [macro_instances] {
+  if {[regexp {u_bank\\?\[\d+\\?\]\.u_ram\.u_sram$} [$bank getName]]} {
+    set box [$bank getBBox]
+    lappend keep_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set column_x1 [expr {max($column_x1, [$box xMax])}]
+    set column_y0 [expr {min($column_y0, [$box yMin])}]
+    set column_y1 [expr {max($column_y1, [$box yMax])}]
+  }
+}
 proc joined_height {inst} {
   set sum 0.0
   set count 0
@@ -135,8 +140,21 @@ proc joined_height {inst} {
   }
   return [expr {round($sum / $count)}]
 }
-set column_y0 [[lindex $column_banks 0] yMin]
-set column_y1 [[lindex $column_banks end] yMax]
+set column_moves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $keep_clear {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend column_moves $inst
+      break
+    }
+  }
+}
+set column_east [expr {$column_x1 + [dbu 10]}]
 foreach round {1 2} {
   set index 0
   foreach inst $column_moves {
@@ -145,7 +163,6 @@ foreach round {1 2} {
     incr index
   }
 }
-
 array set column_masters {}
 foreach inst $column_moves {
   incr column_masters([[$inst getMaster] getName])

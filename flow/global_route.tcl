@@ -9,14 +9,8 @@ set_flow_rc
 set_flow_dont_use
 
 # GLOBAL ROUTING
-# Metal2 carries the pin access, so its capacity is cut the most. Metal3 and Metal5 carry each bank's nets out of its
-# channel, and the west pads' nets share the middle channels, so they keep most of theirs. The detailed router takes
-# no guide with overflow, and with 0.3 and 0.15 here 19 gcells stayed over at both ends of the fourth channel and
-# beside it between the pads and the core.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_route_layer_adjustments
 file mkdir $build/reports
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion.rpt

@@ -12,6 +12,7 @@ set_flow_dont_use
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 2 $cell/$port
 }
+claim_bank_pin_cells
 
 # DESIGN RULES
 # The mode pins are constants under case analysis, and repair passes a constant net by. Released here, the scan enable

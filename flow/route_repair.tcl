@@ -1,44 +1,109 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/cts_repair.odb
+# REPAIR ON GLOBAL ROUTES
+# Each mode is repaired in a session of its own (REPAIR_MODE), on the global routes of its input database and the
+# wire values fitted to the routed extraction (flow/rc.tcl): design rules, setup and hold in func, hold in shift,
+# design rules and hold in capture. The detailed route that follows then gives the final wires, and only what these
+# estimates missed is left to the ECO stage. The margins are derived from route-20's estimate against its extraction
+# (runs/estimate.rst).
+set mode $::env(REPAIR_MODE)
+read_db $::env(REPAIR_INPUT)
 read_kit_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source [file dirname [info script]]/rc.tcl
 set_flow_rc
 set_flow_dont_use
+set block [ord::get_db_block]
+
+# Cells that this session leaves as they are stay locked while the others are legalized.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# FABRIC CLOCK DELAY
+# In shift, sign-off holds every register's clock arrival within 1.2 ns of the mean of all. Run route-7's fabric
+# registers arrived from 2.474 ns (mean of all 3.717 ns at the slow corner), 0.043 ns too early at 79 registers,
+# with the fabric insertion at most 3.100 ns in func against the 3.5 ns limit: flow/cts.tcl stops its delay chain
+# at 3.1 ns on the placement estimate, and the routed tree came out 0.13 ns faster than that estimate. Two more
+# buf_2 stages ahead of the fabric root (about 0.09 ns each at the slow corner on route-7) move the fabric
+# registers about 0.18 ns later, which leaves about 0.14 ns on the port skew and 0.2 ns on the insertion limit.
+if {$mode eq "func"} {
+  set fabric_root [$block findInst clock_fabric_root]
+  if {$fabric_root eq "NULL"} {
+    fail "clock_fabric_root not found"
+  }
+  lassign [$fabric_root getLocation] root_x root_y
+  foreach stage {0 1} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clock_fabric_root/A] \
+      -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_fabric_delay_$stage \
+      -net_name clock_fabric_delay_${stage}_out
+    set net [[[$block findInst clock_fabric_root] findITerm A] getNet]
+    $net setSigType CLOCK
+    puts "repair: [$net getName] drives the fabric root"
+  }
+}
 
 # GLOBAL ROUTING
-# Metal2 carries the pin access, so its capacity is cut the most. Metal3 and Metal5 carry each bank's nets out of its
-# channel, so they keep most of theirs.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_route_layer_adjustments
 file mkdir $build/reports
 global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/congestion_first.rpt
-
-# REPAIR ON ROUTED WIRE
-# Nets that leave the bank column through the channels are longer than placement guessed: the ECC encoder's gates drove
-# 0.19 pF into the SRAM inputs with a 2.4 ns slew, and setup read -4.0 ns. Design rules, then setup and hold, are
-# repaired on these global routes, with the wire values fitted to the routed extraction (flow/rc.tcl), and the cells
-# legalized; the next stage routes the result afresh, since an incremental route of the touched nets had not ended
-# after 20 minutes. Slew and capacitance keep a 20% margin and hold 0.1 ns: with 10% and 0.05 ns, run route-3 ended
-# with 46 slew misses on the channel nets and hold -0.10 ns at the SRAM inputs. Setup keeps 0.2 ns, since the estimate
-# still read a detoured net at 0.17 pF that extracted at 0.21.
+  -congestion_report_file $build/reports/congestion_repair_$mode.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 0.1
-detailed_placement -max_displacement {1500 200}
-check_placement
 
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+proc report_state {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "$mode, global routes"
+
+# REPAIR
+# A data slew limit for design repair alone (sign-off keeps the Liberty limits). Single-size gates that drive nets
+# out of the bank column's reach ran at 1.2 ns of slew on run route-7, where repair then judged setup on estimates
+# that missed their detours; with the 20% margin the limit acts at 0.96 ns.
+if {$mode eq "func"} {
+  set_max_transition 1.2 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $route_hold_margin
+} elseif {$mode eq "shift"} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+} elseif {$mode eq "capture"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+} else {
+  fail "REPAIR_MODE must be func, shift or capture"
+}
+
+# New and resized cells are legalized around the others, which are locked.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+claim_bank_pin_cells
+detailed_placement -max_displacement {1500 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "repair $mode: $changed cells new or resized"
+
+report_state "$mode, after repair"
 report_design_area
 
-write_db $build/route_repair.odb
+write_db $::env(REPAIR_OUTPUT)

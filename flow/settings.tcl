@@ -10,6 +10,7 @@ set pll_offset 30.0                     ;# PLL from the core corner, so its keep
 set pll_keep_out 30.0
 set macro_halo 5.0
 set macro_channel 60.0
+set bank_pin_rows 4                     ;# rows along each bank's pins, for the cells that belong there
 set pll_route_gap 40.0                  ;# routing room between the keep-out and the first SRAM on the south edge
 set root_row_gap 2                      ;# rows between the keep-out and the clock root
 set allowed_macro_orients {R0 MX MY R180}
@@ -54,6 +55,20 @@ set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set keep_out_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Global-route capacity left to each layer. Metal2 carries the pin access, so its capacity is cut the most, and the
+# detailed router runs fastest with Metal2 and Metal3 kept clear.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# REPAIR AT GLOBAL ROUTE
+# Derived from route-20's global-route estimate against its extraction (runs/estimate.rst).
+set route_setup_margin 0.2
+set route_hold_margin 0.12
+
+# REPAIR ON THE ROUTED DATABASE
+# The touched nets are timed on the placement estimate until the ECO route.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 
 # POWER GRID
 set ring_width 10.0

@@ -41,6 +41,13 @@ proc read_kit_corners {} {
   }
 }
 
+proc set_route_layer_adjustments {} {
+  global route_layer_adjustments
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Cells that repair and the tree builder must not use.
 proc set_flow_dont_use {} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
@@ -165,4 +172,148 @@ proc global_connect_kept {} {
     $inst setDoNotTouch true
   }
   puts "supply: global_connect over [llength $kept] dont_touch cells"
+}
+
+# ROUTE SNAPSHOT
+# Each cell's master, place and orientation and each net's pins, written as Tcl that sets cells_before and
+# nets_before.
+proc route_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc write_route_snapshot {file} {
+  lassign [route_snapshot] cells nets
+  set out [open $file w]
+  puts $out [list set cells_before $cells]
+  puts $out [list set nets_before $nets]
+  close $out
+  puts "snapshot: [dict size $cells] cells and [dict size $nets] nets written to $file"
+}
+
+# BANK PIN ROWS
+# The rows along a bank's pins, between its halo and the channel's blockage, on the row grid.
+proc bank_pin_rows {bank} {
+  global macro_halo bank_pin_rows
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y0 [[$block getCoreArea] yMin]
+  set top [expr {[[$bank getBBox] yMin] - [dbu $macro_halo]}]
+  set top [expr {$core_y0 + (($top - $core_y0) / $row_height) * $row_height}]
+  return [list [[$bank getBBox] xMin] [expr {$top - $bank_pin_rows * $row_height}] [[$bank getBBox] xMax] $top]
+}
+
+# The exclusive region along each bank's pins (flow/global_place.tcl) takes the bank's own capture registers and clock
+# gate, and then every tie cell, clock cell and antenna diode whose loads are all members of the group or the bank
+# itself. Called before each legalization that follows new cells, so that those cells stay at the pins and every
+# other cell is kept out.
+proc claim_bank_pin_cells {} {
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$inst getName] -> index]} {
+      dict set banks $index $inst
+    }
+  }
+  set groups {}
+  foreach region [$block getRegions] {
+    if {![regexp {^bank_pins_(\d+)$} [$region getName] -> index]} {
+      continue
+    }
+    if {![dict exists $banks $index] || [llength [$region getGroups]] != 1} {
+      fail "region [$region getName] has no bank or no single group"
+    }
+    dict set groups $index [lindex [$region getGroups] 0]
+  }
+  if {[dict size $groups] != 8} {
+    fail "expected eight bank pin regions, found [dict size $groups]"
+  }
+
+  set claimed 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    if {[regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.} [$inst getName] -> index] && [dict exists $groups $index]} {
+      [dict get $groups $index] addInst $inst
+      incr claimed
+      continue
+    }
+    set name [$master getName]
+    if {[string match sg13g2_tie* $name] || [string match sg13g2_antennanp $name]} {
+      lappend candidates $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend candidates $inst
+        break
+      }
+    }
+  }
+
+  # Clock leaves come first and bring the buffers above them, so the search repeats until nothing changes.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set remaining {}
+    foreach inst $candidates {
+      set owner ""
+      set others 0
+      set diode [string match sg13g2_antennanp [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || (!$diode && ![$iterm isOutputSignal])} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || ($diode && [$other isOutputSignal])} {
+            continue
+          }
+          set index ""
+          dict for {bank_index bank} $banks {
+            if {$other_inst eq $bank} {
+              set index $bank_index
+            }
+          }
+          if {$index eq "" && [set group [$other_inst getGroup]] ne "NULL" && [regexp {^bank_pins_(\d+)$} [$group getName] -> group_index]} {
+            set index $group_index
+          }
+          if {$index eq "" || ($owner ne "" && $owner ne $index)} {
+            incr others
+          } else {
+            set owner $index
+          }
+        }
+        incr others [llength [$net getBTerms]]
+      }
+      if {$owner ne "" && ($others == 0 || $diode)} {
+        [dict get $groups $owner] addInst $inst
+        incr claimed
+        set changed 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set candidates $remaining
+  }
+  set members 0
+  dict for {index group} $groups {
+    incr members [llength [$group getInsts]]
+  }
+  puts "bank pin rows: $claimed cells claimed, $members in the eight groups"
 }

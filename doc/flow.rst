@@ -1,0 +1,129 @@
+Layout flow
+===========
+
+The flow takes the frozen RTL to a GDS with seal ring and fill in one ``make`` per stage. Each stage is one OpenROAD
+(or Yosys, or KLayout) script that reads the previous stage's database from ``build/vcs_chip/`` and writes its own,
+with its log and wall time in ``build/vcs_chip/logs/``. A stage reruns when the content of its inputs changes, not
+their dates. ``THREADS`` (default 4; the recorded runs use 8) is pinned, and results repeat at a fixed count. Run no
+other make target in a build folder while a layout stage runs there: a target with the final results among its
+prerequisites checks every stage's stamp and rebuilds the flow at its own thread count.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - scripts
+     - what it does
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - Yosys with ``read_slang``, inferred clock gates, the kit's cells
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - die, pad ring, PLL and its keep-out, SRAMs, bank channel blockages, scan flops, constraint checks of the three
+       modes
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - core ring, straps, SRAM stripes, PLL supplies
+   * - ``place``
+     - ``flow/global_place.tcl``, ``flow/spares.tcl``, ``flow/scan_stitch.tcl``, ``flow/resize.tcl``,
+       ``flow/detail_place.tcl``
+     - global placement with the capture registers held under their SRAM outputs, the bank pin rows' exclusive
+       regions, cells off the banks and channels moved east of the column, spare cell groups, scan stitching, tie
+       cells and design repair, detailed placement
+   * - ``cts``, ``cts-repair``
+     - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
+     - clock trees, then on the placement estimate setup and hold in ``func``, hold in ``shift``, design rules and
+       hold in ``capture``
+   * - ``route-repair``
+     - ``flow/route_repair.tcl``
+     - on the global routes, one mode a session: the fabric clock delay, design rules, setup and hold in ``func``,
+       hold in ``shift``, design rules and hold in ``capture``
+   * - ``decap``
+     - ``flow/decap.tcl``
+     - decap cells locked into part of the free sites of the dense regions
+   * - ``global-route``
+     - ``flow/global_route.tcl``
+     - the global route that the detailed router follows, antenna jumpers, fill
+   * - ``route``
+     - ``flow/detail_route.tcl``
+     - the only full detailed route, the route snapshot, antenna diodes
+   * - ``eco``
+     - ``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_route.tcl``
+     - on the extracted wires, SRAM input slew, SRAM output load, setup, design rules and hold in ``func``; hold in
+       ``shift`` and ``capture``; then a route of the nets that these and the antenna diodes changed, with every
+       other wire kept
+   * - ``final``, ``gds``
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - database, DEF, netlists and parasitics at three corners; GDS with seal ring and fill
+   * - ``views``
+     - ``flow/views.tcl``
+     - the hand-off views (README, Release)
+
+Every stage that adds cells calls ``claim_bank_pin_cells`` (``flow/setup.tcl``) ahead of its legalization, so that
+a bank's tie cells, clock leaves and antenna diodes join its pin rows' group and every other cell is kept out.
+
+Reports
+-------
+
+These run on the final database, outside ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - report
+   * - ``make sram-hold``
+     - the ten worst hold endpoints at SRAM inputs at the fast corner in ``func`` and ``shift``
+   * - ``make sram-slew``
+     - the worst slew of each SRAM input class at the slow and typical corners
+   * - ``make root-gate``
+     - the core clock root gate's arrivals, delay and sinks, and the reference clock's transition at the PLL, at every
+       corner
+   * - ``make spare-reach``
+     - the spare groups near each unit and the distance from its registers to the nearest spare flop
+       (``SPARE_ODB`` names another database)
+   * - ``make capture-report``
+     - tree insertions from the ``fabric_clk`` pin and the worst hold between the trees and at the scan enables in
+       ``capture``
+   * - ``make crossing-report``
+     - the worst maximum-delay slack of each functional crossing and the worst functional setup, at every corner
+   * - ``make pin-timing``
+     - the pin timing tables of the integration note, from the chip's Liberty views
+   * - ``make column-nets``
+     - the nets with pins in two or more channels of the bank column, on the global-route database or the one that
+       ``COLUMN_ODB`` names
+   * - ``make estimate-report``
+     - the global-route estimate against the first route's extraction (``runs/estimate.rst``)
+
+Run times
+---------
+
+Synthesis to GDS on 8 threads unless the row says otherwise. The hosts differ in speed: route-20's ran about 1.5
+times slower than route-18's by the CPU time of the same first detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - synthesis to GDS
+     - detailed routes
+     - sign-off
+   * - route-15 (release 1.0)
+     - first route, repair, second full route
+     - see ``runs/release.rst``
+     - two full
+     - see ``runs/release.rst``
+   * - route-18 (release 1.1, five commands)
+     - first route, ECO stages, second route keeping wires, last repair
+     - 10,440 s
+     - first 3,072 s, second 3,436 s, last repair 2,846 s
+     - 59 minutes
+   * - route-20 (release 1.1, one command)
+     - as route-18
+     - 16,117 s
+     - first 4,582 s, second 4,968 s, last repair 4,886 s
+     - 93 minutes
