@@ -265,7 +265,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture FORCE
+.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture estimate-report estimate-report-selftest FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -333,6 +333,51 @@ check-floorplan-decap-selftest: $(BUILD)/decap.odb
 	  || { echo "check-floorplan-decap-selftest: no FAIL for the unlocked decap cell"; exit 1; }
 	grep "^FAIL" $(BUILD)/selftest/check_decap.log
 	@echo "check-floorplan-decap-selftest: the bad decap placement was rejected"
+
+# The global-route estimate against the extraction of the first detailed route, in every mode: endpoint slacks, clock
+# arrivals and net loads from global_route.odb after a global route as the flow makes it, and from detail_route.odb
+# with eco_move/{slow,fast}.spef, which extract it. ESTIMATE_BUILD names another run's build folder.
+ESTIMATE_BUILD ?= $(BUILD)
+ESTIMATE_DIR ?= $(BUILD)/estimate
+ESTIMATE_ENV = ESTIMATE_SPEF_DIR=$(ESTIMATE_BUILD)/eco_move
+
+define ESTIMATE_STEP
+$(call STEP,estimate_$(1)_$(2),env SDC=$(3) ESTIMATE_SOURCE=$(2) ESTIMATE_ODB=$(ESTIMATE_BUILD)/$(4).odb $(ESTIMATE_ENV) \
+  ESTIMATE_TABLE=$(ESTIMATE_DIR)/$(1)_$(2).tsv ESTIMATE_NETS=$(if $(filter func,$(1)),1,0) $(OPENROAD) flow/estimate_report.tcl)
+endef
+
+estimate-report:
+	@mkdir -p $(ESTIMATE_DIR)
+	$(call ESTIMATE_STEP,func,global_route,$(SDC_FUNC),global_route)
+	$(call ESTIMATE_STEP,func,extracted,$(SDC_FUNC),detail_route)
+	$(call ESTIMATE_STEP,shift,global_route,$(SDC_SHIFT),global_route)
+	$(call ESTIMATE_STEP,shift,extracted,$(SDC_SHIFT),detail_route)
+	$(call ESTIMATE_STEP,capture,global_route,$(SDC_CAPTURE),global_route)
+	$(call ESTIMATE_STEP,capture,extracted,$(SDC_CAPTURE),detail_route)
+	$(PYTHON) flow/estimate_compare.py $(ESTIMATE_DIR) > $(ESTIMATE_DIR)/estimate.rst
+	@echo "estimate-report: $(ESTIMATE_DIR)/estimate.rst"
+
+# The report must stop on a missing extraction, on an extraction without one routed net, and on a table cut short.
+estimate-report-selftest:
+	@mkdir -p $(ESTIMATE_DIR)/selftest/spef $(ESTIMATE_DIR)/selftest/tables
+	@rm -f $(ESTIMATE_DIR)/selftest/spef/*
+	if env SDC=$(SDC_FUNC) ESTIMATE_SOURCE=extracted ESTIMATE_ODB=$(ESTIMATE_BUILD)/detail_route.odb \
+	  ESTIMATE_SPEF_DIR=$(ESTIMATE_DIR)/selftest/spef ESTIMATE_TABLE=$(ESTIMATE_DIR)/selftest/missing.tsv \
+	  $(OPENROAD) flow/estimate_report.tcl > $(ESTIMATE_DIR)/selftest/missing.log 2>&1; then \
+	  echo "estimate-report-selftest: the report ran without an extraction"; exit 1; fi
+	grep "FLOW ERROR: .*slow.spef not found" $(ESTIMATE_DIR)/selftest/missing.log
+	tests/cases/estimate_drop_net.sh $(ESTIMATE_BUILD)/eco_move $(ESTIMATE_DIR)/selftest/spef
+	if env SDC=$(SDC_FUNC) ESTIMATE_SOURCE=extracted ESTIMATE_ODB=$(ESTIMATE_BUILD)/detail_route.odb \
+	  ESTIMATE_SPEF_DIR=$(ESTIMATE_DIR)/selftest/spef ESTIMATE_TABLE=$(ESTIMATE_DIR)/selftest/dropped.tsv \
+	  $(OPENROAD) flow/estimate_report.tcl > $(ESTIMATE_DIR)/selftest/dropped.log 2>&1; then \
+	  echo "estimate-report-selftest: the report ran on an extraction without a routed net"; exit 1; fi
+	grep "FLOW ERROR: routed net .* has no extracted parasitics" $(ESTIMATE_DIR)/selftest/dropped.log
+	for table in $(ESTIMATE_DIR)/*.tsv; do head -n 1000 $$table > $(ESTIMATE_DIR)/selftest/tables/$$(basename $$table); done
+	cp $(ESTIMATE_DIR)/*.lengths $(ESTIMATE_DIR)/selftest/tables/
+	if $(PYTHON) flow/estimate_compare.py $(ESTIMATE_DIR)/selftest/tables > $(ESTIMATE_DIR)/selftest/compare.log 2>&1; then \
+	  echo "estimate-report-selftest: the comparison passed tables cut short"; exit 1; fi
+	cat $(ESTIMATE_DIR)/selftest/compare.log | grep "ESTIMATE COMPARE FAIL"
+	@echo "estimate-report-selftest: the report stopped on each bad input"
 
 # Nets across the bank column's channels, on any stage's database (default: global route).
 COLUMN_ODB ?= $(BUILD)/global_route.odb
