@@ -265,7 +265,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture estimate-report estimate-report-selftest FORCE
+.PHONY: synth floorplan pdn place cts cts-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture estimate-report estimate-report-selftest parasitics-probe FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -378,6 +378,20 @@ estimate-report-selftest:
 	  echo "estimate-report-selftest: the comparison passed tables cut short"; exit 1; fi
 	cat $(ESTIMATE_DIR)/selftest/compare.log | grep "ESTIMATE COMPARE FAIL"
 	@echo "estimate-report-selftest: the report stopped on each bad input"
+
+# The last repair's hold step on a second route's database and extraction, with the pad net of PROBE_END read after
+# each step, in each case of flow/parasitics_probe.tcl. A case that stops is reported and the next one runs.
+PROBE_BUILD ?= $(BUILD)
+PROBE_CASES ?= flow no_moves dont_touch trial global detailed spef_only hold_first
+PROBE_END ?= u_core.u_arrival_port.offered_conn[3]$$_DFF_PN0_/D
+parasitics-probe:
+	@mkdir -p $(BUILD)/probe
+	@for case in $(PROBE_CASES); do \
+	  env SDC=$(SDC_FUNC) PROBE_CASE=$$case PROBE_ODB=$(PROBE_BUILD)/eco_route.odb PROBE_SPEF_DIR=$(PROBE_BUILD)/eco_final \
+	    PROBE_HOLD_CELL=sg13g2_dlygate4sd3_1 'PROBE_END=$(PROBE_END)' $(OPENROAD) flow/parasitics_probe.tcl \
+	    > $(BUILD)/probe/$$case.log 2>&1 || echo "$$case: stopped, $(BUILD)/probe/$$case.log"; \
+	  grep -E "^probe|journal restore|RSZ-00(32|33|74)|FLOW ERROR" $(BUILD)/probe/$$case.log | sed "s/^/$$case: /" || true; \
+	done
 
 # Nets across the bank column's channels, on any stage's database (default: global route).
 COLUMN_ODB ?= $(BUILD)/global_route.odb
