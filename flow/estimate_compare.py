@@ -189,7 +189,8 @@ def compare_netlists(estimate, extracted, out):
     measured_cells = extracted["cell"]
     added = {cell: master for cell, master in measured_cells.items() if cell not in estimated_cells}
     removed = [cell for cell in estimated_cells if cell not in measured_cells]
-    changed = [cell for cell in estimated_cells if cell in measured_cells and estimated_cells[cell] != measured_cells[cell]]
+    changed = [cell for cell in estimated_cells
+               if cell in measured_cells and estimated_cells[cell] != measured_cells[cell]]
     other_added = sorted(cell for cell, master in added.items() if master != "sg13g2_antennanp")
     net_changes = [net for net, figures in estimate["net"].items()
                    if net in extracted["net"] and extracted["net"][net]["cell_pins"] != figures["cell_pins"]]
@@ -232,13 +233,15 @@ def compare_nets(estimate, extracted, out, net_summary):
                if extracted["net"][net]["cap"] >= BIG_NET]
         slews = [(estimate["net"][net]["slew"], extracted["net"][net]["slew"]) for net in nets
                  if extracted["net"][net]["slew"] >= SLOW_PIN]
-        for quantity, pairs in (("load", caps), ("wire length", lengths), (f"load, {BIG_NET * 1000:.0f} fF and over",
-                                                                            big), (f"slew, {SLOW_PIN} ns and over", slews)):
+        quantities = (("load", caps), ("wire length", lengths), (f"load, {BIG_NET * 1000:.0f} fF and over", big),
+                      (f"slew, {SLOW_PIN} ns and over", slews))
+        for quantity, pairs in quantities:
             figures = ratio_figures(pairs)
             rows.append((label, quantity) + tuple(figures))
             net_summary[(label, quantity)] = figures
     out.append("nets: extracted over estimated\n")
-    out.append(table_rst(("nets", "quantity", "count", "median", "90th percentile", "99th percentile", "worst"), rows) + "\n")
+    out.append(table_rst(("nets", "quantity", "count", "median", "90th percentile", "99th percentile", "worst"),
+                         rows) + "\n")
 
     column = [net for net, figures in estimate["net"].items()
               if (figures["column"] or figures["bank"]) and net in extracted["net"] and figures["setup"] < 1e8]
