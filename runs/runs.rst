@@ -327,3 +327,6 @@ Records:
   and the own checks.
 * ``route_20.rst``: run ``route-20``, release 1.1's one clean ``make signoff``: its identity with route-18, sign-off,
   the own checks and stage times.
+* ``estimate.rst``: runs ``estimate-20`` and ``pad-net-probe``: the global-route estimate against the first route's
+  extraction on route-20's layout in every mode, the margins it gives for repair at global route, and the step of the
+  last repair's hold repair that left the pad net on the placement estimate.

@@ -140,7 +140,10 @@ from the `fabric_clk` pin and the worst hold between the trees and at the scan e
 crossing-report` the worst maximum-delay slack of each functional crossing and the worst functional setup, both at
 every corner, and `make pin-timing` the pin timing tables of
 `doc/integration.rst` from the chip's Liberty views. `make column-nets` counts the nets with pins in two or more
-channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names.
+channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names. `make estimate-report`
+compares the global-route estimate with the extraction of the first detailed route (endpoint slacks, clock arrivals,
+net loads and lengths, in every mode) and derives margins for repair at global route. `ESTIMATE_BUILD` names another
+run's build folder.
 
 Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement,
 the read-data logic moved out of the bank column, the spare cell groups, scan stitching, design repair, detailed
@@ -192,9 +195,11 @@ pinned, and results repeat at a fixed count.
   stage's nets. The last repair's delay cell at pad inputs answers the one endpoint that repair_timing left as it
   was in route-18. A probe on route-18's inputs shows why the repair passed over it: after `repair_timing -hold` the
   pad's net read 0.283 pF on the placement estimate instead of 0.193 pF extracted, and hold +0.409 ns instead of
-  +0.008 ns, with no cell added (`runs/route_18.rst`, Why the repair passed over the pad's net). Which step of the
-  repair dropped the net's extracted parasitics was not found, and other nets that the repair touches may be judged
-  the same way; the comment in `flow/eco_final.tcl` still calls the cause untraced.
+  +0.008 ns, with no cell added (`runs/route_18.rst`, Why the repair passed over the pad's net). The hold repair
+  tried a delay cell on that net and undid it, since on the placement estimate the pad's slew grew 1.45 times, and
+  undoing it left the net on that estimate. With the extraction alone in the session the cell is kept
+  (`runs/estimate.rst`, Why the repair passed over the pad's net). The stage is not changed yet, other nets that the
+  repair touches may be judged the same way, and the comment in `flow/eco_final.tcl` still calls the cause untraced.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
 - Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
