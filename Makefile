@@ -390,7 +390,7 @@ parasitics-probe:
 	  env SDC=$(SDC_FUNC) PROBE_CASE=$$case PROBE_ODB=$(PROBE_BUILD)/eco_route.odb PROBE_SPEF_DIR=$(PROBE_BUILD)/eco_final \
 	    PROBE_HOLD_CELL=sg13g2_dlygate4sd3_1 'PROBE_END=$(PROBE_END)' $(OPENROAD) flow/parasitics_probe.tcl \
 	    > $(BUILD)/probe/$$case.log 2>&1 || echo "$$case: stopped, $(BUILD)/probe/$$case.log"; \
-	  grep -E "^probe|journal restore|RSZ-00(32|33|74)|FLOW ERROR" $(BUILD)/probe/$$case.log | sed "s/^/$$case: /" || true; \
+	  grep -E "^probe|journal restore|RSZ-00(32|33|74)|^worst slack|FLOW ERROR" $(BUILD)/probe/$$case.log | sed "s/^/$$case: /" || true; \
 	done
 
 # Nets across the bank column's channels, on any stage's database (default: global route).

@@ -12,7 +12,6 @@ import statistics
 import sys
 
 MODES = ("func", "shift", "capture")
-SOURCES = ("global_route", "extracted")
 CHECKS = {"func": (("setup", "slow"), ("hold", "slow"), ("hold", "fast")),
           "shift": (("hold", "slow"), ("hold", "fast")),
           "capture": (("hold", "slow"), ("hold", "fast"))}

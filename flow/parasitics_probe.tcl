@@ -123,7 +123,8 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $end_name]]] {
 puts "probe: pins on the endpoint's net: [join $pins {, }]"
 report_checks -path_delay min -to [get_pins $end_name] -fields {slew cap} -digits 3
 
-# hold_first: what a later repair in the same session would see, the placement estimate and the extraction again.
+# hold_first: the placement estimate and the extraction again, as the stage's later repairs need them, and those
+# repairs.
 if {$case eq "hold_first"} {
   estimate_parasitics -placement
   utl::teeStringBegin
@@ -132,5 +133,13 @@ if {$case eq "hold_first"} {
   set messages [utl::teeStringEnd]
   puts "probe: [regexp -all {Warning} $messages] warnings reading the extraction again"
   probe read_again
+
+  # The stage's setup and design repairs after it, which could take the delay cell out again.
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 20
+  probe later_repairs
+  set kept [lmap name $added {expr {[$block findInst [lindex $name 0]] ne "NULL" ? [lindex $name 0] : [continue]}}]
+  puts "probe: [llength $kept] of [llength $added] hold cells left after the later repairs: [join $kept {, }]"
+  report_worst_slack -max -digits 3
   report_checks -path_delay min -to [get_pins $end_name] -fields {slew cap} -digits 3
 }

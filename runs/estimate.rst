@@ -294,8 +294,8 @@ The route-18 record (Release 1.1: run route-18, section Why the repair passed ov
 (0.283 pF) instead of its extraction (0.193 pF), and so read hold at ``offered_conn[3]`` as +0.409 ns instead of
 +0.008 ns and added nothing. We repeated that session on route-20's ``eco_route.odb`` and its ``eco_final`` slow and
 fast SPEF with ``flow/parasitics_probe.tcl``, which runs the stage's reading, parasitics and ``repair_design`` and then
-the hold repair with the resizer's debug output, in eight cases (``make parasitics-probe``). Each took 76 s to 142 s
-at 2 threads.
+the hold repair with the resizer's debug output, in eight cases (``make parasitics-probe``). Each took 1.5 to 3 minutes
+at 2 to 4 threads.
 
 The debug output of the stage's own case shows the step:
 
@@ -320,9 +320,9 @@ was no longer a violation. The cell that the repair reports is the one at ``bank
 The trial was undone because the repair's own test compared two sources. It keeps a hold cell only if the driver's
 slew grows by no more than 20% and setup does not fall below its margin. Put in by hand halfway between pad and flop,
 the cell moves the pad's slew from 0.542 ns on the extraction to 0.785 ns (1.45 times), because the pad net after the
-change is timed on the placement estimate at 0.282 pF. Wherever the cell stands, the pad net still runs the full
-1.4 mm, since its antenna diode stands by the flop (the repair itself put its kept cell by the flop, below). The
-placement estimate gives this net 0.19 fF/um at the slow corner, where its extraction gives about 0.13 fF/um.
+change is timed on the placement estimate at 0.282 pF. The pad net still runs the full 1.4 mm after the change,
+since its antenna diode stands by the flop. The placement estimate gives this net 0.19 fF/um at the slow corner, where
+its extraction gives about 0.13 fF/um.
 
 .. list-table:: Pad net ``arr_conn_core[3]`` on route-20's ``eco_route.odb`` and its extraction, slow corner
    :header-rows: 1
@@ -368,10 +368,10 @@ placement estimate gives this net 0.19 fF/um at the slow corner, where its extra
      - +0.478 ns
      - ``hold20425`` (``dlygate4sd3_1``) drives ``D``
    * - ``hold_first``
-     - none, then placement estimate and extraction read again
+     - none, then placement estimate, extraction read again, setup and design repair
      - 0.190 pF, 0.193 pF read again
-     - +0.481 ns
-     - ``hold20425`` drives ``D``
+     - +0.481 ns, +1.355 ns after the later repairs
+     - ``hold20425`` drives ``D``, kept by the later repairs
 
 Repair design alone, and a hold repair that tries nothing, leave the extraction in place. Marking the net dont_touch
 keeps it too, but then nothing can repair the endpoint. The global-route estimate is no better for this net (0.296 pF),
@@ -379,16 +379,22 @@ so its trial is undone in the same way. Setting the source to detailed routing a
 the tool offers for repair after routing, makes the resizer estimate changed nets from global routes, and
 ``repair_design`` stopped on one of them (RSZ-0074, a net routed to 1 of its 4 pins). With the extraction alone and
 no estimate behind it, the trial's before and after are both read on extracted wires, the trial is kept, and the
-endpoint gets its delay cell without the stage's pad-input step. The ``hold_first`` case then runs
-``estimate_parasitics -placement`` and reads the extraction again, as the stage's later repairs would need. The
-extraction read back without a warning, the pad net returned to 0.193 pF, and the delay cell's new net took the
-placement estimate (3 fF, since the cell stands by the flop):
+endpoint gets its delay cell without the stage's pad-input step.
+
+The ``hold_first`` case then runs ``estimate_parasitics -placement``, reads the extraction again and makes the stage's
+setup and design repairs (``repair_timing -setup -setup_margin 0.05``, ``repair_design`` with 20% margins). The
+extraction read back without a warning and the pad net returned to 0.193 pF. The delay cell's output net, which the
+extraction does not hold, then read only 3 fF, and after the later repairs 0.140 pF, which is the placement estimate
+for about 720 um: the cell stands halfway between pad and flop. Both hold cells of the repair were still there after
+the later repairs, and worst setup stayed at +0.273 ns.
 
 .. code-block:: text
 
    probe read_again: net arr_conn_core[3], 3 pins, load slow 0.1929 pF, hold 0.481 ns
+   probe later_repairs: net arr_conn_core[3], 3 pins, load slow 0.1929 pF, hold 1.355 ns
+   probe: 2 of 2 hold cells left after the later repairs: hold20426, hold20425
       0.193    0.540    0.267    2.485 ^ g_pad_arr_conn[3].u_pad/p2c (sg13g2_IOPadIn)
-      0.003    0.056    0.682    3.167 ^ hold20425/X (sg13g2_dlygate4sd3_1)
+      0.140    0.886    1.236    3.721 ^ hold20425/X (sg13g2_dlygate4sd3_1)
 
 The tool's source agrees (The-OpenROAD-Project/OpenROAD). ``src/est/src/OdbCallBack.cpp`` marks a net's parasitics
 invalid on every pin connect and disconnect, with no regard to where they came from. In
@@ -411,7 +417,10 @@ The fix at the cause, for the lead to weigh:
 - While the hold step runs, the cells it adds have no wire on their output nets. That makes hold pessimistic and setup
   and slew optimistic on those nets until the estimate is made. The stage now repairs design rules ahead of hold,
   because a delay cell at an SRAM input loads the net ahead of it. With hold first, the design repair after it sees
-  that load, but the setup repair after it may take out a hold cell, which was not checked.
+  that load. In the probe the setup and design repairs kept both hold cells.
+- Reading the extraction again after the hold step gave the new cell's output net 3 fF, not its placement estimate,
+  until a later repair estimated it afresh. Why was not traced. The stage should estimate the nets that the hold step
+  made after reading the extraction again, or check their loads, before trusting them.
 - With that, the pad-input delay cell step of ``flow/eco_final.tcl`` is no longer needed for this endpoint. The
   stage's comment that calls the cause untraced is left as it stands, since the stage scripts are unchanged here.
 - In release 1.2 the same applies to the one ECO after the detailed route. Most hold repair moves to global route
@@ -420,7 +429,8 @@ The fix at the cause, for the lead to weigh:
 What was not run or checked:
 
 - The fixed order was not run through the whole stage, routed or extracted, so the endpoint's hold after routing
-  was not read, and sign-off was not run.
+  was not read, and sign-off was not run. On the placement estimate the delay cell drives 0.140 pF at 0.886 ns of
+  slew, which the design repair left as it was; its routed load and slew were not read.
 - The ``spef_only`` case ran ``repair_design`` without an estimate. The buffer it inserted has no wire parasitics on
   its new net, which was not checked further.
 - Other nets that route-20's last repair touched and undid were not listed. Any of them may have been judged on the
