@@ -412,8 +412,8 @@ The fix at the cause, for the lead to weigh:
 - Run the last repair's hold step first, on the extraction with no estimate behind it, so that a trial is judged on
   the extracted wires and an undone trial leaves them. Then run ``estimate_parasitics -placement``, read the extraction
   again, and make the other repairs (SRAM input and output buffers, sizing, setup, design rules), which need an
-  estimate for the nets that they create. The estimate cannot be taken away within a session once it is made, so the
-  order matters.
+  estimate for the nets that they create. The order matters, since the tool offers no way back to no estimate
+  within a session (its source setting takes placement, global routing or detailed routing only).
 - While the hold step runs, the cells it adds have no wire on their output nets. That makes hold pessimistic and setup
   and slew optimistic on those nets until the estimate is made. The stage now repairs design rules ahead of hold,
   because a delay cell at an SRAM input loads the net ahead of it. With hold first, the design repair after it sees
