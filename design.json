@@ -47,7 +47,8 @@
   "bench": {
     "top": "vcs_tb",
     "files": [
-      "tb/vcs_tb.sv"
+      "tb/vcs_tb.sv",
+      "tb/vcs_checks.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,0 +1,92 @@
+`timescale 1ns/1ps
+
+// RATE WORD UPSET
+// Every module here is bound to a kit cell or macro model and reaches the bench through vcs_tb only, because the
+// mutant builds flatten the design and keep no other instance or net name.
+module rate_word_upset;
+
+  initial vcs_tb.rate_upsets_bound++;
+
+  always @(posedge vcs_tb.rate_upset_go) begin
+    RM_IHPSG13_1P_256x32_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.memory[vcs_tb.rate_upset_address] =
+      RM_IHPSG13_1P_256x32_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.memory[vcs_tb.rate_upset_address]
+      ^ {10'd0, vcs_tb.rate_upset_flip};
+    vcs_tb.rate_upsets_done++;
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist rate_word_upset u_rate_word_upset ();
+
+// SYNCHRONIZER RESET
+// Bound to every reset flop, active only in the second stage of a synchronizer, whose D is the first stage's Q.
+// Both stages share one reset, so the first stage must read 0 whenever that reset is low. The test runs 1 ps after
+// each event, once the flops of that time step have settled.
+module synchronizer_reset_check (
+  input wire CLK,
+  input wire D,
+  input wire RESET_B
+);
+
+  function automatic bit second_stage(string path);
+    for (int index = 0; index + 8 <= path.len(); index++)
+      if (path.substr(index, index + 7) == "u_stage2")
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    if (second_stage($sformatf("%m"))) begin
+      vcs_tb.synchronizer_checks++;
+      forever begin
+        @(negedge RESET_B or posedge D or posedge CLK);
+        #0.001;
+        if (!RESET_B && D) begin
+          vcs_tb.errors++;
+          if (vcs_tb.errors <= 60)
+            $display("BENCH FAIL [synchronizer] at %0.3f ns: first stage high while its reset is low (%m)",
+                     $realtime);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind sg13g2_dfrbpq_1 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
+bind sg13g2_sdfrbpq_1 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
+bind sg13g2_sdfrbpq_2 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
+
+// QUIET SRAM PINS
+// The pins are read at the clock edge, before the flops that drive them change.
+module sram_pin_check (
+  input wire A_CLK,
+  input wire A_MEN,
+  input wire A_WEN,
+  input wire A_REN
+);
+
+  initial vcs_tb.sram_checks++;
+
+  always @(posedge A_CLK) begin
+    if (!vcs_tb.rst_n && $realtime > 1.0 && (A_MEN || A_WEN || A_REN)) begin
+      vcs_tb.errors++;
+      if (vcs_tb.errors <= 60)
+        $display("BENCH FAIL [sram pins] at %0.3f ns: A_MEN %b A_WEN %b A_REN %b while rst_n is low (%m)",
+                 $realtime, A_MEN, A_WEN, A_REN);
+    end
+    if (vcs_tb.core_idle_expected) begin
+      vcs_tb.errors++;
+      if (vcs_tb.errors <= 60)
+        $display("BENCH FAIL [sram pins] at %0.3f ns: A_CLK rose while the core is idle (%m)", $realtime);
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist sram_pin_check u_sram_pin_check (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN),
+                                                                      .A_REN(A_REN));
+bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_pin_check u_sram_pin_check (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN),
+                                                                      .A_REN(A_REN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_pin_check u_sram_pin_check (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN),
+                                                                      .A_REN(A_REN));
