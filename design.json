@@ -47,8 +47,7 @@
   "bench": {
     "top": "vcs_tb",
     "files": [
-      "tb/vcs_tb.sv",
-      "tb/vcs_checks.sv"
+      "tb/vcs_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -37,8 +37,8 @@ models=(
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $root/views/clkmul_pll.v
 )
-for file in $liberty "${models[@]}" $root/tb/vcs_tb.sv $root/tb/vcs_checks.sv $root/checks/gate_bench_start.sv \
-    $root/checks/gate_bench_models.sh $root/design.json; do
+for file in $liberty "${models[@]}" $root/tb/vcs_tb.sv $root/checks/gate_bench_start.sv $root/checks/gate_bench_models.sh \
+    $root/design.json; do
   [ -s "$file" ] || fail "$file is missing"
 done
 [ -s "$netlist" ] || fail "netlist $netlist is missing"
@@ -130,8 +130,7 @@ $root/checks/gate_bench_models.sh $out/model_test $root/checks/gate_bench_cells.
 # SIMULATOR
 # Every four-state variable without an initial value is set at power-up from +verilator+rand+reset, which needs
 # --x-initial unique. The build is kept while the content of its sources and options stays the same.
-sources=($out/cells.v "${models[@]}" $out/design.v $root/tb/vcs_tb.sv $root/tb/vcs_checks.sv
-  $root/checks/gate_bench_start.sv)
+sources=($out/cells.v "${models[@]}" $out/design.v $root/tb/vcs_tb.sv $root/checks/gate_bench_start.sv)
 options=(--binary --timing --x-initial unique -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN
   -Wno-ZERODLY -Wno-TIMESCALEMOD -MAKEFLAGS OPT_FAST=-O1 --top-module vcs_tb)
 { cat "${sources[@]}"; echo "${options[@]}"; } | md5sum > $out/sim_sources.md5.new

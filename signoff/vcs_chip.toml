@@ -116,3 +116,8 @@ from = ["arr_desc"]
 to = ["u_core.u_arrival_port.offered_desc"]
 modes = ["func"]
 reason = "arr_desc is synchronous to fabric_clk with the SDC's input delays; it counts as asynchronous only for its scan-in bound to the chains' SCD pins"
+
+[[extra_bench]]
+top = "vcs_tb"
+files = ["tb/vcs_tb.sv", "tb/vcs_checks.sv"]
+plusargs = ["+test=ecc +bound_checks", "+test=reset_chip +seed=3 +bound_checks"]

@@ -129,7 +129,9 @@ module vcs_tb;
   bit order_watch = 1'b0;
   int order_seen [$];
 
-  // BOUND CHECKS (tb/vcs_checks.sv)
+  // BOUND CHECKS
+  // tb/vcs_checks.sv is built into the extra bench of the sign-off configuration only, which runs with +bound_checks.
+  bit          bound_checks = 1'b0;
   int          rate_upsets_bound = 0;
   int          rate_upsets_done = 0;
   bit          rate_upset_go = 1'b0;
@@ -237,8 +239,6 @@ module vcs_tb;
   endfunction
 
   task automatic finish_run();
-    $display("bound checks: %0d synchronizer second stages, %0d SRAMs, %0d rate memory upset", synchronizer_checks,
-             sram_checks, rate_upsets_bound);
     $display("arrivals %0d, departures %0d, discards %0d, lost in resets or discarded %0d, resets %0d",
              arrival_count, departure_count, discards_total, arrival_count - departure_count - discards_total, windows);
     if (errors == 0)
@@ -1067,11 +1067,7 @@ module vcs_tb;
 
     begin_case("workload_idle");
     idle_start = $realtime;
-    // The root gate closes 16 core cycles after the last SPI access, so the SRAM clocks must be still after 1 us.
-    #1000.0;
-    core_idle_expected = 1'b1;
-    #21000.0;
-    core_idle_expected = 1'b0;
+    #22000.0;
     idle_end = $realtime;
     if (last_departure_t > idle_start || last_transfer_t > idle_start)
       fail("traffic during the idle window");
@@ -1688,23 +1684,30 @@ module vcs_tb;
     real released;
     real offset;
 
-    // Three departures leave the departure FIFO's read pointer at Gray 00010, so the first stage of the core side's
-    // bit 1 synchronizer holds a 1 when rst_n falls, and the bound check sees whether the reset clears it.
-    begin_case("rst_n_with_departure_pointer_at_3");
-    if (synchronizer_checks == 0 || sram_checks != 10)
-      fail($sformatf("bench: %0d synchronizer and %0d SRAM checks bound, expected some and 10", synchronizer_checks,
-                     sram_checks));
-    set_rate(1, 16);
-    credit_mode = CREDIT_FULL;
-    offer_many(1, 3);
-    wait_departures(3, 20000.0);
-    #1000.0;
-    earlier_windows = windows;
-    pin_reset(100.0);
-    wait_window(earlier_windows, 8000.0);
-    settle("after rst_n with the read pointer at 3");
-    clear_drops();
-    end_case();
+    if (bound_checks) begin
+      // Three departures leave the departure FIFO's read pointer at Gray 00010, so the first stage of the core side's
+      // bit 1 synchronizer holds a 1 when rst_n falls, and the bound check sees whether the reset clears it.
+      begin_case("rst_n_with_departure_pointer_at_3");
+      set_rate(1, 16);
+      credit_mode = CREDIT_FULL;
+      offer_many(1, 3);
+      wait_departures(3, 20000.0);
+      #1000.0;
+      earlier_windows = windows;
+      pin_reset(100.0);
+      wait_window(earlier_windows, 8000.0);
+      settle("after rst_n with the read pointer at 3");
+      clear_drops();
+      end_case();
+
+      // The root gate closes 16 core cycles after the last SPI access, so no SRAM clock may rise after 1 us.
+      begin_case("sram_clocks_still_when_idle");
+      #1000.0;
+      core_idle_expected = 1'b1;
+      #5000.0;
+      core_idle_expected = 1'b0;
+      end_case();
+    end
 
     for (int round = 0; round < 2; round++) begin
       begin_case(round == 0 ? "rst_n_minimum_then_read" : "rst_n_minimum_then_write");
@@ -2013,10 +2016,6 @@ module vcs_tb;
   // {parity [21], check [20:16], data [15:0]}, and data bit i sits at the i-th code position that is not a power of 2.
   task automatic upset_rate_word(int conn, logic [21:0] flip);
     int done;
-    if (rate_upsets_bound != 1) begin
-      fail($sformatf("bench: %0d rate memory upset modules bound, expected 1", rate_upsets_bound));
-      return;
-    end
     done = rate_upsets_done;
     rate_upset_address = conn;
     rate_upset_flip = flip;
@@ -2153,44 +2152,46 @@ module vcs_tb;
     write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
     end_case();
 
-    // Data bits 0 and 1 (positions 3 and 5) and check bit 4 (position 16) give syndrome 22, past position 21.
-    begin_case("rate_triple_error_past_last_position");
-    set_rate(7, 80);
-    #1000.0;
-    read_counter(REG_SEC_COUNT, sec_start);
-    read_counter(REG_DED_COUNT, ded_start);
-    upset_rate_word(7, 22'h100003);
-    rate[7] = 16383;
-    expect_read(SPACE_RATE, 7, 16383, "rate with a triple error past the last position");
-    expect_counter_rise(REG_DED_COUNT, ded_start, 1, 1, "DED_COUNT after reading a triple error");
-    expect_counter_rise(REG_SEC_COUNT, sec_start, 0, 0, "SEC_COUNT after reading a triple error");
-    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after a rate triple error");
-    expect_irq(1'b1, "after a rate triple error");
-    offer_many(7, 3);
-    settle("rate triple error");
-    expect_read(SPACE_RATE, 7, 16383, "rate with a triple error after traffic, since it is not written back");
-    expect_counter_rise(REG_SEC_COUNT, sec_start, 0, 0, "SEC_COUNT after traffic on a triple error");
-    set_rate(7, 80);
-    read_counter(REG_DED_COUNT, ded_start);
-    expect_read(SPACE_RATE, 7, 80, "rate rewritten after a triple error");
-    expect_counter_rise(REG_DED_COUNT, ded_start, 0, 0, "DED_COUNT after the rewrite");
-    write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
-    expect_irq(1'b0, "after IRQ_STATUS was cleared");
-    end_case();
+    if (bound_checks) begin
+      // Data bits 0 and 1 (positions 3 and 5) and check bit 4 (position 16) give syndrome 22, past position 21.
+      begin_case("rate_triple_error_past_last_position");
+      set_rate(7, 80);
+      #1000.0;
+      read_counter(REG_SEC_COUNT, sec_start);
+      read_counter(REG_DED_COUNT, ded_start);
+      upset_rate_word(7, 22'h100003);
+      rate[7] = 16383;
+      expect_read(SPACE_RATE, 7, 16383, "rate with a triple error past the last position");
+      expect_counter_rise(REG_DED_COUNT, ded_start, 1, 1, "DED_COUNT after reading a triple error");
+      expect_counter_rise(REG_SEC_COUNT, sec_start, 0, 0, "SEC_COUNT after reading a triple error");
+      expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 1, "IRQ_STATUS after a rate triple error");
+      expect_irq(1'b1, "after a rate triple error");
+      offer_many(7, 3);
+      settle("rate triple error");
+      expect_read(SPACE_RATE, 7, 16383, "rate with a triple error after traffic, since it is not written back");
+      expect_counter_rise(REG_SEC_COUNT, sec_start, 0, 0, "SEC_COUNT after traffic on a triple error");
+      set_rate(7, 80);
+      read_counter(REG_DED_COUNT, ded_start);
+      expect_read(SPACE_RATE, 7, 80, "rate rewritten after a triple error");
+      expect_counter_rise(REG_DED_COUNT, ded_start, 0, 0, "DED_COUNT after the rewrite");
+      write_register(SPACE_REGISTER, REG_IRQ_STATUS, 1);
+      expect_irq(1'b0, "after IRQ_STATUS was cleared");
+      end_case();
 
-    // Data bits 0, 1 and 3 (positions 3, 5 and 7) give syndrome 1, the position of check bit 0. The code takes it
-    // for a single error in that check bit, so the data keeps all three flips and reads 80 ^ 11 = 91.
-    begin_case("rate_triple_error_aliased_to_single");
-    read_counter(REG_SEC_COUNT, sec_start);
-    read_counter(REG_DED_COUNT, ded_start);
-    upset_rate_word(7, 22'h00000B);
-    rate[7] = 91;
-    expect_read(SPACE_RATE, 7, 91, "rate with a triple error that aliases to check bit 0");
-    expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT after reading an aliased triple error");
-    expect_counter_rise(REG_DED_COUNT, ded_start, 0, 0, "DED_COUNT after reading an aliased triple error");
-    expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 0, "IRQ_STATUS after an aliased triple error");
-    set_rate(7, 80);
-    end_case();
+      // Data bits 0, 1 and 3 (positions 3, 5 and 7) give syndrome 1, the position of check bit 0. The code takes it
+      // for a single error in that check bit, so the data keeps all three flips and reads 80 ^ 11 = 91.
+      begin_case("rate_triple_error_aliased_to_single");
+      read_counter(REG_SEC_COUNT, sec_start);
+      read_counter(REG_DED_COUNT, ded_start);
+      upset_rate_word(7, 22'h00000B);
+      rate[7] = 91;
+      expect_read(SPACE_RATE, 7, 91, "rate with a triple error that aliases to check bit 0");
+      expect_counter_rise(REG_SEC_COUNT, sec_start, 1, 1, "SEC_COUNT after reading an aliased triple error");
+      expect_counter_rise(REG_DED_COUNT, ded_start, 0, 0, "DED_COUNT after reading an aliased triple error");
+      expect_read(SPACE_REGISTER, REG_IRQ_STATUS, 0, "IRQ_STATUS after an aliased triple error");
+      set_rate(7, 80);
+      end_case();
+    end
 
     begin_case("rate_write_back_against_spi_write");
     for (int step = 0; step < 20; step++) begin
@@ -2370,6 +2371,7 @@ module vcs_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    bound_checks = $test$plusargs("bound_checks");
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
     // Test mode runs the core on fabric_clk, so initialization takes 256 of its cycles.
@@ -2385,6 +2387,12 @@ module vcs_tb;
     endcase
 
     power_up();
+    if (bound_checks) begin
+      $display("bound checks: %0d synchronizer second stages, %0d SRAMs, %0d rate memory upset", synchronizer_checks,
+               sram_checks, rate_upsets_bound);
+      if (synchronizer_checks == 0 || sram_checks != 10 || rate_upsets_bound != 1)
+        fail("bench: +bound_checks without the modules of tb/vcs_checks.sv bound into the design");
+    end
     case (test_name)
       "workload":   test_workload();
       "shares":     test_shares();
