@@ -320,6 +320,11 @@ counted in ``DED_COUNT`` and sets ``IRQ_STATUS.DOUBLE_ERROR``, and then:
 A state word is rewritten at every access and a rate word is scrubbed, so one injected single error counts once when its
 word is read once before the rewrite. A word that is read twice before the rewrite counts twice.
 
+Three flipped bits in one word are beyond the code. A read whose syndrome points past the word's last code position is
+handled as a double error in every respect above. Three flips whose syndrome names a position are taken for a single
+error there: the read counts in ``SEC_COUNT``, the data keeps the flips, and a rate word read by traffic is written back
+with the wrong value (the cases are in the plan, section Memories).
+
 Resets
 ------
 

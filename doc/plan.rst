@@ -74,14 +74,25 @@ Memories
 
 A buffer number is {bank [10:8], address [7:0]}. The bank's bit mask writes one codeword alone, so a descriptor write leaves the
 link untouched and the reverse. The wrappers tie ``A_BIST_*`` low and ``A_DLY`` high, and drive ``A_REN`` on reads only.
+``A_MEN``, ``A_WEN`` and ``A_REN`` of every SRAM are low while ``rst_n`` is low or the core reset is asserted. Every
+SRAM is clocked from below the root gate, so no SRAM clock toggles while the core is idle. The idle power rests on both.
 
 The code is the extended Hamming SEC-DED code of "Fault Tolerant Microprocessor Design", section 4.2.1. Data bits take the
 code positions that are not powers of two, in ascending order from data bit 0 at position 3. Check bit ``i`` is the XOR of
 the data bits whose position has bit ``i`` set. The overall parity bit is the XOR of every data and check bit, so that the
 whole codeword has even parity. The stored codeword is {parity, check bits, data}, with the data at the low end. On a read,
 a non-zero syndrome with odd overall parity is a single error at that position, a zero syndrome with odd parity is an error
-in the parity bit, and a non-zero syndrome with even parity is a double error. The all-zero word is a valid codeword, which
-the initialization uses.
+in the parity bit, and a non-zero syndrome with even parity is a double error. A syndrome with odd parity that points past
+the codeword's last position cannot come from one flipped bit, and is taken as a double error too. The all-zero word is a
+valid codeword, which the initialization uses.
+
+Three flipped bits are beyond the code. Their syndrome is the XOR of three positions, with odd parity. When it points past
+the last position the read counts as a double error. Otherwise it is taken for a single error at that position and
+miscorrected, so the data keeps the three flips (or a fourth, when the position is a data bit), and the read counts as a
+single error. In a rate word (16 data bits, positions 1 to 21) flips of data bits 0 and 1 and check bit 4 give syndrome
+22, so the increment reads 16,383 and the word is not written back. Flips of data bits 0, 1 and 3 give syndrome 1, the
+position of check bit 0, so the data keeps all three flips, and a departure or arrival that reads it writes the wrong
+value back as a clean word.
 
 The kit's read access is 5.3 to 5.5 ns at the slow corner. Read data is registered beside each macro in the cycle after the
 access, and decoding starts one cycle later.

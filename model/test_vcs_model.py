@@ -174,6 +174,32 @@ def test_disabled_connection_drains_at_the_lowest_rate():
     assert model.drop_reasons["disabled"] == 1
 
 
+def test_uncorrectable_rate_word_drains_at_the_lowest_rate():
+    model = VcsModel()
+    model.set_increment(1, 16)
+    model.set_increment(2, 16)
+    for index in range(20):
+        model.step((1, index), room=False)
+        model.step((2, index), room=False)
+    model.rate_word_error(2)
+    departures = [model.step((1, slot)) for slot in range(1100)]
+    slow = [slot for slot, departed in enumerate(departures) if departed and departed[0] == 2]
+    assert model.drops == 0
+    assert len(slow) == 2
+    assert slow[1] - slow[0] >= 1023
+
+
+def test_aliased_rate_word_error_restamps_with_the_misread_value():
+    model = VcsModel()
+    model.set_increment(3, 80)
+    for index in range(3):
+        model.step((3, index), room=False)
+    model.step(room=False)
+    model.rate_word_error(3, misread=91)
+    assert model.step() == (3, 0)
+    assert model.last[3] == (model.now + 91) & STAMP_MASK
+
+
 def test_arrival_meets_the_departure_of_the_last_cell():
     model = VcsModel()
     model.set_increment(6, 160)

@@ -65,6 +65,11 @@ class VcsModel:
         self.increment[conn] = stored_increment(value)
         return True
 
+    # A rate word with an error that the code detects but cannot correct reads as 16,383 until it is written again, and
+    # still takes arrivals. Three flips that alias to one flipped bit are miscorrected and read as another value.
+    def rate_word_error(self, conn, misread=None):
+        self.increment[conn] = CLAMP if misread is None else misread
+
     def queue_length(self, conn):
         if conn >= self.depth:
             return 0
