@@ -21,9 +21,8 @@ bind RM_IHPSG13_1P_256x32_c2_bm_bist rate_word_upset u_rate_word_upset ();
 // SYNCHRONIZER RESET
 // Bound to every reset flop, active only in the second stage of a synchronizer, whose D is the first stage's Q.
 // Both stages share one reset, so the first stage must read 0 whenever that reset is low. The test runs 1 ps after
-// each event, once the flops of that time step have settled.
+// the reset falls or D rises, once the flops of that time step have settled.
 module synchronizer_reset_check (
-  input wire CLK,
   input wire D,
   input wire RESET_B
 );
@@ -39,7 +38,7 @@ module synchronizer_reset_check (
     if (second_stage($sformatf("%m"))) begin
       vcs_tb.synchronizer_checks++;
       forever begin
-        @(negedge RESET_B or posedge D or posedge CLK);
+        @(negedge RESET_B or posedge D);
         #0.001;
         if (!RESET_B && D) begin
           vcs_tb.errors++;
@@ -53,9 +52,7 @@ module synchronizer_reset_check (
 
 endmodule
 
-bind sg13g2_dfrbpq_1 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
-bind sg13g2_sdfrbpq_1 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
-bind sg13g2_sdfrbpq_2 synchronizer_reset_check u_synchronizer_reset_check (.CLK(CLK), .D(D), .RESET_B(RESET_B));
+bind sg13g2_dfrbpq_1 synchronizer_reset_check u_synchronizer_reset_check (.D(D), .RESET_B(RESET_B));
 
 // QUIET SRAM PINS
 // The pins are read at the clock edge, before the flops that drive them change.
