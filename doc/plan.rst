@@ -283,7 +283,9 @@ the tree builder. On the routed layout the core insertion is at most 2.77 ns and
 
 Crossings: the FIFO pointers cross in Gray code through two-flop synchronizers, FIFO words are read only behind a
 synchronized pointer, the SPI request is a toggle through a two-flop synchronizer with its address and data held stable, and
-SPI read data is held stable in the core for the six SCK periods of the turnaround before the SPI side loads it.
+SPI read data is held stable in the core for the six SCK periods of the turnaround before the SPI side loads it. Both
+flops of every synchronizer are cleared by its reset, so a FIFO side counts its room and its words from the reset
+pointers in every cycle after its own reset, even when that reset is shorter than a clock period.
 
 Resets
 ~~~~~~

@@ -3,7 +3,8 @@ Verification of vcs_chip
 
 The top-level testbench (``tb/vcs_tb.sv``, module ``vcs_tb``) drives ``vcs_chip`` at its pins only and checks it against
 "Interface of vcs_chip". It was written from that document and the port list, without the RTL. Verilator builds it with
-``--binary --timing``, and every run is chosen by plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``--binary --timing``, and every run is chosen by plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A second
+build of the same bench adds modules bound to kit cells and SRAM models, which look inside the chip (see Bound checks).
 
 Testbench
 ---------
@@ -126,6 +127,120 @@ The review items are those of the design review (R for the first review, S for t
 
 R7 can only be exercised when ``DEPTH`` is below 128. With ``DEPTH`` at 128 the ``limits`` run says so and checks only
 the disabled connection.
+
+Bound checks
+------------
+
+Sign-off builds each mutant from a flattened netlist in which only the kit cells and SRAM models keep their instances
+and every other net loses its name. A reference to a net inside ``dut`` would stop that build, and sign-off would count
+the failed build as a catch. The checks below are therefore modules bound to kit module types (``tb/vcs_checks.sv``).
+Each reads only the pins and the model state of its own instance and reaches the bench through ``vcs_tb``, so it builds
+and runs alike in the RTL build and in a mutant's build.
+
+Sign-off's design check does not allow a bind in the bench, because it reaches inside the design. The checks therefore
+form an extra bench in the sign-off configuration (``[[extra_bench]]`` in ``signoff/vcs_chip.toml``): the same top and
+bench file with ``tb/vcs_checks.sv`` added, running ``ecc`` and ``reset_chip +seed=3`` with ``+bound_checks``. Sign-off
+counts an extra bench for coverage and mutants, but not at a release. With ``+bound_checks`` a run prints how many
+checks were bound and fails unless the rate memory upset, the ten SRAM checks and at least one synchronizer check are
+there. Without it, as in the main bench and in ``check-gate-bench``, the cases of the table below are not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 16 14
+
+   * - check
+     - bound to
+     - what it does
+     - specification
+     - fails on
+   * - rate word upset
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - When the bench asks, flips the named bits of one stored codeword in the model's array. Used between a rate
+       write and the next read of that word, on a connection without traffic.
+     - plan, Memories (three flipped bits); interface, Errors
+     - mutant 5
+   * - synchronizer reset
+     - ``sg13g2_dfrbpq_1``, acting only in instances named ``u_stage2``
+     - The first stage (the second stage's ``D``) must be 0 while the reset is low, tested 1 ps after each fall of the
+       reset and each rise of ``D``.
+     - plan, Clocks (crossings)
+     - mutant 12
+   * - quiet SRAM pins
+     - the three SRAM macro types
+     - ``A_MEN``, ``A_WEN`` and ``A_REN`` must be low at every rise of ``A_CLK`` while ``rst_n`` is low, and
+       ``A_CLK`` must not rise while the bench holds the core idle.
+     - plan, Memories
+     - mutant 13
+
+The extra bench adds four cases:
+
+* ``ecc``, ``rate_triple_error_past_last_position``: connection 7 at increment 80, then data bits 0 and 1 and check bit
+  4 flipped (syndrome 22). The rate must read 16,383, ``DED_COUNT`` rise by one, ``SEC_COUNT`` stay, and
+  ``IRQ_STATUS.DOUBLE_ERROR`` and ``irq`` rise. Three cells then pass, and the word still reads 16,383 with no single
+  error counted, since it is not written back. A rate write clears it.
+* ``ecc``, ``rate_triple_error_aliased_to_single``: data bits 0, 1 and 3 flipped (syndrome 1). The rate reads 91,
+  ``SEC_COUNT`` rises by one and ``DED_COUNT`` and ``IRQ_STATUS`` stay.
+* ``reset_chip``, ``rst_n_with_departure_pointer_at_3``: three departures from reset, then ``rst_n`` for 100 ns. The read
+  pointer is then Gray 00010, so the first stage of the core side's bit 1 synchronizer holds a 1 when ``rst_n`` falls.
+* ``reset_chip``, ``sram_clocks_still_when_idle``: no SRAM clock may rise from 1 us to 6 us after the last SPI access.
+
+Run ``mutants-1`` is ``signoff run signoff/vcs_chip.toml --only bench,coverage,mutants`` on commit ``f15a86e``. The
+main bench passed its 12 runs in 7.1 s together (bench check, 87 s with its build), coverage stayed at 100% of 717 lines
+and 99.64% of 278 branches, and the mutants check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - needed
+     - by the main bench alone
+     - survivors
+   * - all
+     - 26 of 30 (1 more proved equivalent)
+     - 26
+     - 24 (80%)
+     - 6, 24, 26, 27
+   * - control
+     - 17 of 20 (1 more set aside)
+     - 14
+     - 16 (80%)
+     - 96, 104, 108
+
+In the mutant build (flattened, from all ones) the 14 runs with no mutant took 11.2 s together, the two extra runs 2.8 s
+of it. Mutant 5 fails ``ecc`` with ``+bound_checks``, where the rate word past the last position reads 83 (0x0053)
+instead of 16,383 and counts in ``SEC_COUNT``. Mutant 12 fails ``reset_chip +seed=3`` with ``+bound_checks`` on the
+synchronizer check of ``u_departure_port.u_fifo.g_read_pointer_sync[1]``, at 0.001 ns (the first stage keeps its
+power-up 1), at 10,880 ns (the directed ``rst_n``) and at two later resets. Both were shown again by the repeat
+commands that sign-off left for them. The main bench catches mutant 13 in ``bypass``, and the same mutant in the extra
+``reset_chip`` run fails the SRAM pin check at 81.674 ns (``A_MEN`` of the state memory high while ``rst_n`` is low).
+
+The survivors that are left:
+
+* 6, the clamp's ``!last_behind`` inverted. At a re-stamp the last stamp is the popped stamp, which ``now`` took at the
+  same edge, and an arrival is stamped from ``now`` itself, so the last stamp is never behind ``now`` and the clamp
+  only acts after an upset of ``now`` or of the departing stamp's registers. Neither has a kit cell or a memory where a
+  bound module could inject it, and the flattened build has no name for them.
+* 24, ``core_in_reset`` never reset. Its two readers, the root gate's enable and the SPI request flop, are held by the
+  same reset, and it takes its reset value at the first clock edge in reset. The stale value therefore changes no
+  register, no pin and no SRAM pin in simulation, from any start, and the SRAM pin check passes on it. Sign-off sets it
+  aside only when its analysis ends within 20 s, which it did not on this host.
+* 26 and 27, bits 13 and 8 of one sorter entry's compare difference stuck at 1. The compare reads bit 15 alone, so they
+  are equivalent, and only the proof's minute leaves them open.
+
+Sign-off counts the extra bench for coverage and mutants but not at a release, where the main bench alone catches 24 of
+30. A release run therefore still fails the mutants check.
+
+Weaknesses of the bound checks:
+
+* The SRAM pin check reads ``rst_n`` from the bench, so it covers a chip reset only. The plan's statement for a core
+  reset is not checked, because no kit pin shows the core reset.
+* The idle window is one 5 us stretch in ``reset_chip``, not the workload's idle window, which the main bench runs
+  without the bound modules.
+* The upset writes the model's array directly. The bench picks a connection without traffic, so that no access to the
+  word falls in the same time step.
+* The synchronizer check finds second stages by the instance name ``u_stage2``, which a renamed wrapper would lose. The
+  run then fails only if no second stage at all is found.
 
 Results on the RTL
 ------------------
