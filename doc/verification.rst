@@ -212,8 +212,9 @@ of it. Mutant 5 fails ``ecc`` with ``+bound_checks``, where the rate word past t
 instead of 16,383 and counts in ``SEC_COUNT``. Mutant 12 fails ``reset_chip +seed=3`` with ``+bound_checks`` on the
 synchronizer check of ``u_departure_port.u_fifo.g_read_pointer_sync[1]``, at 0.001 ns (the first stage keeps its
 power-up 1), at 10,880 ns (the directed ``rst_n``) and at two later resets. Both were shown again by the repeat
-commands that sign-off left for them. The main bench catches mutant 13 in ``bypass``, and the same mutant in the extra
-``reset_chip`` run fails the SRAM pin check at 81.674 ns (``A_MEN`` of the state memory high while ``rst_n`` is low).
+commands that sign-off left for them. The main bench catches mutant 13 in ``bypass``. Run by hand on the extra bench's mutant
+build of ``mutants-1``, the same mutant fails the SRAM pin check in ``reset_chip +seed=3`` at 81.674 ns (``A_MEN`` of
+the state memory high while ``rst_n`` is low).
 
 The survivors that are left:
 
