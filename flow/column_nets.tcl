@@ -37,11 +37,17 @@ proc band {x y} {
 # An SRAM pin lies on its macro's lower edge; another macro's pins count as east.
 set nets 0
 set length 0.0
+set classes {}
+set others {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
   if {[llength $iterms] > 100 || [llength $iterms] < 2} continue
   set bands {}
+  set column_cells 0
+  set scan_pins 0
+  set control_pins 0
+  set member_drivers 0
   foreach iterm $iterms {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -51,6 +57,18 @@ foreach net [$block getNets] {
     } else {
       lassign [$inst getLocation] x y
       set bd [band $x $y]
+      if {$bd ne "east"} {
+        incr column_cells
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          incr scan_pins
+        }
+        if {[[$iterm getMTerm] getName] in {RESET_B SCE}} {
+          incr control_pins
+        }
+        if {[$iterm isOutputSignal] && [$inst getGroup] ne "NULL"} {
+          incr member_drivers
+        }
+      }
     }
     if {$bd ne "east"} {
       dict set bands $bd 1
@@ -58,6 +76,22 @@ foreach net [$block getNets] {
   }
   if {[dict size $bands] >= 2} {
     incr nets
+    set class other
+    if {[$net getSigType] eq "CLOCK"} {
+      set class clock
+    } elseif {$column_cells == 0} {
+      set class "SRAM pins only"
+    } elseif {$scan_pins > 0} {
+      set class "scan chain"
+    } elseif {$control_pins == $column_cells} {
+      set class "reset and scan enable"
+    } elseif {$member_drivers > 0} {
+      set class "read data"
+    }
+    dict incr classes $class
+    if {$class eq "other"} {
+      lappend others [$net getName]
+    }
     set box [$net getTermBBox]
     set length [expr {$length + [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]}]
   }
@@ -71,3 +105,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "column nets: $nets nets across channels, half-perimeter [format %.0f $length] um, $gates a22oi and nand4 gates in the column"
+dict for {class count} $classes {
+  puts "column nets: $class $count"
+}
+foreach name [lrange $others 0 19] {
+  puts "column nets: other [string map {\\ {}} $name]"
+}
