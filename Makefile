@@ -337,7 +337,8 @@ check-floorplan-decap-selftest: $(BUILD)/decap.odb
 # with eco_move/{slow,fast}.spef, which extract it. ESTIMATE_BUILD names another run's build folder.
 ESTIMATE_BUILD ?= $(BUILD)
 ESTIMATE_DIR ?= $(BUILD)/estimate
-ESTIMATE_ENV = ESTIMATE_SPEF_DIR=$(ESTIMATE_BUILD)/eco_move
+ESTIMATE_SPEF_DIR ?= $(ESTIMATE_BUILD)/eco
+ESTIMATE_ENV = ESTIMATE_SPEF_DIR=$(ESTIMATE_SPEF_DIR)
 
 define ESTIMATE_STEP
 $(call STEP,estimate_$(1)_$(2),env SDC=$(3) ESTIMATE_SOURCE=$(2) ESTIMATE_ODB=$(ESTIMATE_BUILD)/$(4).odb $(ESTIMATE_ENV) \

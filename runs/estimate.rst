@@ -11,7 +11,7 @@ endpoints, clock sinks and nets were timed on ``detail_route.odb`` with the slow
 folder and read there. The global route was run again in each session rather than read from the guides. It
 repeated the flow's log exactly (3,401,114 um, worst setup +0.170 ns, worst hold +0.083 ns).
 
-The command was ``make THREADS=2 estimate-report``: six OpenROAD sessions of ``flow/estimate_report.tcl``, 63 s to
+The command was ``make THREADS=2 estimate-report``, then with the first route's extraction in ``eco_move/`` (the target now takes it from ``eco/``, where the release 1.2 flow writes it, or from ``ESTIMATE_SPEF_DIR``): six OpenROAD sessions of ``flow/estimate_report.tcl``, 63 s to
 103 s each and 8 minutes in all, then ``flow/estimate_compare.py``. The comparison it writes holds every table
 behind the figures below, and is committed beside this record as ``estimate_tables.txt``.
 
