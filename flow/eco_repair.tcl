@@ -56,6 +56,13 @@ lassign [route_snapshot] cells_before nets_before
 # REPAIR
 # Fill is taken out so that new and resized cells find room.
 remove_fill_cells
+
+# ANTENNAS
+# The nets that the jumpers of the global route left open get diodes beside the routed wires. The ECO route then
+# routes them with the nets that the repairs change, since a detailed route of their own would cost the router's
+# first passes over the whole die.
+repair_antennas_in_rows -iterations 1 -ratio_margin 10
+
 repair_timing -hold -hold_margin $eco_hold_margin
 report_state "after hold repair on the extraction"
 estimate_parasitics -placement

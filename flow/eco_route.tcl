@@ -81,7 +81,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route {*}$route_options
 for {set round 1} {$round <= 3} {incr round} {
   remove_fill_cells
-  set repaired [repair_antennas -iterations 1 -ratio_margin 10]
+  set repaired [repair_antennas_in_rows -iterations 1 -ratio_margin 10]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   if {!$repaired} break
   detailed_route {*}$route_options

@@ -174,6 +174,48 @@ proc global_connect_kept {} {
   puts "supply: global_connect over [llength $kept] dont_touch cells"
 }
 
+# Antenna repair places its diodes itself, and with the bank pin rows' regions in place it failed to place 18 of 45
+# diodes (DPL-0036), even with the regions made inclusive. The regions are taken out while it runs and put back with
+# their members, and the diodes that it put in a bank's pin rows then join that bank's group.
+proc repair_antennas_in_rows {args} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    if {![regexp {^bank_pins_} [$region getName]]} {
+      continue
+    }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members $inst
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] $boxes $members]
+    odb::dbRegion_destroy $region
+  }
+  set repaired [repair_antennas {*}$args]
+  foreach entry $saved {
+    lassign $entry name boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+  claim_bank_pin_cells
+  return $repaired
+}
+
 # ROUTE SNAPSHOT
 # Each cell's master, place and orientation and each net's pins, written as Tcl that sets cells_before and
 # nets_before.
@@ -264,6 +306,32 @@ proc claim_bank_pin_cells {} {
       }
     }
   }
+
+  # An antenna diode that the repair put in a bank's pin rows joins that bank's group.
+  set remaining {}
+  foreach inst $candidates {
+    set owner ""
+    if {[string match sg13g2_antennanp [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      foreach region [$block getRegions] {
+        if {![regexp {^bank_pins_(\d+)$} [$region getName] -> index]} {
+          continue
+        }
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set owner $index
+          }
+        }
+      }
+    }
+    if {$owner ne ""} {
+      [dict get $groups $owner] addInst $inst
+      incr claimed
+    } else {
+      lappend remaining $inst
+    }
+  }
+  set candidates $remaining
 
   # Clock leaves come first and bring the buffers above them, so the search repeats until nothing changes.
   set changed 1
