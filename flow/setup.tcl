@@ -176,7 +176,19 @@ proc global_connect_kept {} {
 
 # Antenna repair places its diodes itself, and with the bank pin rows' regions in place it failed to place 18 of 45
 # diodes (DPL-0036), even with the regions made inclusive. The regions are taken out while it runs and put back with
-# their members, and the diodes that it put in a bank's pin rows then join that bank's group.
+# their members, and the diodes that it put in a bank's pin rows then join that bank's group. The count of diodes
+# added is returned, since repair_antennas itself returned true after finding no violation, and each such round cost
+# the ECO route another detailed route (route-21).
+proc antenna_diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc repair_antennas_in_rows {args} {
   set block [ord::get_db_block]
   set saved {}
@@ -199,7 +211,9 @@ proc repair_antennas_in_rows {args} {
     lappend saved [list [$region getName] $boxes $members]
     odb::dbRegion_destroy $region
   }
-  set repaired [repair_antennas {*}$args]
+  set diodes_before [antenna_diode_count]
+  repair_antennas {*}$args
+  set repaired [expr {[antenna_diode_count] - $diodes_before}]
   foreach entry $saved {
     lassign $entry name boxes members
     set region [odb::dbRegion_create $block $name]
