@@ -186,7 +186,7 @@ report_worst_slack -max -digits 3
 # Design rules before hold, since a delay cell at an SRAM input adds load to the net ahead of it. The hold margin
 # covers the nets that the repair makes, which are timed on the placement estimate until they are routed. Every cell
 # that was there is locked while new and resized cells are legalized.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $eco_max_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {

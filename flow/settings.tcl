@@ -69,11 +69,6 @@ set route_hold_margin 0.12
 # The touched nets are timed on the placement estimate until the ECO route.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-# Design repair after the route splits no net for its length alone. On route-21 its default length rule put 35
-# buf_8 repeaters on the write data buses, each to three or four banks, judged on the placement estimate that draws
-# them straight across the banks; routed through the channels, one reached 0.68 ns at three SRAM inputs against
-# their 0.595 ns limit. Slew and load are still repaired, on the extraction for every untouched net.
-set eco_max_wire_length 5000
 
 # POWER GRID
 set ring_width 10.0
