@@ -48,6 +48,7 @@ foreach net [$block getNets] {
   set scan_pins 0
   set control_pins 0
   set member_drivers 0
+  set bus_buffers 0
   foreach iterm $iterms {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -68,6 +69,9 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal] && [$inst getGroup] ne "NULL"} {
           incr member_drivers
         }
+        if {[string match bank_bus_* [$inst getName]]} {
+          incr bus_buffers
+        }
       }
     }
     if {$bd ne "east"} {
@@ -81,6 +85,8 @@ foreach net [$block getNets] {
       set class clock
     } elseif {$column_cells == 0} {
       set class "SRAM pins only"
+    } elseif {$bus_buffers == $column_cells} {
+      set class "bank bus to its buffers in the pin rows"
     } elseif {$scan_pins > 0} {
       set class "scan chain"
     } elseif {$control_pins == $column_cells} {

@@ -140,15 +140,31 @@ proc subtree {driver} {
   $driver setPlacementStatus PLACED
 }
 
+# A bank's read flag register joins its SRAM's group, so that both take their clock in the bank's pin rows. Spread
+# among the other registers' groups, the flag registers of three to five banks shared one leaf at the column's east
+# edge and reached 278 ps of slew at the typical corner on route-21.
+proc bank_of {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [regexp {^bank_pins_(\d+)$} [$group getName] -> index]} {
+    return $index
+  }
+  if {[regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$inst getName] -> index]} {
+    return $index
+  }
+  return ""
+}
 set sram_loads {}
 set register_loads {}
 set gate_loads {}
+set bank_registers {}
 foreach iterm [loads $gated_net] {
   set master [[$iterm getInst] getMaster]
   if {[$master getType] eq "BLOCK"} {
     lappend sram_loads $iterm
   } elseif {[string match sg13g2_*lgcp_* [$master getName]]} {
     lappend gate_loads $iterm
+  } elseif {[bank_of [$iterm getInst]] ne ""} {
+    dict lappend bank_registers [bank_of [$iterm getInst]] $iterm
   } else {
     lappend register_loads $iterm
   }
@@ -159,8 +175,26 @@ foreach iterm $gate_loads {
 }
 set group_limit [expr {$fanout_limit * $fanout_limit}]
 set group_index 0
-foreach group [concat [bisect $register_loads $group_limit 0] [lmap iterm $sram_loads {list $iterm}]] {
+set sram_groups {}
+foreach iterm $sram_loads {
+  set index [bank_of [$iterm getInst]]
+  if {$index ne "" && [dict exists $bank_registers $index]} {
+    lappend sram_groups [concat [list $iterm] [dict get $bank_registers $index]]
+    dict unset bank_registers $index
+  } else {
+    lappend sram_groups [list $iterm]
+  }
+}
+dict for {index iterms} $bank_registers {
+  lappend register_loads {*}$iterms
+}
+set bank_groups {}
+foreach group [concat [bisect $register_loads $group_limit 0] $sram_groups] {
   drive_loads clock_group_$group_index sg13g2_buf_4 $group {*}[centroid $group]
+  set index [bank_of [[lindex $group 0] getInst]]
+  if {$index ne ""} {
+    dict set bank_groups clock_group_$group_index $index
+  }
   subtree [$block findInst clock_group_$group_index]
   incr group_index
 }
@@ -216,7 +250,31 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
 
 # Two levels of tap buffers take the branches first, the upper one in clusters of four, one to a quarter of the region; the tap and each earlier stage are then put in front of them,
 # back to the root buffer.
-set second [cluster_level $tap_loads $clock_buffer clock_tap]
+# Each bank's capture gate and SRAM group take a tap buffer of their own in the bank's pin rows. Bisected with the
+# rest, the capture gates of three banks shared one tap at the column's east edge on route-21 (332 ps of slew at the
+# typical corner).
+set bank_taps {}
+set other_taps {}
+foreach iterm $tap_loads {
+  set inst [$iterm getInst]
+  set index [bank_of $inst]
+  if {$index eq "" && [dict exists $bank_groups [$inst getName]]} {
+    set index [dict get $bank_groups [$inst getName]]
+  }
+  if {$index ne ""} {
+    dict lappend bank_taps $index $iterm
+  } else {
+    lappend other_taps $iterm
+  }
+}
+set second {}
+dict for {index iterms} $bank_taps {
+  set name clock_tap_$buffer_count
+  drive_loads $name $clock_buffer $iterms {*}[centroid $iterms]
+  lappend second [[$block findInst $name] findITerm A]
+  incr buffer_count
+}
+set second [concat $second [cluster_level $other_taps $clock_buffer clock_tap]]
 cluster_level $second $clock_buffer clock_tap 4
 drive_loads clock_tap $clock_buffer [loads $gated_net] {*}[lindex $trunk_points end]
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {

@@ -45,6 +45,61 @@ if {$mode eq "func"} {
   }
 }
 
+# BANK BUSES
+# A net to the SRAM inputs of two or more banks gets a buffer in each bank's pin rows for that bank's pins, so that
+# the bus carries buffer inputs into the channels and each SRAM input is driven from beside it. On route-21 the
+# post-route repair buffered such buses on the placement estimate, which draws them straight across the banks, and
+# one came out at 0.68 ns of slew at three SRAM inputs (limit 0.595 ns).
+if {$mode eq "func"} {
+  set sram_pins {}
+  foreach inst [macro_instances] {
+    if {[regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$inst getName]]} {
+      foreach pin [get_pins -quiet [$inst getName]/A_*] {
+        dict set sram_pins "[$inst getName]/[get_property $pin lib_pin_name]" $pin
+      }
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set buses {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set by_bank {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {u_bank\\?\[(\d+)\\?\]\.u_ram\.u_sram$} [$inst getName] -> index]} {
+        dict lappend by_bank $index $iterm
+      }
+    }
+    if {[dict size $by_bank] >= 2} {
+      lappend buses $by_bank
+    }
+  }
+  set bus_buffers 0
+  foreach by_bank $buses {
+    dict for {index iterms} $by_bank {
+      set bank [[lindex $iterms 0] getInst]
+      set pins {}
+      set x 0
+      foreach iterm $iterms {
+        set key "[$bank getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $sram_pins $key]} {
+          fail "no timing pin for $key"
+        }
+        lappend pins [dict get $sram_pins $key]
+        incr x [lindex [$iterm getAvgXY] 1]
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {[lindex [bank_pin_rows $bank] 3] - $row_height}]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name bank_bus_$bus_buffers -net_name bank_bus_${bus_buffers}_out
+      incr bus_buffers
+    }
+  }
+  puts "repair: [llength $buses] bank buses, $bus_buffers buffers in the banks' pin rows"
+}
+
 # GLOBAL ROUTING
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_route_layer_adjustments

@@ -271,8 +271,8 @@ proc bank_pin_rows {bank} {
 }
 
 # The exclusive region along each bank's pins (flow/global_place.tcl) takes the bank's own capture registers and clock
-# gate, and then every tie cell, clock cell and antenna diode whose loads are all members of the group or the bank
-# itself. Called before each legalization that follows new cells, so that those cells stay at the pins and every
+# gate, and then every tie cell, clock cell, bus buffer (flow/route_repair.tcl) and antenna diode whose loads are all
+# members of the group or the bank itself. Called before each legalization that follows new cells, so that those cells stay at the pins and every
 # other cell is kept out.
 proc claim_bank_pin_cells {} {
   set block [ord::get_db_block]
@@ -309,7 +309,7 @@ proc claim_bank_pin_cells {} {
       continue
     }
     set name [$master getName]
-    if {[string match sg13g2_tie* $name] || [string match sg13g2_antennanp $name]} {
+    if {[string match sg13g2_tie* $name] || [string match sg13g2_antennanp $name] || [string match bank_bus_* [$inst getName]]} {
       lappend candidates $inst
       continue
     }
