@@ -35,12 +35,13 @@ Stages
        cells and design repair, detailed placement
    * - ``cts``, ``cts-repair``
      - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
-     - clock trees, then on the placement estimate setup and hold in ``func``, hold in ``shift``, design rules and
-       hold in ``capture``
+     - clock trees, each bank's pin-row sinks on a tap of their own, then on the placement estimate setup and hold
+       in ``func``, hold in ``shift``, design rules and hold in ``capture``
    * - ``route-repair``
      - ``flow/route_repair.tcl``
-     - on the global routes, one mode a session: the fabric clock delay, design rules, setup and hold in ``func``,
-       hold in ``shift``, design rules and hold in ``capture``
+     - on the global routes, one mode a session: in ``func`` the fabric clock delay, a buffer in each bank's pin rows
+       for every bus to two or more banks, design rules, setup and hold; hold in ``shift``; design rules and hold in
+       ``capture``
    * - ``decap``
      - ``flow/decap.tcl``
      - decap cells locked into part of the free sites of the dense regions
@@ -63,7 +64,8 @@ Stages
      - the hand-off views (README, Release)
 
 Every stage that adds cells calls ``claim_bank_pin_cells`` (``flow/setup.tcl``) ahead of its legalization, so that
-a bank's tie cells, clock leaves and antenna diodes join its pin rows' group and every other cell is kept out.
+a bank's tie cells, clock cells, bus buffers and antenna diodes join its pin rows' group and every other cell is kept
+out.
 
 Reports
 -------
@@ -127,3 +129,13 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 16,117 s
      - first 4,582 s, second 4,968 s, last repair 4,886 s
      - 93 minutes
+   * - route-21 (release 1.2 flow, 6 threads, stage by stage)
+     - one detailed route, one ECO stage
+     - about 6,700 s with the ECO route's two needless detailed routes
+     - first 1,782 s, ECO route 2,655 s
+     - partial (``runs/route_21.rst``)
+   * - route-22 (release 1.2 candidate, one command)
+     - as route-21
+     - 5,815 s
+     - first 1,527 s, ECO route 2,197 s
+     - see ``runs/route_22.rst``

@@ -359,7 +359,8 @@ Floorplan:
   manager.
 * Each bank channel is blocked but for the four rows along the bank's pins. Those rows are an exclusive placement
   region that holds only the bank's own cells: its capture registers and their clock gate, its tie cells, the clock
-  cells whose loads all lie there, and antenna diodes on its nets. Every other cell, the read select and every repair
+  cells whose loads all lie there, one buffer for each bus that also reaches another bank, and antenna diodes on its
+  nets. Every other cell, the read select and every repair
   buffer among them, stays east of the column, so that no net runs from one channel to another across a bank.
 * The sorter is one region at the middle of the core, with the arrival logic to the north-west, the departure logic to the
   east and the SPI port to the north-east.

@@ -294,6 +294,36 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0 (after the congestion round)
      - clean (sign-off ``drc``)
      - 47.0%
+   * - route-21
+     - release 1.2 flow on 6 threads, stage by stage in a folder of its own: pin-row regions, repair at global route
+       in three modes, one detailed route, one ECO stage; sign-off's slack, electrical, clocks, antenna and crossings
+     - 30,348 (+576 spare)
+     - +0.166 (sign-off, extracted)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - not run
+     - 45.0% (placement)
+   * - route-22
+     - release 1.2 candidate: ``make THREADS=8 RECORD=1 signoff``, one command, from an empty build folder on a clean
+       checkout of ``6828a58``; DEF and netlist equal to route-21's
+     - 30,348 (+576 spare)
+     - +0.166 (sign-off, extracted)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.3%
+   * - route-23
+     - route-21's folder from the clock tree on, 6 threads, with the pin-row fixes of ``239d80e`` (bus buffers in the
+       pin rows, a tap for each bank's pin-row clock sinks); sign-off's slack, electrical, clocks and antenna
+     - 30,348 (+576 spare)
+     - -0.280 (sign-off, extracted)
+     - -2.849 (23 endpoints)
+     - +0.061 (sign-off)
+     - 0
+     - not run
+     - not read
 
 Records:
 
@@ -330,3 +360,9 @@ Records:
 * ``estimate.rst``: runs ``estimate-20`` and ``pad-net-probe``: the global-route estimate against the first route's
   extraction on route-20's layout in every mode, the margins it gives for repair at global route, and the step of the
   last repair's hold repair that left the pad net on the placement estimate.
+* ``route_21.rst``: run ``route-21``: the bank pin rows as exclusive regions and the two forms that failed first, the
+  nets left across the channels, the layer adjustments and the first route's violations, repair at global route, the
+  ECO stage, and the two faults that sign-off found (SRAM input slew on a write data bus, clock slew at the banks'
+  pin-row registers).
+* ``route_22.rst``: run ``route-22``, release 1.2's candidate run: stage times against route-20 and sign-off.
+* ``route_23.rst``: run ``route-23``: the pin-row fixes for route-21's two faults, what they fixed and what they moved.

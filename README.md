@@ -8,34 +8,53 @@ signed off at 136.08 MHz at the slow corner.
 
 <img src="runs/routed.png" width="320" alt="vcs_chip routed">
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the commit that carries this README. It is a respin of release 1.0's layout from the same frozen RTL, and
-adds a third signed-off mode, `capture`, 48 spare cell groups in the base layers, 8,442 decap cells, and a second route
-that keeps the first route's wires. Its figures come from run `route-20` (`runs/route_20.rst`), one command, `make
-THREADS=8 RECORD=1 signoff`, from an empty build folder on a clean checkout of `84feaa3`. The commits after `84feaa3`
-change documents and the pending list only. Route-20's GDS, DEF and final netlist are bit for bit those of
-route-18 (`runs/route_18.rst`), which had reached them in five commands in one folder. Every figure repeated but the mutant count
-(24 of 30 against route-18's 25, for a proof that ran out of its CPU time on a slower host).
+Release 1.1 (commit `84feaa3`, run `route-20`) is the current release, and the targets table below gives its figures.
+It rebuilds from that commit alone:
 
-The chip is not signed off: sign-off reads SIGNOFF OPEN (24 checks passed, `lock` among them; `record` not applicable,
-since the run wrote `runs/signoff.csv`, which came out as route-18's). Setup and hold are met in every mode at every corner (worst +0.273 ns and
-+0.051 ns), capture included, and design rules, antennas, clocks, crossings, the grid, DRC (5,561 s) and LVS pass. What
-stays open is on `signoff/pending` and in the table below.
+    git checkout 84feaa3
+    make THREADS=8 signoff
 
-| open check | best figure (run) | cause | own check that stands in |
-|---|---|---|---|
-| `mutants` | 24 of 30 caught, 26 needed (`route-20`, as in `route-15` and `route-17`); 25 in `route-14` and `route-18` | five survivors that no pin-level test reaches; a sixth (`core_in_reset` unreset) was set aside in route-14 and route-18, and its proof ended at the tool's 20 s CPU limit in route-15, route-17 and route-20 (`signoff/pending`) | none; listed miss |
-| `routing` | 69 ports above Metal5 (`route-20`) | `tool:` the check counts the bond pads' TopMetal2 pins of a padded chip as routing | `check-floorplan-final` (routing layers of every net) |
-| `gatesim` | 12 of 13 items; the final netlist does not build (`route-20`) | `tool:` the flattened analog supply pad model becomes `assign x = x` | `check-gate-bench`, `check-fourstate`, `check-scan-shift` |
-| `power` | not measured (`route-20`) | `tool:` the same build failure | `check-idle-power` (idle over load) |
-| `ir` | not measured (`route-20`) | `tool:` takes `power`'s activity | `check-core-drop` (`VDD`, `VSS`), `check-vddpll-drop` |
+Release 1.2 is in work on `main`. It keeps every design content of release 1.1 (three signed-off modes, 48 spare cell
+groups, 282 pF of decap, the capture repair) and respins the layout with a flow that converges in one detailed route
+and one ECO stage (`doc/flow.rst`): the rows along each bank's pins are an exclusive region for that bank's own cells,
+design rules, setup and hold are repaired on the global routes in all three modes, and the ECO stage repairs the first
+route's extracted wires and routes only the nets that it changed. The bench catches 26 of 30 mutants with its bound
+checks (`doc/verification.rst`, Bound checks), 24 by the main bench alone, which is what a `--release` run counts.
+
+Its candidate run, `route-22` (`runs/route_22.rst`), is one `make THREADS=8 RECORD=1 signoff` from an empty build
+folder on a clean checkout of `6828a58`. It reached GDS in 5,815 s (97 minutes, one detailed route of 1,527 s) and
+ended with SIGNOFF FAIL: 23 checks passed, `clocks` and `electrical` failed, and the four `tool:` rows stayed open.
+Setup and hold are met in every mode at every corner, and DRC, LVS, the grid, antennas, crossings, mutants and every
+own check pass. Release 1.2 is not declared, since three SRAM data inputs exceed their slew limit and 17 clock pins
+exceed 150 ps of slew at the typical corner, both where a driver east of the bank column serves several banks' pin
+rows (`runs/route_21.rst`, Sign-off of the routed layout). Fixes for both are in `239d80e` and were tried in run
+`route-23` (`runs/route_23.rst`), which passed `electrical` but missed setup and the scan port skew.
+
+| figure | release 1.1 (`route-20`) | release 1.2 candidate (`route-22`) |
+|---|---|---|
+| sign-off | SIGNOFF OPEN, 24 passed | SIGNOFF FAIL, 23 passed, `clocks` and `electrical` failed |
+| synthesis to GDS, 8 threads | 16,117 s, three detailed routes | 5,815 s (host about 1.5 times faster), one detailed route (1,527 s) and one ECO route (2,197 s) |
+| setup, every mode and corner | +0.273 ns | +0.166 ns |
+| hold, every mode and corner | +0.051 ns | +0.056 ns |
+| design rules (`electrical`) | 28 of 28 | 19 of 28: `A_DIN[7]` of banks 2 to 4 at 0.682 ns slow (limit 0.595) |
+| clock slew (`clocks`) | 18 of 18 | 15 of 18: 17 pins over 150 ps at typical, worst 278 ps at bank 3's read flag register |
+| core clock insertion and skew, slow | 2.644 ns, 0.412 ns | 2.671 ns, 0.566 ns |
+| scan port skew | 1.073 ns | within 1.2 ns (`clocks`) |
+| mutants | 24 of 30 | 26 of 30, 17 of 20 in control logic |
+| DRC, LVS | pass (5,561 s), pass | pass (5,645 s), pass |
+| utilization without and with decap and fill | 47.0%, 90.4% | 47.3%, 90.9% |
+| decap | 8,442 cells, 282.0 pF | 8,416 cells, 282.0 pF |
+| supply drop `VDD`, `VSS`, `VDDPLL` | 0.297%, 0.247%, 0.463% | 0.366%, 0.245%, 0.463% |
+| idle over load power | 5.32% | 5.21% |
+| bench on the final netlist | 48 of 48 | 48 of 48 |
 
 Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with seal
 ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist without
 and with supply connections, SPEF at each corner, the SDC of each mode (`func`, `shift`, `capture`) as signed off with
 propagated clocks, the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note
-for the board and the package, with route-20's pad list, pin timing, supply drop, idle power, scan chains and
+for the board and the package, with release 1.1's pad list, pin timing, supply drop, idle power, scan chains and
 capture timing.
 
 ### Release 1.0
@@ -51,7 +70,7 @@ other figure repeats route-15's. Release 1.0 has two modes, no spare and no deca
 
 ## Targets and results
 
-Every figure is from run `route-20` on `84feaa3`: its `signoff run signoff/vcs_chip.toml --record`,
+Release 1.1's figures. Every figure is from run `route-20` on `84feaa3`: its `signoff run signoff/vcs_chip.toml --record`,
 which renewed `runs/signoff.csv`, and the project's own checks, which `make signoff` ran beside it, unless the row
 names another run.
 
@@ -119,42 +138,13 @@ a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (three
 modes, every corner) and, beside it, writes the hand-off views (`make views`) and runs `make own-checks`, the
 project's own checks and their self-tests (`doc/verification.rst`, section Project checks), whose output lands in
-`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. It runs outside CI. On 8 threads, route-20 took
-6 hours 2 minutes in all: 4 hours 29 minutes from synthesis to GDS (detailed route 76 minutes, second route 83, last repair 81)
-and 93 minutes of sign-off, on a host about 1.5 times slower than route-18's, whose stages took 2 hours 54 minutes to
-GDS (`runs/route_20.rst`, Stage times). The second route keeps the first route's wires and routes only the nets that
-the ECO stages changed, in rounds that free the kept wires near any overflow (`runs/second_route.rst`): 1,911 s in
-route-17, 3,430 s in route-18 and 4,960 s in route-20, against route-15's 3,744 s for routing everything again.
-`runs/signoff.csv` holds the main figures of route-20,
-written by `signoff run --record`, and sign-off's `record` check compares each later run with them. `make RECORD=1
-signoff` writes them anew, for a change that moves them. Run no other make target in a build folder while a layout
-stage runs there: a target with the final results among its prerequisites (`make pin-timing` with the default
-`THREADS`, say) checks every stage's stamp and rebuilds the flow at its own thread count.
+`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. It runs outside CI. `runs/signoff.csv` holds
+release 1.1's main figures, written by `signoff run --record`, and sign-off's `record` check compares each later run
+with them; `make RECORD=1 signoff` writes them anew.
 
-Reports on the final database, outside `make signoff`: `make sram-hold` lists the ten worst hold endpoints at SRAM
-inputs at the fast corner in both modes, `make sram-slew` the worst slew of each SRAM input class at the slow and
-typical corners, `make root-gate` the core clock root gate's arrivals, delay and sinks and the reference clock's
-transition at the PLL at every corner, `make spare-reach` the spare groups near each unit and the distance from its
-registers to the nearest spare flop (`SPARE_ODB` names another database), `make capture-report` the tree insertions
-from the `fabric_clk` pin and the worst hold between the trees and at the scan enables in capture, `make
-crossing-report` the worst maximum-delay slack of each functional crossing and the worst functional setup, both at
-every corner, and `make pin-timing` the pin timing tables of
-`doc/integration.rst` from the chip's Liberty views. `make column-nets` counts the nets with pins in two or more
-channels of the bank column, on the global-route database or the one that `COLUMN_ODB` names. `make estimate-report`
-compares the global-route estimate with the extraction of the first detailed route (endpoint slacks, clock arrivals,
-net loads and lengths, in every mode) and derives margins for repair at global route. `ESTIMATE_BUILD` names another
-run's build folder.
-
-Flow stages, each with a database in `build/vcs_chip/`: `synth`, `floorplan`, `pdn`, `place` (global placement,
-the read-data logic moved out of the bank column, the spare cell groups, scan stitching, design repair, detailed
-placement), `cts`, `cts-repair` (setup and hold in func, hold in shift, design rules and hold in capture), `decap`
-(decap cells locked into part of the free sites of the dense regions), `global-route`, `route`, `eco` (critical cells
-moved out of the bank column, repair on the extracted wires in func, hold repair in shift and in capture, a second
-route of the nets that these changed with every other wire kept, and a last repair of SRAM input slew, SRAM output
-load, design rules and hold on the second route's extracted wires with incremental routing: `eco_move`, `eco_repair`,
-`eco_shift_hold`, `eco_capture_hold`, `eco_route`, `eco_final`), `final` (database, DEF, netlists, parasitics) and
-`gds`. A stage reruns when the content of its inputs changes. `THREADS` (default 4; the recorded runs use 8) is
-pinned, and results repeat at a fixed count.
+The flow's stages, the reports on the final database and the run times are in `doc/flow.rst`. Run no other make
+target in a build folder while a layout stage runs there: a target with the final results among its prerequisites
+checks every stage's stamp and rebuilds the flow at its own thread count.
 
 ## Layout of the repository
 
@@ -167,41 +157,42 @@ pinned, and results repeat at a fixed count.
 - `checks/`: the project's own checks, each a Make fragment with its self-test; their bad inputs are in `tests/cases/`.
 - `signoff/`: the sign-off configuration, the specification's limits (unchanged) and the pending list.
 - `doc/`: the specification (`plan.rst`), the pins and registers (`interface.rst`), the design review, the
-  verification note and the integration note (`integration.rst`).
+  verification note, the layout flow (`flow.rst`) and the integration note (`integration.rst`).
 - `runs/`: the run table and the records of runs that decided something.
 
 ## Open items
 
-- A clean `make signoff` takes long: route-20 took 6 hours 2 minutes at 8 threads on a host about 1.5 times slower than
-  route-18's, most of it in the three detailed routes (first route, second route, last repair) and in DRC.
-- Mutants: 26 of 30 over all modules are needed (85%). Route-14's and route-18's sign-off caught 25; route-15's,
-  route-17's and route-20's caught 24. Five survivors cannot be reached from the pins (`signoff/pending`), and no better test for
-  them was found. The sixth, `core_in_reset` unreset, changes only an SRAM's pins while idle: route-14's and
-  route-18's sign-off set it aside, and in route-15, route-17 and route-20 its proof ended at the tool's 20 s CPU
-  limit without a result (route-20 ran on a host about 1.5 times slower than route-18's, on the same layout).
-- Sign-off's `routing` counts the 69 signal ports above Metal5, which are the bond pads' TopMetal2 pins. This is listed
-  as a fault of the command (`tool:`), and the floorplan check stands in for the routing layers.
-- The final netlist does not build in sign-off's simulator (the analog supply pads' model becomes `assign x = x`), which
-  stops the final gate-level bench, `power` and `ir` (`tool:`, signoff 1.6d, the same in route-17, route-18 and route-20). Own
-  checks stand in: `check-gate-bench` runs the 12 bench runs on the final netlist in Verilator from three random
-  power-up states and all ones (48 of 48 pass on route-20), with the project's own level-sensitive reset models, because Verilator
-  applies a reset from the Liberty view's models only on its edge. `check-idle-power` gives the idle over full-load
-  ratio, and `check-core-drop` solves the core supplies' static drop with its load-window activity. No own check holds
-  the absolute power to a limit.
+- Release 1.2 is not declared. Route-22 failed sign-off's `electrical` (three SRAM data inputs at up to 0.682 ns of slew, limit 0.595 ns) and `clocks` (17 clock pins over 150 ps at the typical corner). The SRAM inputs' cause is in the ECO stage: its design repair buffered the shared write
+  data buses, each of which reaches three or four banks, on the placement estimate, which draws them straight across
+  the banks, and the ECO route then took them through the channels (`runs/route_21.rst`, The ECO stage). Route-21
+  showed the same three pins. The clock pins are the banks' read flag registers and capture gates, whose leaf and tap
+  buffers the tree's clustering shared among three to five banks from the column's east edge. `239d80e` gives each
+  bank's bus pins a buffer in its pin rows and each bank's pin-row clock sinks a tap of their own. Run `route-23`
+  (`runs/route_23.rst`) passed `electrical` with them and took the pin-row registers off the clock slew failures, but
+  left six registers east of the column at up to 181 ps, the scan port skew 0.3 ps over its 1.2 ns limit, and setup
+  0.280 ns short on the sorter's entry stamps, which the ECO stage's repair had read as met on its estimates. These
+  are to be closed before a release run.
+- Synthesis to GDS took 97 minutes in route-22 against the 90-minute target. Its ECO route ran two detailed routes after
+  an antenna round that found nothing, since `repair_antennas` returned true there; `617d714` stops the rounds on the
+  number of diodes added, after the candidate's commit. The repair at global route in `func` takes about 10 minutes.
+- Mutants: sign-off's `mutants` passes, 26 of 30 over all modules and 17 of 20 in control logic (run `mutants-1` and
+  CI), with the bound checks of `tb/vcs_checks.sv`, which run as an extra bench since sign-off's `design` check
+  counts a `bind` in the main bench as reaching inside the design. The main bench alone catches 24 and 16, and a
+  `--release` run counts the main bench alone. The stamp clamp (mutant 6) cannot be reached without an upset in a
+  register that no kit cell or memory holds, `core_in_reset` unreset (24) takes its reset value at the first clock in
+  reset, and the two sorter compare bits (26, 27) are equivalent (`doc/verification.rst`).
+- The global-route estimate still misses the bank read paths after the floorplan change: on route-21 the paths from
+  `bank_read_selected[7]` extracted up to 0.69 ns worse than estimated (`runs/route_21.rst`), more than the repair
+  margin at global route, and the ECO stage repairs them on the extraction.
+- 28 nets run through the part of the lowest channel that is kept free for the clock root, where repair buffers
+  drive pins of banks 0 and 1 together (`make column-nets`).
+- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-22: `routing` counts the 69 bond pads'
+  TopMetal2 pins of a padded chip as routing (`check-floorplan-final` stands in), and the final netlist does not
+  build in sign-off's simulator, since the analog supply pads' model becomes `assign x = x`, which stops `gatesim`,
+  `power` and `ir`. `check-gate-bench` (48 of 48 on route-22), `check-idle-power` and `check-core-drop` stand in; no
+  own check holds the absolute power to a limit.
 - The decap amount rests on a chosen 10% local share of the first cycle's switching charge, not on a droop simulation
   (`doc/plan.rst`, Power). The SRAMs' current is not in the grid's current-density figures.
-- The second route's congestion rounds take out the wires of every kept net with a pin near an overflowed gcell, by
-  the pins' box, not by the wires that cross it: 384 nets in route-18 for two gcells, which more than doubled the
-  stage's nets. The last repair's delay cell at pad inputs answers the one endpoint that repair_timing left as it
-  was in route-18. A probe on route-18's inputs shows why the repair passed over it: after `repair_timing -hold` the
-  pad's net read 0.283 pF on the placement estimate instead of 0.193 pF extracted, and hold +0.409 ns instead of
-  +0.008 ns, with no cell added (`runs/route_18.rst`, Why the repair passed over the pad's net). The hold repair
-  tried a delay cell on that net and undid it, since on the placement estimate the pad's slew grew 1.45 times, and
-  undoing it left the net on that estimate. With the extraction alone in the session the cell is kept
-  (`runs/estimate.rst`, Why the repair passed over the pad's net). The stage is not changed yet, other nets that the
-  repair touches may be judged the same way, and the comment in `flow/eco_final.tcl` still calls the cause untraced.
 - The plan's 60 um of IO filler on a 23-pad side is margin, not a kit rule: only three pad joints need 1 um
   (`doc/plan.rst`, Sizes). The die stays at 2,540 um; a ring of about 2,481 um would meet the pad rules studied.
-- Two cells of the read-data logic still stand in one channel of the bank column, a nand4 and the buffer after it,
-  because each is joined only to the other there. The move stage after the first route takes them.
 - The state word still stores each connection's last stamp, which the revised stamp rule no longer reads.
