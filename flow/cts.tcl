@@ -101,17 +101,27 @@ place_after $wake_buffer $root_gate
 # CORE TREE
 # Below the tap every sink sees the same cells: two levels of tap buffers, a unit gate, the gate's buffer, a branch
 # buffer and a leaf buffer. Registers that no unit gate serves, and each SRAM, get a buffer in the unit gate's place. Clusters come
-# from halving the sinks by place, across x and y in turn, until one driver can take them within the fanout limit.
+# from halving the sinks by place across the longer side of their bounding box, until one driver can take them within
+# the fanout limit. Halved across x and y in turn, the registers of a group that lies in a strip along the bank column
+# kept the strip's height: on route-23 three leaves had four or five sinks each over 0.6 to 1.2 mm of the column's
+# east edge and 0.20 to 0.24 pF of wire, and sign-off found six pins over 150 ps of slew at the typical corner, at up
+# to 181 ps, all on these leaves.
 set fanout_limit 8
-proc bisect {iterms limit axis} {
+proc bisect {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
   }
-  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
+  set points [lmap iterm $iterms {center [$iterm getInst]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms point $points {list $iterm [lindex $point $axis]}]]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
   set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
-  return [concat [bisect $low $limit [expr {1 - $axis}]] [bisect $high $limit [expr {1 - $axis}]]]
+  return [concat [bisect $low $limit] [bisect $high $limit]]
 }
 
 # One level: each cluster of sinks gets a buffer at its centroid, and the buffers' inputs are returned.
@@ -119,7 +129,7 @@ set buffer_count 0
 proc cluster_level {iterms master prefix {limit 8}} {
   global buffer_count
   set inputs {}
-  foreach cluster [bisect $iterms $limit 0] {
+  foreach cluster [bisect $iterms $limit] {
     set name ${prefix}_$buffer_count
     drive_loads $name $master $cluster {*}[centroid $cluster]
     lappend inputs [[[ord::get_db_block] findInst $name] findITerm A]
@@ -189,7 +199,7 @@ dict for {index iterms} $bank_registers {
   lappend register_loads {*}$iterms
 }
 set bank_groups {}
-foreach group [concat [bisect $register_loads $group_limit 0] $sram_groups] {
+foreach group [concat [bisect $register_loads $group_limit] $sram_groups] {
   drive_loads clock_group_$group_index sg13g2_buf_4 $group {*}[centroid $group]
   set index [bank_of [[lindex $group 0] getInst]]
   if {$index ne ""} {

@@ -179,14 +179,22 @@ puts "eco: [dict size $resize] buffers sized up to buf_4, $count buf_4 inserted 
   $outputs at SRAM outputs, $gates beside other gates"
 report_worst_slack -max -digits 3
 
-# SETUP
+# DESIGN RULES AND SETUP
+# Design rules ahead of setup, so that the setup repair sees the buffers that design repair adds. The antenna diodes
+# above count as loads against the kit's fanout limit of 8. On route-23 two of them took a placement buffer's net in
+# the path from pop_armed to the sorter's entry stamps from 8 loads to 10, and design repair, run after the setup
+# repair, put a buf_1 on 138 fF there (eight fanout misses and three slew misses, 15 buffers on 11 nets). The stage's
+# own report went from +0.322 to -0.446 ns of setup with nothing after it to mend that, and sign-off read -0.280 ns on
+# the routed result.
+repair_design -slew_margin 20 -cap_margin 20
+report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100
 report_worst_slack -max -digits 3
 
-# Design rules before hold, since a delay cell at an SRAM input adds load to the net ahead of it. The hold margin
-# covers the nets that the repair makes, which are timed on the placement estimate until they are routed. Every cell
-# that was there is locked while new and resized cells are legalized.
-repair_design -slew_margin 20 -cap_margin 20
+# HOLD
+# After design rules, since a delay cell at an SRAM input adds load to the net ahead of it. The hold margin covers the
+# nets that the repair makes, which are timed on the placement estimate until they are routed. Every cell that was
+# there is locked while new and resized cells are legalized.
 repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {

@@ -29,13 +29,17 @@ foreach inst [$block getInsts] {
 # at 3.1 ns on the placement estimate, and the routed tree came out 0.13 ns faster than that estimate. Two more
 # buf_2 stages ahead of the fabric root (about 0.09 ns each at the slow corner on route-7) move the fabric
 # registers about 0.18 ns later, which leaves about 0.14 ns on the port skew and 0.2 ns on the insertion limit.
+# A third stage since route-23: with the same chain its routed fabric tree came out 0.095 ns faster than route-22's
+# (earliest fabric register 2.442 against 2.537 ns at the slow corner), and the port skew in shift missed by 0.3 ps
+# (1.2003 ns). Route-22's fabric insertion was at most 3.195 ns in func, so the third stage leaves about 0.2 ns of
+# the 3.5 ns limit.
 if {$mode eq "func"} {
   set fabric_root [$block findInst clock_fabric_root]
   if {$fabric_root eq "NULL"} {
     fail "clock_fabric_root not found"
   }
   lassign [$fabric_root getLocation] root_x root_y
-  foreach stage {0 1} {
+  foreach stage {0 1 2} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clock_fabric_root/A] \
       -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_fabric_delay_$stage \
       -net_name clock_fabric_delay_${stage}_out
