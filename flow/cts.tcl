@@ -106,9 +106,14 @@ place_after $wake_buffer $root_gate
 # kept the strip's height: on route-23 three leaves had four or five sinks each over 0.6 to 1.2 mm of the column's
 # east edge and 0.20 to 0.24 pF of wire, and sign-off found six pins over 150 ps of slew at the typical corner, at up
 # to 181 ps, all on these leaves.
+# A leaf is also halved while its sinks' box is wider and taller than leaf_span together. Halving across the longer
+# side alone still left ten leaves over 400 um in run route-24, up to 902 um for six sinks, since the
+# registers outside the unit gates are sparse there (spare flops and the queue manager's per-bank registers). A buf_8
+# leaf at 400 um of box drives about 0.1 pF of wire, half of what the slow leaves of route-23 had.
 set fanout_limit 8
-proc bisect {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+set leaf_span [dbu 400.0]
+proc bisect {iterms limit {span 0}} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set points [lmap iterm $iterms {center [$iterm getInst]}]
@@ -116,20 +121,23 @@ proc bisect {iterms limit} {
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && ($span == 0 || $width + $height <= $span)} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index 1 [lmap iterm $iterms point $points {list $iterm [lindex $point $axis]}]]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
   set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
-  return [concat [bisect $low $limit] [bisect $high $limit]]
+  return [concat [bisect $low $limit $span] [bisect $high $limit $span]]
 }
 
 # One level: each cluster of sinks gets a buffer at its centroid, and the buffers' inputs are returned.
 set buffer_count 0
-proc cluster_level {iterms master prefix {limit 8}} {
+proc cluster_level {iterms master prefix {limit 8} {span 0}} {
   global buffer_count
   set inputs {}
-  foreach cluster [bisect $iterms $limit] {
+  foreach cluster [bisect $iterms $limit $span] {
     set name ${prefix}_$buffer_count
     drive_loads $name $master $cluster {*}[centroid $cluster]
     lappend inputs [[[ord::get_db_block] findInst $name] findITerm A]
@@ -140,8 +148,8 @@ proc cluster_level {iterms master prefix {limit 8}} {
 
 # A unit gate is moved to the middle of its registers, and drives one buffer beside it, since its own drive is weak.
 proc subtree {driver} {
-  global buffer_count
-  set leaves [cluster_level [loads [output_net $driver]] sg13g2_buf_8 clock_leaf]
+  global buffer_count leaf_span
+  set leaves [cluster_level [loads [output_net $driver]] sg13g2_buf_8 clock_leaf 8 $leaf_span]
   set branches [cluster_level $leaves sg13g2_buf_16 clock_branch]
   set spot [centroid $branches]
   drive_loads clock_gate_buffer_$buffer_count sg13g2_buf_16 $branches {*}$spot

@@ -29,10 +29,11 @@ foreach inst [$block getInsts] {
 # at 3.1 ns on the placement estimate, and the routed tree came out 0.13 ns faster than that estimate. Two more
 # buf_2 stages ahead of the fabric root (about 0.09 ns each at the slow corner on route-7) move the fabric
 # registers about 0.18 ns later, which leaves about 0.14 ns on the port skew and 0.2 ns on the insertion limit.
-# A third stage since route-23: with the same chain its routed fabric tree came out 0.095 ns faster than route-22's
-# (earliest fabric register 2.442 against 2.537 ns at the slow corner), and the port skew in shift missed by 0.3 ps
-# (1.2003 ns). Route-22's fabric insertion was at most 3.195 ns in func, so the third stage leaves about 0.2 ns of
-# the 3.5 ns limit.
+# A third stage since route-23, whose port skew in shift missed by 0.3 ps (1.2003 ns): its earliest fabric register
+# arrived at 2.442 ns against route-22's 2.537 ns with the same chain, since route-22's ECO had put three antenna
+# diodes on the fabric pad's core-side net (0.205 pF against 0.160 pF, so a slower edge into the first delay stage).
+# The mean of all registers moved less (3.643 against 3.690 ns). Route-22's fabric insertion was at most 3.195 ns in
+# func, so the third stage leaves about 0.2 ns of the 3.5 ns limit.
 if {$mode eq "func"} {
   set fabric_root [$block findInst clock_fabric_root]
   if {$fabric_root eq "NULL"} {
