@@ -35,13 +35,14 @@ Stages
        cells and design repair, detailed placement
    * - ``cts``, ``cts-repair``
      - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
-     - clock trees, each bank's pin-row sinks on a tap of their own, then on the placement estimate setup and hold
+     - clock trees (clusters halved across their longer side, leaves within 400 um), each bank's pin-row sinks on a
+       tap of their own, then on the placement estimate setup and hold
        in ``func``, hold in ``shift``, design rules and hold in ``capture``
    * - ``route-repair``
      - ``flow/route_repair.tcl``
-     - on the global routes, one mode a session: in ``func`` the fabric clock delay, a buffer in each bank's pin rows
-       for every bus to two or more banks, design rules, setup and hold; hold in ``shift``; design rules and hold in
-       ``capture``
+     - on the global routes, one mode a session: in ``func`` the fabric clock delay (three stages), a buffer in each
+       bank's pin rows for every bus to two or more banks, design rules, setup and hold; hold in ``shift``; design
+       rules and hold in ``capture``
    * - ``decap``
      - ``flow/decap.tcl``
      - decap cells locked into part of the free sites of the dense regions
@@ -53,7 +54,7 @@ Stages
      - the only full detailed route, the route snapshot, antenna diodes
    * - ``eco``
      - ``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_route.tcl``
-     - on the extracted wires, SRAM input slew, SRAM output load, setup, design rules and hold in ``func``; hold in
+     - on the extracted wires, SRAM input slew, SRAM output load, design rules, setup and hold in ``func``; hold in
        ``shift`` and ``capture``; then a route of the nets that these and the antenna diodes changed, with every
        other wire kept
    * - ``final``, ``gds``

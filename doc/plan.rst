@@ -275,8 +275,10 @@ The core tree is built by script (``flow/cts.tcl``) from the floorplan. The mux 
 keep-out, with a strong root buffer next to them, and a trunk of three buffers at most 450 um apart runs to the centroid of
 the core registers, where the tap drives two levels of tap buffers. Every sink then sees the same cells: a unit gate
 (or, for registers that no unit gate serves and for each SRAM, a buffer in its place), the gate's buffer, a branch
-buffer and a leaf buffer, each level in clusters of at most eight, the Liberty fanout limit. Each gate is moved to the
-middle of its registers, since ``sg13g2_slgcp_1`` is weak. A balancing pass then measures each branch's mean arrival and
+buffer and a leaf buffer, each level in clusters of at most eight, the Liberty fanout limit. Clusters come from
+halving the sinks across the longer side of their box, and a leaf's sinks are halved further while their box exceeds
+400 um of half perimeter, since the registers outside the unit gates are sparse along the bank column. Each gate is
+moved to the middle of its registers, since ``sg13g2_slgcp_1`` is weak. A balancing pass then measures each branch's mean arrival and
 puts buffers ahead of the early ones, the always-on branch included. The fabric, SPI and always-on subtrees are left to
 the tree builder. On the routed layout the core insertion is at most 2.77 ns and the skew 0.55 ns at the slow corner
 (run ``route-3``).
