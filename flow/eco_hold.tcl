@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # Capture times the scan enable's buffer tree, which the other modes hold constant, so its design rules are repaired
 # in that session (REPAIR_DESIGN) ahead of hold.
 if {$::env(REPAIR_DESIGN)} {
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design_without_diodes -slew_margin 20 -cap_margin 20
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 

@@ -186,7 +186,11 @@ report_worst_slack -max -digits 3
 # repair, put a buf_1 on 138 fF there (eight fanout misses and three slew misses, 15 buffers on 11 nets). The stage's
 # own report went from +0.322 to -0.446 ns of setup with nothing after it to mend that, and sign-off read -0.280 ns on
 # the routed result.
-repair_design -slew_margin 20 -cap_margin 20
+# Design repair runs with the antenna diodes off their nets (repair_design_without_diodes, flow/setup.tcl). With the
+# diodes on their nets, run route-25's design repair here found 13 fanout misses (and 2 slew and 3 capacitance misses)
+# and put 23 buffers on 18 nets, sized on the placement estimate; one such buf_1 (fanout21206) reached 322 fF after
+# the ECO route (limit 300 fF) and carried sign-off's worst setup path (-0.234 ns, bank_init to bank 7's A_DIN[21]).
+repair_design_without_diodes -slew_margin 20 -cap_margin 20
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100
 report_worst_slack -max -digits 3

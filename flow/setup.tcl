@@ -189,6 +189,30 @@ proc antenna_diode_count {} {
   return $count
 }
 
+# Design repair with every antenna diode off its net, put back after it. Sign-off judges slew and capacitance, and
+# counts a diode as capacitance but not as fanout, while design repair counts it against the kit's fanout limit of 8
+# and splits the net. The ECO stages add all their diodes after the extraction that they read, so no extracted net
+# loses a pin.
+proc repair_design_without_diodes {args} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set iterm [$inst findITerm A]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend diodes [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  repair_design {*}$args
+  foreach entry $diodes {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  puts "repair: design repair with [llength $diodes] antenna diodes off their nets"
+}
+
 proc repair_antennas_in_rows {args} {
   set block [ord::get_db_block]
   set saved {}
