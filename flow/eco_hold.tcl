@@ -34,8 +34,11 @@ foreach inst [$block getInsts] {
 }
 # Capture times the scan enable's buffer tree, which the other modes hold constant, so its design rules are repaired
 # in that session (REPAIR_DESIGN) ahead of hold.
+# Design repair here keeps the antenna diodes on their nets: taken off (repair_design_without_diodes), they stopped
+# this session's placement estimate with EST-0104 (inconsistent parasitics state) in run route-26. On route-25 this
+# repair found one fanout miss, with one slew and one capacitance miss, and put 4 buffers on 3 nets.
 if {$::env(REPAIR_DESIGN)} {
-  repair_design_without_diodes -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 

@@ -191,8 +191,9 @@ proc antenna_diode_count {} {
 
 # Design repair with every antenna diode off its net, put back after it. Sign-off judges slew and capacitance, and
 # counts a diode as capacitance but not as fanout, while design repair counts it against the kit's fanout limit of 8
-# and splits the net. The ECO stages add all their diodes after the extraction that they read, so no extracted net
-# loses a pin.
+# and splits the net. The ECO repair adds all its diodes after the extraction that it reads, so no extracted net
+# loses a pin. In a session on the placement estimate alone (flow/eco_hold.tcl) the estimate stops with EST-0104 once
+# the diodes are off (run route-26), so only flow/eco_repair.tcl uses it.
 proc repair_design_without_diodes {args} {
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
