@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
 }
 # Capture times the scan enable's buffer tree, which the other modes hold constant, so its design rules are repaired
 # in that session (REPAIR_DESIGN) ahead of hold.
-# Design repair here keeps the antenna diodes on their nets: taken off (repair_design_without_diodes), they stopped
-# this session's placement estimate with EST-0104 (inconsistent parasitics state) in run route-26. On route-25 this
-# repair found one fanout miss, with one slew and one capacitance miss, and put 4 buffers on 3 nets.
+# The antenna diodes are off their nets meanwhile (flow/setup.tcl): the ECO repair leaves the fanout misses that
+# they make, and with them on, this repair split 14 such nets for 25 buffers on route-26's first ECO stages, sized
+# on the estimate in a mode that does not time the functional paths through them.
 if {$::env(REPAIR_DESIGN)} {
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design_without_diodes 1 -slew_margin 20 -cap_margin 20
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
