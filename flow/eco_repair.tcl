@@ -190,7 +190,7 @@ report_worst_slack -max -digits 3
 # diodes on their nets, run route-25's design repair here found 13 fanout misses (and 2 slew and 3 capacitance misses)
 # and put 23 buffers on 18 nets, sized on the placement estimate; one such buf_1 (fanout21206) reached 322 fF after
 # the ECO route (limit 300 fF) and carried sign-off's worst setup path (-0.234 ns, bank_init to bank 7's A_DIN[21]).
-repair_design_without_diodes 0 -slew_margin 20 -cap_margin 20
+repair_design_without_diodes -slew_margin 20 -cap_margin 20
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100
 report_worst_slack -max -digits 3

@@ -191,11 +191,11 @@ proc antenna_diode_count {} {
 
 # Design repair with every antenna diode off its net, put back after it. Sign-off judges slew and capacitance, and
 # counts a diode as capacitance but not as fanout, while design repair counts it against the kit's fanout limit of 8
-# and splits the net. The ECO repair adds all its diodes after the extraction that it reads, so no extracted net
-# loses a pin. A session on the placement estimate alone (flow/eco_hold.tcl) passes estimate 1, and the estimate is
-# made again once the diodes are off: without that, its design repair stopped with EST-0104 (inconsistent parasitics
-# state) in run route-26.
-proc repair_design_without_diodes {estimate args} {
+# and splits the net. The ECO stages add all their diodes after the extraction that they read, so no extracted net
+# loses a pin. With the placement estimate set in the session (an earlier form of flow/eco_hold.tcl), the resizer
+# stopped with EST-0104 (inconsistent parasitics state) on the nets that the diodes left (run route-26); both callers
+# now time on the extraction, as read, when they call it.
+proc repair_design_without_diodes {args} {
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
@@ -207,16 +207,10 @@ proc repair_design_without_diodes {estimate args} {
       }
     }
   }
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
   repair_design {*}$args
   foreach entry $diodes {
     lassign $entry iterm net
     $iterm connect $net
-  }
-  if {$estimate} {
-    estimate_parasitics -placement
   }
   puts "repair: design repair with [llength $diodes] antenna diodes off their nets"
 }

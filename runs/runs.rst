@@ -324,6 +324,36 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - not run
      - not read
+   * - route-24
+     - ``make THREADS=8 gds`` on ``0d8d42f`` from the floorplan (route-22's synthesis), with route-23's three fixes;
+       stopped in its detailed route, since its tree still had ten leaves over 400 um
+     - 30,348 (+576 spare)
+     - -0.631 (global route stage)
+     - -1.431
+     - +0.093 (global route stage)
+     - 0
+     - not run
+     - not read
+   * - route-25
+     - ``make THREADS=8 gds`` on ``aee0e1e`` from the clock tree on (route-24's placement), leaves within 400 um;
+       sign-off's slack, electrical, clocks and antenna
+     - 30,348 (+576 spare)
+     - -0.234 (sign-off, extracted)
+     - -0.497 (4 endpoints)
+     - +0.061 (sign-off)
+     - 0
+     - not run
+     - not read
+   * - route-26
+     - release 1.2 run: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``bd5fa42``; stopped after 37
+       minutes in the ECO stage's capture hold session (EST-0104); its global route equals route-25's
+     - 30,348 (+576 spare)
+     - -0.472 (global route stage)
+     - -1.932
+     - +0.079 (global route stage)
+     - 0
+     - not run
+     - not read
 
 Records:
 
@@ -366,3 +396,7 @@ Records:
   pin-row registers).
 * ``route_22.rst``: run ``route-22``, release 1.2's candidate run: stage times against route-20 and sign-off.
 * ``route_23.rst``: run ``route-23``: the pin-row fixes for route-21's two faults, what they fixed and what they moved.
+* ``route_24.rst``: run ``route-24``: the causes of route-23's three misses, their fixes, and the leaves that halving
+  across the longer side left long.
+* ``route_25.rst``: run ``route-25``: the tree with leaves within 400 um, stage by stage against route-23, sign-off's
+  four checks (``clocks`` passes), and the ECO design repair's fanout buffers that failed ``electrical`` and ``slack``.
