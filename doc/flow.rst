@@ -140,3 +140,13 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 5,815 s
      - first 1,527 s, ECO route 2,197 s
      - see ``runs/route_22.rst``
+   * - route-25 (from the clock tree on, one command)
+     - as route-21, with the tree's 400 um leaves
+     - from the tree on 4,105 s
+     - first 1,092 s, ECO route 1,471 s
+     - partial (``runs/route_25.rst``)
+   * - route-27 (release 1.2 candidate, one command)
+     - as route-25, with the ECO fixes of ``bd5fa42`` and ``c139dec``
+     - 3,353 s, alone on the host
+     - first 987 s, ECO route 1,022 s
+     - 49 minutes (``make signoff`` 1 hour 45 minutes in all, ``runs/route_27.rst``)

@@ -354,6 +354,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - not run
      - not read
+   * - route-27
+     - release 1.2 run: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``c139dec``; GDS in 3,353 s,
+       SIGNOFF FAIL on one hold miss in ``capture``
+     - 30,348 (+576 spare)
+     - +0.106 (sign-off, extracted)
+     - 0.000
+     - -0.042 (``capture``, slow, sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
 
 Records:
 
@@ -400,3 +410,6 @@ Records:
   across the longer side left long.
 * ``route_25.rst``: run ``route-25``: the tree with leaves within 400 um, stage by stage against route-23, sign-off's
   four checks (``clocks`` passes), and the ECO design repair's fanout buffers that failed ``electrical`` and ``slack``.
+* ``route_27.rst``: runs ``route-26`` and ``route-27``, release 1.2's second candidate: stage times against route-20 and
+  route-22, sign-off with one hold miss in ``capture``, the own checks, and the trial ``eco-27`` of the ECO stages
+  with test-mode hold on the extraction.

@@ -20,34 +20,38 @@ Release 1.2 is in work on `main`. It keeps every design content of release 1.1 (
 groups, 282 pF of decap, the capture repair) and respins the layout with a flow that converges in one detailed route
 and one ECO stage (`doc/flow.rst`): the rows along each bank's pins are an exclusive region for that bank's own cells,
 design rules, setup and hold are repaired on the global routes in all three modes, and the ECO stage repairs the first
-route's extracted wires and routes only the nets that it changed. The bench catches 26 of 30 mutants with its bound
-checks (`doc/verification.rst`, Bound checks), 24 by the main bench alone, which is what a `--release` run counts.
+route's extracted wires and routes only the nets that it changed. The bench catches 27 of 30 mutants with its bound
+checks (`doc/verification.rst`, Bound checks); a `--release` run counts the main bench alone.
 
-Its candidate run, `route-22` (`runs/route_22.rst`), is one `make THREADS=8 RECORD=1 signoff` from an empty build
-folder on a clean checkout of `6828a58`. It reached GDS in 5,815 s (97 minutes, one detailed route of 1,527 s) and
-ended with SIGNOFF FAIL: 23 checks passed, `clocks` and `electrical` failed, and the four `tool:` rows stayed open.
-Setup and hold are met in every mode at every corner, and DRC, LVS, the grid, antennas, crossings, mutants and every
-own check pass. Release 1.2 is not declared, since three SRAM data inputs exceed their slew limit and 17 clock pins
-exceed 150 ps of slew at the typical corner, both where a driver east of the bank column serves several banks' pin
-rows (`runs/route_21.rst`, Sign-off of the routed layout). Fixes for both are in `239d80e` and were tried in run
-`route-23` (`runs/route_23.rst`), which passed `electrical` but missed setup and the scan port skew.
+Its latest candidate run, `route-27` (`runs/route_27.rst`), is one `make THREADS=8 RECORD=1 signoff` from an empty
+build folder on a clean checkout of `c139dec`. It reached GDS in 3,353 s (56 minutes, one detailed route of 987 s and
+one ECO route of 1,022 s), and the whole command took 1 hour 45 minutes. It ended with SIGNOFF FAIL: 24 checks passed,
+`slack` failed on hold in `capture` at the slow corner (-0.042 ns at four scan enable pins of bank 6's read data
+registers), and the four `tool:` rows stayed open. Every other figure below is met, and every own check passes.
+Release 1.2 is not declared. The hold miss comes from the ECO stage's test-mode hold sessions, which timed on the
+placement estimate; `ba6b5c8` times them on the first route's extraction, and a trial of the ECO stages on route-27's
+databases (`eco-27`, `runs/route_27.rst`) is described there. The first candidate, `route-22` (`runs/route_22.rst`),
+failed `clocks` and `electrical`; runs `route-23` to `route-26` closed those (`runs/route_23.rst` to
+`runs/route_25.rst`).
 
-| figure | release 1.1 (`route-20`) | release 1.2 candidate (`route-22`) |
+| figure | release 1.1 (`route-20`) | release 1.2 candidate (`route-27`) |
 |---|---|---|
-| sign-off | SIGNOFF OPEN, 24 passed | SIGNOFF FAIL, 23 passed, `clocks` and `electrical` failed |
-| synthesis to GDS, 8 threads | 16,117 s, three detailed routes | 5,815 s (host about 1.5 times faster), one detailed route (1,527 s) and one ECO route (2,197 s) |
-| setup, every mode and corner | +0.273 ns | +0.166 ns |
-| hold, every mode and corner | +0.051 ns | +0.056 ns |
-| design rules (`electrical`) | 28 of 28 | 19 of 28: `A_DIN[7]` of banks 2 to 4 at 0.682 ns slow (limit 0.595) |
-| clock slew (`clocks`) | 18 of 18 | 15 of 18: 17 pins over 150 ps at typical, worst 278 ps at bank 3's read flag register |
-| core clock insertion and skew, slow | 2.644 ns, 0.412 ns | 2.671 ns, 0.566 ns |
-| scan port skew | 1.073 ns | within 1.2 ns (`clocks`) |
-| mutants | 24 of 30 | 26 of 30, 17 of 20 in control logic |
-| DRC, LVS | pass (5,561 s), pass | pass (5,645 s), pass |
-| utilization without and with decap and fill | 47.0%, 90.4% | 47.3%, 90.9% |
-| decap | 8,442 cells, 282.0 pF | 8,416 cells, 282.0 pF |
-| supply drop `VDD`, `VSS`, `VDDPLL` | 0.297%, 0.247%, 0.463% | 0.366%, 0.245%, 0.463% |
-| idle over load power | 5.32% | 5.21% |
+| sign-off | SIGNOFF OPEN, 24 passed | SIGNOFF FAIL, 24 passed, `slack` failed |
+| synthesis to GDS, 8 threads | 16,117 s, three detailed routes | 3,353 s, one detailed route (987 s) and one ECO route (1,022 s) |
+| `make signoff`, one command | 6 h 2 min | 1 h 45 min |
+| setup, every mode and corner | +0.273 ns | +0.106 ns |
+| hold, every mode and corner | +0.051 ns | -0.042 ns in `capture` at the slow corner, 4 endpoints; `func` and `shift` +0.067 ns |
+| design rules (`electrical`) | 28 of 28 | 28 of 28 |
+| clock slew and port skew (`clocks`) | 18 of 18 | 18 of 18 |
+| core clock insertion and skew, slow | 2.644 ns, 0.412 ns | 2.616 ns, 0.575 ns |
+| fabric clock insertion, slow | 3.322 ns | 3.239 ns |
+| scan port skew | 1.073 ns | 1.082 ns |
+| mutants | 24 of 30 | 27 of 30 (2 others proved equivalent), 17 of 20 in control logic |
+| DRC, LVS | pass (5,561 s), pass | pass (2,933 s), pass |
+| utilization without and with decap and fill | 47.0%, 90.4% | 47.4%, 90.9% |
+| decap | 8,442 cells, 282.0 pF | 8,439 cells, 282.0 pF |
+| supply drop `VDD`, `VSS`, `VDDPLL` | 0.297%, 0.247%, 0.463% | 0.317%, 0.244%, 0.463% |
+| idle over load power | 5.32% | 5.22% |
 | bench on the final netlist | 48 of 48 | 48 of 48 |
 
 Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with seal
@@ -162,34 +166,30 @@ checks every stage's stamp and rebuilds the flow at its own thread count.
 
 ## Open items
 
-- Release 1.2 is not declared. Route-22 failed sign-off's `electrical` (three SRAM data inputs at up to 0.682 ns of slew, limit 0.595 ns) and `clocks` (17 clock pins over 150 ps at the typical corner). The SRAM inputs' cause is in the ECO stage: its design repair buffered the shared write
-  data buses, each of which reaches three or four banks, on the placement estimate, which draws them straight across
-  the banks, and the ECO route then took them through the channels (`runs/route_21.rst`, The ECO stage). Route-21
-  showed the same three pins. The clock pins are the banks' read flag registers and capture gates, whose leaf and tap
-  buffers the tree's clustering shared among three to five banks from the column's east edge. `239d80e` gives each
-  bank's bus pins a buffer in its pin rows and each bank's pin-row clock sinks a tap of their own. Run `route-23`
-  (`runs/route_23.rst`) passed `electrical` with them and took the pin-row registers off the clock slew failures, but
-  left six registers east of the column at up to 181 ps, the scan port skew 0.3 ps over its 1.2 ns limit, and setup
-  0.280 ns short on the sorter's entry stamps, which the ECO stage's repair had read as met on its estimates. These
-  are to be closed before a release run.
-- Synthesis to GDS took 97 minutes in route-22 against the 90-minute target. Its ECO route ran two detailed routes after
-  an antenna round that found nothing, since `repair_antennas` returned true there; `617d714` stops the rounds on the
-  number of diodes added, after the candidate's commit. The repair at global route in `func` takes about 10 minutes.
-- Mutants: sign-off's `mutants` passes, 26 of 30 over all modules and 17 of 20 in control logic (run `mutants-1` and
-  CI), with the bound checks of `tb/vcs_checks.sv`, which run as an extra bench since sign-off's `design` check
-  counts a `bind` in the main bench as reaching inside the design. The main bench alone catches 24 and 16, and a
-  `--release` run counts the main bench alone. The stamp clamp (mutant 6) cannot be reached without an upset in a
-  register that no kit cell or memory holds, `core_in_reset` unreset (24) takes its reset value at the first clock in
-  reset, and the two sorter compare bits (26, 27) are equivalent (`doc/verification.rst`).
+- Release 1.2 is not declared. Its latest candidate, route-27 on `c139dec`, failed sign-off's `slack` on hold in
+  `capture` at the slow corner only: -0.042 ns at four `SCE` pins of bank 6's read data registers, fed from the
+  `scan_en` pad (`runs/route_27.rst`). The ECO stage's test-mode hold sessions timed on the placement estimate, which
+  put the pad's core-side net at 0.381 pF against 0.194 pF extracted and read +0.118 ns there. `ba6b5c8` times those
+  sessions on the first route's extraction alone; its trial on route-27's databases (`eco-27`) is recorded in
+  `runs/route_27.rst`. The next release run is `make THREADS=8 RECORD=1 signoff` on a clean checkout of `main`.
+- The time targets are met in route-27: synthesis to GDS in 56 minutes (target 90) and `make signoff` in 1 hour
+  45 minutes (target 3 hours), alone on the host up to GDS. Route-22 had taken 97 minutes to GDS.
+- Mutants: sign-off's `mutants` passes, 27 of 30 over all modules (2 others proved equivalent) and 17 of 20 in control
+  logic in route-27, with the bound checks of `tb/vcs_checks.sv`, which run as an extra bench since sign-off's
+  `design` check counts a `bind` in the main bench as reaching inside the design. A `--release` run counts the main
+  bench alone. The stamp clamp (mutant 6) cannot be reached without an upset in a register that no kit cell or memory
+  holds, and the two sorter compare bits (26, 27) are equivalent (`doc/verification.rst`); sign-off now proves
+  `core_in_reset` unreset (24) equivalent.
 - The global-route estimate still misses the bank read paths after the floorplan change: on route-21 the paths from
   `bank_read_selected[7]` extracted up to 0.69 ns worse than estimated (`runs/route_21.rst`), more than the repair
-  margin at global route, and the ECO stage repairs them on the extraction.
+  margin at global route, and the ECO stage repairs them on the extraction. On route-25 and route-27 the repair at
+  global route in `func` stopped at +0.007 ns, short of its 0.2 ns margin (`runs/route_25.rst`).
 - 28 nets run through the part of the lowest channel that is kept free for the clock root, where repair buffers
   drive pins of banks 0 and 1 together (`make column-nets`).
-- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-22: `routing` counts the 69 bond pads'
+- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-22 and route-27: `routing` counts the 69 bond pads'
   TopMetal2 pins of a padded chip as routing (`check-floorplan-final` stands in), and the final netlist does not
   build in sign-off's simulator, since the analog supply pads' model becomes `assign x = x`, which stops `gatesim`,
-  `power` and `ir`. `check-gate-bench` (48 of 48 on route-22), `check-idle-power` and `check-core-drop` stand in; no
+  `power` and `ir`. `check-gate-bench` (48 of 48 on route-27), `check-idle-power` and `check-core-drop` stand in; no
   own check holds the absolute power to a limit.
 - The decap amount rests on a chosen 10% local share of the first cycle's switching charge, not on a droop simulation
   (`doc/plan.rst`, Power). The SRAMs' current is not in the grid's current-density figures.
