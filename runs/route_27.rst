@@ -116,3 +116,36 @@ Own checks, beside sign-off (all passed, with every self-test):
 
 (The clock figures are at the slow corner; the fabric insertion is at most 3.239 ns against 3.5 ns with the third
 delay stage.)
+
+The ECO stages on the extraction: trial eco-27
+----------------------------------------------
+
+Eco-27 reran the ECO stages from route-27's ECO repair on (its database and the first route's extraction, copied
+into a folder of its own) with the test-mode hold sessions of ``ba6b5c8``, on 6 and then 8 threads beside
+route-27's sign-off, and ran ``signoff run signoff/vcs_chip.toml --only slack,electrical,clocks,antenna`` on the
+result. Two forms were tried:
+
+* The extraction read over the placement estimate (``estimate_parasitics -placement``, then ``read_spef``): the
+  capture session found 28 hold misses (worst -0.059 ns) and ended at +0.101 ns on its own report, but sign-off read
+  -0.050 ns at the same four pins. In a session of its own the endpoint read +0.384 ns right after the repair and
+  -0.058 ns on the database that the session wrote: the repair had tried a delay cell on the scan enable's pad net,
+  undone it, and so left that net on the placement estimate (0.381 pF), the fault that runs/estimate.rst traced on
+  route-18's pad net ``arr_conn_core[3]``.
+* The extraction alone, as the ECO repair's first hold repair does (``ba6b5c8``): the shift session inserted 13 hold
+  buffers (route-27: 82), the capture session 19 (route-27: 6), and the endpoint read +0.485 ns in a new session on
+  the capture session's database.
+
+With the second form, the ECO route routed 262 nets and ran two antenna rounds (56 diodes, then 4) before the round
+that added none, in 1,040 s. Sign-off's four checks then passed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 47 s
+   PASS  slack        63 of 63 items passed, 64 s
+   PASS  electrical   28 of 28 items passed, 64 s
+   PASS  clocks       18 of 18 items passed, 130 s
+   figures: period_ns=51.44 setup_slack_ns=0.10027 hold_slack_ns=0.082842
+
+Hold in ``capture`` is +0.266 ns at the slow corner and +0.083 ns at the fast corner, setup +0.100 ns in ``func`` at
+the slow corner, and the scan port skew 1.081 ns. Eco-27 ran these four checks alone; it is no release run, and the
+whole ``make signoff`` of ``ba6b5c8`` or later was not run.

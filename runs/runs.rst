@@ -364,6 +364,16 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 47.4%
+   * - eco-27
+     - route-27's ECO stages from its ECO repair on, with the test-mode hold of ``ba6b5c8`` on the extraction;
+       sign-off's slack, electrical, clocks and antenna
+     - 30,348 (+576 spare)
+     - +0.100 (sign-off, extracted)
+     - 0.000
+     - +0.083 (sign-off)
+     - 0
+     - not run
+     - not read
 
 Records:
 

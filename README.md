@@ -30,7 +30,8 @@ one ECO route of 1,022 s), and the whole command took 1 hour 45 minutes. It ende
 registers), and the four `tool:` rows stayed open. Every other figure below is met, and every own check passes.
 Release 1.2 is not declared. The hold miss comes from the ECO stage's test-mode hold sessions, which timed on the
 placement estimate; `ba6b5c8` times them on the first route's extraction, and a trial of the ECO stages on route-27's
-databases (`eco-27`, `runs/route_27.rst`) is described there. The first candidate, `route-22` (`runs/route_22.rst`),
+databases with it (`eco-27`, `runs/route_27.rst`) passed sign-off's `slack`, `electrical`, `clocks` and `antenna`
+(hold +0.083 ns, setup +0.100 ns); the whole `make signoff` of that commit has not been run. The first candidate, `route-22` (`runs/route_22.rst`),
 failed `clocks` and `electrical`; runs `route-23` to `route-26` closed those (`runs/route_23.rst` to
 `runs/route_25.rst`).
 
@@ -170,8 +171,9 @@ checks every stage's stamp and rebuilds the flow at its own thread count.
   `capture` at the slow corner only: -0.042 ns at four `SCE` pins of bank 6's read data registers, fed from the
   `scan_en` pad (`runs/route_27.rst`). The ECO stage's test-mode hold sessions timed on the placement estimate, which
   put the pad's core-side net at 0.381 pF against 0.194 pF extracted and read +0.118 ns there. `ba6b5c8` times those
-  sessions on the first route's extraction alone; its trial on route-27's databases (`eco-27`) is recorded in
-  `runs/route_27.rst`. The next release run is `make THREADS=8 RECORD=1 signoff` on a clean checkout of `main`.
+  sessions on the first route's extraction alone; its trial on route-27's databases (`eco-27`, `runs/route_27.rst`)
+  passed those four checks with hold +0.083 ns. The next release run is `make THREADS=8 RECORD=1 signoff` on a clean
+  checkout of `main`.
 - The time targets are met in route-27: synthesis to GDS in 56 minutes (target 90) and `make signoff` in 1 hour
   45 minutes (target 3 hours), alone on the host up to GDS. Route-22 had taken 97 minutes to GDS.
 - Mutants: sign-off's `mutants` passes, 27 of 30 over all modules (2 others proved equivalent) and 17 of 20 in control
