@@ -121,7 +121,7 @@ The ECO stages on the extraction: trial eco-27
 ----------------------------------------------
 
 Eco-27 reran the ECO stages from route-27's ECO repair on (its database and the first route's extraction, copied
-into a folder of its own) with the test-mode hold sessions of ``ba6b5c8``, on 6 and then 8 threads beside
+into a folder of its own) with the test-mode hold sessions of ``ba6b5c8``, on 6 and then 8 threads, beside and after
 route-27's sign-off, and ran ``signoff run signoff/vcs_chip.toml --only slack,electrical,clocks,antenna`` on the
 result. Two forms were tried:
 
