@@ -419,6 +419,8 @@ Places
 * A coarse grid of 300 um pitch covers the core, and a fine grid of 150 um, with the same origin, adds points where a
   150 um square holds at least 6 registers of the SPI port, the queue manager or the departure port. A late change is
   more likely in this control logic than in the regular sorter array.
+* A register of these units in a bank's pin rows counts at the rows' right end, at its own height: no group may go in
+  the column, so the group that serves it sits beside the column.
 * A group must clear placement blockages and macro halos by 20 um, and rows must run under it. The bank channels count
   as blocked up to their banks, including the open pin rows and the clock root's part of the lowest channel.
 * A point that fails this moves to the nearest free spot on 10 um rings, up to half its pitch, and is dropped if none is
@@ -430,6 +432,13 @@ of synthesis, inside the planned 1% to 3%. Their 11,760 um2 of cells add 0.4% to
 register of the sorter lies within 290 um of a spare flop, and the registers of the other units are 63 to 166 um from
 one on average. The queue manager's capture registers in the bank channels are the farthest, at up to 739 um, because
 no group may go there. ``make spare-reach`` renews these figures on any database.
+
+Since the bank pin rows became regions for each bank's own cells (run ``route-21`` on), the queue manager's bank
+registers sit inside the column. Without the pin-row rule above, the grid gave 43 groups out of 68 candidates on
+route-28's global placement (516 logic cells, 1.70%), and the queue manager's registers lay 208 um on average and up
+to 870 um from a spare flop. With it, on the same placement (run ``spares-28``), it gives 47 groups out of 58
+candidates, 564 logic cells (1.86%), and the queue manager's registers lie 187 um on average and up to 689 um from a
+spare flop; the sorter's lie within 294 um of one.
 
 Clocking and scan
 ~~~~~~~~~~~~~~~~~

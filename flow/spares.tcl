@@ -59,9 +59,31 @@ set clock_net(core) [output_net [find_inst u_core.u_clock_reset.u_root_gate.u_ce
 set clock_net(spi) [output_net [find_inst u_core.u_clock_reset.u_spi_clock_mux.u_cell]]
 set clock_net(fabric) [[[find_inst u_pad_fabric_clk] findITerm p2c] getNet]
 
+# BANK PIN ROWS
+# Each bank's pin rows are a region for that bank's own cells, inside the bank column, where no group may go. The
+# column spans the core from its left edge, so a group that serves a register there sits beyond the rows' right end.
+set core [$block getCoreArea]
+set pin_rows {}
+foreach region [$block getRegions] {
+  if {![string match bank_pins_* [$region getName]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    if {[$box xMin] != [$core xMin]} {
+      fail "pin rows [$region getName] do not start at the core's left edge"
+    }
+    lappend pin_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $pin_rows] == 0} {
+  fail "no bank pin rows found"
+}
+
 # REGISTERS
+# A control register in a bank's pin rows counts towards the fine points at the rows' right end, at its own height.
 set registers {}
 set control_registers {}
+set in_pin_rows 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop_cell} {
     continue
@@ -71,11 +93,20 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   foreach unit $spare_control_units {
     if {[string match $unit.* $name]} {
+      foreach box $pin_rows {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x && $x <= $bx1 && $by0 <= $y && $y <= $by1} {
+          set x $bx1
+          incr in_pin_rows
+          break
+        }
+      }
       lappend control_registers [list $x $y]
     }
   }
 }
-puts "spares: [llength $registers] scan flops, [llength $control_registers] of them in the control units"
+puts "spares: [llength $registers] scan flops, [llength $control_registers] of them in the control units,\
+  $in_pin_rows of those in the bank pin rows"
 
 # FREE AREA
 # A group's point is free when its footprint, widened by the clearance, touches no blockage and no macro halo, and
@@ -201,7 +232,6 @@ proc free_spot {x y reach} {
 # GRID
 # Coarse points cover the whole core. Fine points share the coarse origin and are kept where their own square holds
 # enough registers of the control units.
-set core [$block getCoreArea]
 set coarse [dbu $spare_coarse_pitch]
 set fine [dbu $spare_fine_pitch]
 set candidates {}
