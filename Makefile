@@ -54,8 +54,9 @@ DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/global_rout
 ECO_REPAIR_INPUTS := flow/eco_repair.tcl flow/extract.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(PLL_LIB) $(SDC_FUNC)
 ECO_SHIFT_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_repair.odb $(PLL_LIB) $(SDC_SHIFT)
 ECO_CAPTURE_HOLD_INPUTS := flow/eco_hold.tcl flow/rc.tcl $(FLOW_COMMON) $(BUILD)/eco_shift_hold.odb $(PLL_LIB) $(SDC_CAPTURE)
-ECO_ROUTE_INPUTS := flow/eco_route.tcl $(FLOW_COMMON) $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb
-FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco_route.odb
+ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/spef_opens.py $(FLOW_COMMON) $(BUILD)/detail_route.odb $(BUILD)/eco_capture_hold.odb \
+  $(BUILD)/eco/slow.spef
+FINAL_INPUTS := flow/final.tcl flow/spef_opens.py $(FLOW_COMMON) $(BUILD)/eco_route.odb
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_INPUTS := flow/gds.py flow/settings.tcl $(FINAL_ODB) $(PLL_LEF)
 TIMING_PLACE_INPUTS := flow/report_timing.tcl $(FLOW_COMMON) $(BUILD)/detail_place.odb $(PLL_LIB) $(SDC_FUNC)
@@ -262,7 +263,7 @@ $(BUILD)/reports/trial_cts.rpt: $(BUILD)/stamps/trial_cts.md5
 	$(call STEP,trial_cts,env SDC=$(SDC_FUNC) $(OPENROAD) flow/trial_cts.tcl)
 
 # TARGETS
-.PHONY: synth floorplan pdn place cts cts-repair route-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture estimate-report estimate-report-selftest parasitics-probe FORCE
+.PHONY: synth floorplan pdn place cts cts-repair route-repair decap global-route route eco final gds views gds-selftest timing-place trial-cts early check-floorplan check-floorplan-selftest check-floorplan-decap-selftest column-nets sram-hold sram-slew root-gate capture-report crossing-report spare-reach pin-timing picture estimate-report estimate-report-selftest parasitics-probe spef-opens-selftest FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -496,7 +497,17 @@ CI_THREADS ?= 8
 model-test:
 	python3 -m pytest -q model
 
-ci: model-test
+# flow/spef_opens.py, which the ECO route and the final stage run: it must name the one split net of a written case
+# and refuse a SPEF cut short inside a net.
+spef-opens-selftest:
+	@status=0; out=$$($(PYTHON) flow/spef_opens.py tests/cases/spef_split.spef --fail 2>/dev/null) || status=$$?; \
+	  test $$status -eq 1 -a "$$out" = 'u_unit.tie_lo\[0\]' \
+	  || { echo "spef-opens-selftest: split net not named (status $$status: $$out)"; exit 1; }
+	@if $(PYTHON) flow/spef_opens.py tests/cases/spef_cut.spef > /dev/null 2>&1; then \
+	  echo "spef-opens-selftest: the cut SPEF was read"; exit 1; fi
+	@echo "spef-opens-selftest: the split net was named and the cut SPEF refused"
+
+ci: model-test spef-opens-selftest
 	signoff run signoff/vcs_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) THREADS=$(CI_THREADS) place timing-place check-floorplan check-floorplan-selftest
 	cat $(BUILD)/reports/place_timing.rpt | sed -n '1,40p'

@@ -40,6 +40,19 @@ dict for {name pins} $nets_after {
     }
   }
 }
+# The extraction orders each wire before it builds the net's resistors, and on a few wires the ordered wire falls
+# apart although the routed shapes join every pin: sign-off's parasitics check then finds partial parasitics on the
+# net (run route-29: spare_32_lo, from the first detailed route). flow/spef_opens.py finds such nets in the first
+# route's extraction, which the ECO repair read, and their wires are taken out and routed again with the others.
+set split [split [string trim [exec [python_command] [file dirname [info script]]/spef_opens.py $build/eco/slow.spef \
+  2>@ stderr]] "\n"]
+foreach name $split {
+  if {[$block findNet $name] eq "NULL"} {
+    fail "split net $name of the first route's extraction is not in the database"
+  }
+  dict set touched $name 1
+}
+puts "eco: [llength $split] nets split in the first route's extraction: [join $split {, }]"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -19,3 +19,11 @@ extract_corners $build/spef
 file rename -force $build/spef/typ.spef $build/spef/typ_1p20V_25C.spef
 file rename -force $build/spef/slow.spef $build/spef/slow_1p08V_125C.spef
 file rename -force $build/spef/fast.spef $build/spef/fast_1p32V_m40C.spef
+
+# No net may reach sign-off with its extracted resistors in parts (flow/spef_opens.py, eco_route.tcl).
+foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+  if {[catch {exec [python_command] [file dirname [info script]]/spef_opens.py $build/spef/$corner.spef --fail \
+    2>@ stderr} split]} {
+    fail "the extraction at $corner splits nets or cannot be read: $split"
+  }
+}

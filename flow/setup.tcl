@@ -12,6 +12,11 @@ proc fail {message} {
   exit 1
 }
 
+# The Python that the Makefile runs ($(PYTHON)): the kit's KLayout module comes with $PYTHON_EXE.
+proc python_command {} {
+  return [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+}
+
 proc read_kit_liberty {} {
   global platform sram_views sram_cells
   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
