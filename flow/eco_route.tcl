@@ -92,12 +92,23 @@ if {[file exists $report]} {
 set route_options [list -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route {*}$route_options
-for {set round 1} {$round <= 3} {incr round} {
+# Each antenna round routes its diodes' nets again, which can break the rule on a rerouted net. Rounds go on until
+# one finds no violation; three did not reach that in trial eco-29 (63, 6 and 11 diodes, one net left), so the stage
+# allows six and stops if the last still inserted diodes.
+set antenna_rounds 6
+set antenna_clean 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   remove_fill_cells
   set repaired [repair_antennas_in_rows -iterations 1 -ratio_margin 10]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  if {!$repaired} break
+  if {!$repaired} {
+    set antenna_clean 1
+    break
+  }
   detailed_route {*}$route_options
+}
+if {!$antenna_clean} {
+  fail "antenna violations remain after $antenna_rounds rounds of antenna repair"
 }
 check_placement
 check_antennas
