@@ -55,11 +55,12 @@ Stages
    * - ``eco``
      - ``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_route.tcl``
      - on the extracted wires, SRAM input slew, SRAM output load, design rules, setup and hold in ``func``; hold in
-       ``shift`` and ``capture``; then a route of the nets that these and the antenna diodes changed, with every
-       other wire kept
+       ``shift`` and ``capture``; then a route of the nets that these and the antenna diodes changed, and of the nets
+       whose extracted resistors fall into parts (``flow/spef_opens.py``), with every other wire kept, and antenna
+       rounds until one finds no violation (at most six)
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``flow/gds.py``
-     - database, DEF, netlists and parasitics at three corners; GDS with seal ring and fill
+     - database, DEF, netlists and parasitics at three corners, which must split no net; GDS with seal ring and fill
    * - ``views``
      - ``flow/views.tcl``
      - the hand-off views (README, Release)
@@ -150,3 +151,19 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 3,353 s, alone on the host
      - first 987 s, ECO route 1,022 s
      - 49 minutes (``make signoff`` 1 hour 45 minutes in all, ``runs/route_27.rst``)
+   * - route-28 (release 1.2 candidate, one command)
+     - as route-27, with the test-mode hold on the extraction of ``ba6b5c8``
+     - 2,993 s, alone on the host, which ran about 1.2 times faster than route-27's by the same detailed route's CPU
+       time
+     - first 826 s, ECO route 972 s
+     - 48 minutes (``make signoff`` 98 minutes in all, ``runs/route_28.rst``)
+   * - route-29 (one command)
+     - as route-28, with the spare groups beside the bank pin rows
+     - 2,577 s, with route-28's sign-off beside it for 22 minutes
+     - first 795 s, ECO route 644 s
+     - 53 minutes (``make signoff`` 96 minutes in all, SIGNOFF FAIL, ``runs/route_29.rst``)
+   * - route-31 (release 1.2, one command)
+     - as route-29, with the ECO route of split nets and antenna rounds until clean
+     - 3,944 s, with a trial, its sign-off and CI beside it up to the ECO route
+     - first 947 s, ECO route 1,659 s (five antenna rounds)
+     - 51 minutes, alone (``make signoff`` 113 minutes in all, ``runs/route_31.rst``)

@@ -390,6 +390,11 @@ a bad input and must see it fail. All run from ``make own-checks``, which ``make
      - a flop changed to a cell with no reviewed model; the model test on the Liberty view's flops; bits 4 and 5 of
        the departing descriptor swapped at the scan-out muxes, ``workload`` from every start
 
+The flow also stops on its own on one fault that sign-off would find later. ``flow/spef_opens.py`` reads a SPEF and
+names every net whose resistors leave a pin apart from the others. The ECO route takes such nets of the first route's
+extraction out and routes them again, and the final stage fails if its own extraction splits any net. ``make ci``
+runs its self-test (``spef-opens-selftest``) on a written SPEF with one split net and on one cut short inside a net.
+
 The SDC sets no slew limit on clock paths, so no clock-slew measure of our own is needed; sign-off's ``clocks`` check
 holds clock pins to 150 ps at the typical corner.
 

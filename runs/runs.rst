@@ -297,7 +297,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-21
      - release 1.2 flow on 6 threads, stage by stage in a folder of its own: pin-row regions, repair at global route
        in three modes, one detailed route, one ECO stage; sign-off's slack, electrical, clocks, antenna and crossings
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - +0.166 (sign-off, extracted)
      - 0.000
      - +0.056 (sign-off)
@@ -307,7 +307,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-22
      - release 1.2 candidate: ``make THREADS=8 RECORD=1 signoff``, one command, from an empty build folder on a clean
        checkout of ``6828a58``; DEF and netlist equal to route-21's
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - +0.166 (sign-off, extracted)
      - 0.000
      - +0.056 (sign-off)
@@ -317,7 +317,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-23
      - route-21's folder from the clock tree on, 6 threads, with the pin-row fixes of ``239d80e`` (bus buffers in the
        pin rows, a tap for each bank's pin-row clock sinks); sign-off's slack, electrical, clocks and antenna
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - -0.280 (sign-off, extracted)
      - -2.849 (23 endpoints)
      - +0.061 (sign-off)
@@ -327,7 +327,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-24
      - ``make THREADS=8 gds`` on ``0d8d42f`` from the floorplan (route-22's synthesis), with route-23's three fixes;
        stopped in its detailed route, since its tree still had ten leaves over 400 um
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - -0.631 (global route stage)
      - -1.431
      - +0.093 (global route stage)
@@ -337,7 +337,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-25
      - ``make THREADS=8 gds`` on ``aee0e1e`` from the clock tree on (route-24's placement), leaves within 400 um;
        sign-off's slack, electrical, clocks and antenna
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - -0.234 (sign-off, extracted)
      - -0.497 (4 endpoints)
      - +0.061 (sign-off)
@@ -347,7 +347,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-26
      - release 1.2 run: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``bd5fa42``; stopped after 37
        minutes in the ECO stage's capture hold session (EST-0104); its global route equals route-25's
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - -0.472 (global route stage)
      - -1.932
      - +0.079 (global route stage)
@@ -357,7 +357,7 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - route-27
      - release 1.2 run: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``c139dec``; GDS in 3,353 s,
        SIGNOFF FAIL on one hold miss in ``capture``
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - +0.106 (sign-off, extracted)
      - 0.000
      - -0.042 (``capture``, slow, sign-off)
@@ -367,13 +367,74 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
    * - eco-27
      - route-27's ECO stages from its ECO repair on, with the test-mode hold of ``ba6b5c8`` on the extraction;
        sign-off's slack, electrical, clocks and antenna
-     - 30,348 (+576 spare)
+     - 30,348 (+516 spare)
      - +0.100 (sign-off, extracted)
      - 0.000
      - +0.083 (sign-off)
      - 0
      - not run
      - not read
+   * - route-28
+     - release 1.2 run: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``5a734a2``; GDS in 2,993 s,
+       SIGNOFF OPEN (the four ``tool:`` rows); detailed route equal to route-27's, ECO databases equal to eco-27's
+     - 30,348 (+516 spare)
+     - +0.100 (sign-off, extracted)
+     - 0.000
+     - +0.083 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.3%
+   * - spares-28
+     - the spares stage alone on route-28's global placement: fine-grid thresholds of 5, 4 and 3 (44, 45, 45 groups),
+       then the pin-row rule of ``86d5747`` (47 groups)
+     - 30,348 (+564 spare)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - route-29
+     - ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``86d5747`` (47 spare groups); GDS in 2,577 s, SIGNOFF
+       FAIL on ``parasitics`` alone (``spare_32_lo`` split by the extraction), ``lvs`` and ``drc`` pass
+     - 30,348 (+564 spare)
+     - +0.116 (sign-off, extracted)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
+   * - eco-29
+     - route-29's ECO route and final stage with ``4da57f1`` (one antenna net left after three rounds), then with
+       ``beac2f4`` (five rounds, clean); sign-off's slack, electrical, clocks and parasitics on the second
+     - 30,348 (+564 spare)
+     - +0.114 (sign-off, extracted)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - not run
+     - not read
+   * - route-30
+     - ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``4da57f1``; stopped in its detailed route once
+       eco-29 had shown the antenna net that it would repeat
+     - 30,348 (+564 spare)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - route-31
+     - release 1.2: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``beac2f4``; detailed route equal to
+       route-29's, ECO route equal to eco-29's; GDS in
+       3,944 s with others beside it, SIGNOFF OPEN (the four ``tool:`` rows)
+     - 30,348 (+564 spare)
+     - +0.114 (sign-off, extracted)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
 
 Records:
 
@@ -423,3 +484,10 @@ Records:
 * ``route_27.rst``: runs ``route-26`` and ``route-27``, release 1.2's second candidate: stage times against route-20 and
   route-22, sign-off with one hold miss in ``capture``, the own checks, and the trial ``eco-27`` of the ECO stages
   with test-mode hold on the extraction.
+* ``route_28.rst``: run ``route-28``, release 1.2's third candidate: its identity with route-27 and eco-27, stage times
+  and the host's speed, sign-off (SIGNOFF OPEN), the own checks, the reports on the final database, and the spare
+  groups that the bank pin rows had cut from 48 to 43.
+* ``route_29.rst``: runs ``route-29`` and ``route-30``, trials ``spares-28`` and ``eco-29``: the spare groups beside the
+  pin rows, the net that the extraction split, and the antenna rounds that three did not close.
+* ``route_31.rst``: run ``route-31``, release 1.2: its identity with route-29 and eco-29, the ECO route's rounds, stage
+  times, sign-off, the own checks and the reports on the final database.

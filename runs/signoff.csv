@@ -4,15 +4,15 @@ vcs_chip,bench_idle_end_ns,587350
 vcs_chip,bench_idle_start_ns,565350
 vcs_chip,bench_load_end_ns,521220
 vcs_chip,bench_load_start_ns,440400
-vcs_chip,cell_area_um2,750303
+vcs_chip,cell_area_um2,761288
 vcs_chip,core_area_um2,3.23784e+06
 vcs_chip,die_area_um2,6.4516e+06
-vcs_chip,excepted_endpoints,5868
+vcs_chip,excepted_endpoints,5872
 vcs_chip,exceptions,29
-vcs_chip,hold_slack_ns,0.051481
+vcs_chip,hold_slack_ns,0.087099
 vcs_chip,max_delays_ns,77.348
 vcs_chip,period_ns,51.44
-vcs_chip,setup_slack_ns,0.273321
+vcs_chip,setup_slack_ns,0.114347
 vcs_chip,synth_cells,30348
-vcs_chip,timed_endpoints,57153
-vcs_chip,wire_length_um,2.59672e+06
+vcs_chip,timed_endpoints,57149
+vcs_chip,wire_length_um,2.73188e+06
