@@ -459,6 +459,7 @@ picture: $(BUILD)/detail_place.odb
 
 # The project's own checks, each with a self-test on a bad input.
 include $(wildcard checks/*.mk)
+include eco/eco.mk
 
 # SIGN-OFF
 # Every result from a clean checkout to GDS, sign-off's whole run in both modes, and the project's own checks with
