@@ -233,6 +233,9 @@ Registers (space 0)
 ~~~~~~~~~~~~~~~~~~~
 
 Registers are reset by ``rst_n`` only, unless the table says otherwise. Unlisted addresses read 0 and ignore writes.
+The chip exists in two revisions with the same pins and timing. The base (revision 0) is release 1.2. Revision 1 adds the
+``DROP`` interrupt and the ``REVISION`` register, and is made in the metal layers of the base. Where a row names only the
+base, revision 1 is the same.
 
 .. list-table::
    :header-rows: 1
@@ -262,12 +265,14 @@ Registers are reset by ``rst_n`` only, unless the table says otherwise. Unlisted
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - Bit 0 ``DOUBLE_ERROR``: a double error was read. Bit 1 ``HALT``: the scheduler stopped.
+     - Bit 0 ``DOUBLE_ERROR``: a double error was read. Bit 1 ``HALT``: the scheduler stopped. Revision 1 adds
+       bit 2 ``DROP``: an arrival was discarded. The base reads 0 in bit 2.
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
      - 0x0003
-     - Enables for the bits of ``IRQ_STATUS``.
+     - Enables for the bits of ``IRQ_STATUS``. Bit 2 exists in revision 1 only and resets to 0. The base ignores a
+       write to bit 2 and reads 0 there.
    * - 0x05
      - ``SEC_COUNT``
      - R, write clears
@@ -293,6 +298,28 @@ Registers are reset by ``rst_n`` only, unless the table says otherwise. Unlisted
      - RW
      - 0, also after every core reset
      - Error injection (below).
+   * - 0x0A
+     - ``REVISION``
+     - R
+     - 0x0001
+     - Revision 1 only. The base has no register here, so the address reads 0 and a driver can tell the two apart.
+
+Interrupts
+~~~~~~~~~~
+
+A bit of ``IRQ_STATUS`` is set in the core cycle after its event and stays set until software writes 1 to it. ``irq`` is
+high while any bit of ``IRQ_STATUS`` is set together with its enable, and it rises two core cycles after the event. The
+events are:
+
+* ``DOUBLE_ERROR``, every read with a double error (the cases under Errors);
+* ``HALT``, the scheduler stopping;
+* ``DROP`` (revision 1), every discarded arrival, that is every time ``DROP_COUNT`` counts, or would count if it were not
+  saturated.
+
+A write to ``IRQ_STATUS`` clears exactly the bits written as 1. A bit whose event comes in the same cycle as its clear
+stays set, and a clear of one bit leaves the others as they are. ``IRQ_ENABLE`` changes only the ``irq`` output, so
+``IRQ_STATUS`` records events whether or not they are enabled. ``DROP`` is off after ``rst_n``, so software written for
+the base sees no new interrupt from revision 1 unless it sets bit 2.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -404,3 +431,17 @@ The following cases are where two requests reach one connection, buffer or memor
      - A transfer completes at the pins or does not happen at all. A completed arrival that had not reached a queue is lost.
    * - SPI request and a core reset
      - Never lost and never repeated, as described under Resets.
+   * - discard and a write of 1 to ``IRQ_STATUS.DROP`` in one cycle (revision 1)
+     - ``DROP`` stays set. ``DROP_COUNT`` counts the discard.
+   * - discard and a write that clears ``DROP_COUNT`` in one cycle
+     - ``DROP_COUNT`` reads 1 afterwards. In revision 1, ``DROP`` is set as well.
+   * - discard and ``rst_n`` (revision 1)
+     - ``rst_n`` clears ``DROP`` and ``IRQ_ENABLE`` bit 2 at once and holds them. No arrival is taken while it is low, so
+       none is discarded, and the first access after it reads ``IRQ_STATUS`` 0, ``IRQ_ENABLE`` 0x0003 and ``REVISION`` 1.
+   * - discard and a soft reset or lock loss (revision 1)
+     - A core reset keeps ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``DROP_COUNT``, so ``DROP`` stays as it was. No arrival is
+       taken from the start of the core reset until initialization ends, so ``DROP`` is next set by a discard after
+       that. The first access after the reset reads the registers as they were before it.
+   * - discard while no SPI frame is running (revision 1)
+     - ``DROP`` is set and ``irq`` rises as at any other time, because the interrupt registers run on the core clock and
+       not on ``spi_sck``.
