@@ -210,3 +210,95 @@ class VcsModel:
             return False
         self.idle_slots += 1
         return self.idle_slots > GATE_IDLE_SLOTS
+
+
+# SPI REGISTERS
+ID_ADDRESS = 0x00
+CTRL_ADDRESS = 0x01
+STATUS_ADDRESS = 0x02
+IRQ_STATUS_ADDRESS = 0x03
+IRQ_ENABLE_ADDRESS = 0x04
+SEC_COUNT_ADDRESS = 0x05
+DED_COUNT_ADDRESS = 0x06
+DROP_COUNT_ADDRESS = 0x07
+DEPTH_ADDRESS = 0x08
+INJECT_ADDRESS = 0x09
+REVISION_ADDRESS = 0x0A
+ADDRESSES = 0x80
+ID_VALUE = 0x5643
+WORD_MASK = 0xFFFF
+COUNT_MAX = 0xFFFF
+
+DOUBLE_ERROR = 1 << 0
+HALT = 1 << 1
+DROP = 1 << 2
+
+# These registers follow core state that the register model does not keep, so an access to one raises.
+UNMODELLED = {STATUS_ADDRESS: "STATUS", SEC_COUNT_ADDRESS: "SEC_COUNT", DED_COUNT_ADDRESS: "DED_COUNT",
+              INJECT_ADDRESS: "ERR_INJECT"}
+
+
+class SpiRegisters:
+    def __init__(self, revision=0, depth=128):
+        if revision not in (0, 1):
+            raise ValueError(f"revision {revision} is not defined")
+        self.revision = revision
+        self.depth = depth
+        self.irq_bits = DOUBLE_ERROR | HALT | (DROP if revision else 0)
+        self.reset()
+
+    # rst_n
+    def reset(self):
+        self.irq_status = 0
+        self.irq_enable = DOUBLE_ERROR | HALT
+        self.drop_count = 0
+        self.irq = False
+
+    def check(self, address):
+        if not 0 <= address < ADDRESSES:
+            raise ValueError(f"register address {address:#x} is out of space 0")
+        if address in UNMODELLED:
+            raise ValueError(f"{UNMODELLED[address]} is not modelled")
+
+    def value(self, address):
+        self.check(address)
+        values = {
+            ID_ADDRESS: ID_VALUE,
+            IRQ_STATUS_ADDRESS: self.irq_status,
+            IRQ_ENABLE_ADDRESS: self.irq_enable,
+            DROP_COUNT_ADDRESS: self.drop_count,
+            DEPTH_ADDRESS: self.depth,
+        }
+        if self.revision:
+            values[REVISION_ADDRESS] = self.revision
+        return values.get(address, 0)
+
+    # CORE CYCLE
+    # The attributes hold the registers and irq as seen during the cycle being called. A read returns them before
+    # this cycle's events and write take effect, because the port loads its read data at the same clock edge.
+    # The events are the queue manager's registered pulses (drop_event for a discard), one cycle after its decision.
+    def cycle(self, read=None, write=None, discard=False, double_error=False, halt=False):
+        if read is not None and write is not None:
+            raise ValueError("the port accepts one register access per cycle")
+        data = None if read is None else self.value(read)
+
+        address, wdata = (None, 0) if write is None else write
+        if write is not None:
+            self.check(address)
+            if not 0 <= wdata <= WORD_MASK:
+                raise ValueError(f"write data {wdata:#x} is wider than 16 bits")
+
+        self.irq = bool(self.irq_status & self.irq_enable)
+
+        # A bit that is set and cleared in one cycle stays set.
+        events = (DOUBLE_ERROR if double_error else 0) | (HALT if halt else 0) | (DROP if discard else 0)
+        cleared = wdata if address == IRQ_STATUS_ADDRESS else 0
+        self.irq_status = ((self.irq_status & ~cleared) | events) & self.irq_bits
+
+        if address == IRQ_ENABLE_ADDRESS:
+            self.irq_enable = wdata & self.irq_bits
+
+        # The clear is applied before the sum, so a discard in the cycle of a clearing write counts 1.
+        count = 0 if address == DROP_COUNT_ADDRESS else self.drop_count
+        self.drop_count = min(count + (1 if discard else 0), COUNT_MAX)
+        return data
