@@ -8,7 +8,28 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import scenarios
-from vcs_model import CLAMP, SLOT_STEP, STAMP_MASK, VcsModel, earlier, stored_increment
+from vcs_model import (
+    CLAMP,
+    COUNT_MAX,
+    CTRL_ADDRESS,
+    DEPTH_ADDRESS,
+    DOUBLE_ERROR,
+    DROP,
+    DROP_COUNT_ADDRESS,
+    HALT,
+    ID_ADDRESS,
+    ID_VALUE,
+    IRQ_ENABLE_ADDRESS,
+    IRQ_STATUS_ADDRESS,
+    REVISION_ADDRESS,
+    SLOT_STEP,
+    STAMP_MASK,
+    STATUS_ADDRESS,
+    SpiRegisters,
+    VcsModel,
+    earlier,
+    stored_increment,
+)
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 
@@ -332,6 +353,230 @@ def test_every_connection_backlogged_fills_every_slot():
     assert result["per slot"] == 1.0
     assert result["emptied"] == 0
     assert result["spread"] <= result["bound"]
+
+
+# REGISTERS
+def run(registers, cycles):
+    seen = []
+    for access in cycles:
+        irq = registers.irq
+        seen.append((irq, registers.cycle(**access)))
+    return seen
+
+
+def read(registers, address):
+    return registers.cycle(read=address)
+
+
+def write(registers, address, data, **events):
+    registers.cycle(write=(address, data), **events)
+
+
+def interrupt_registers(registers):
+    return [read(registers, address) for address in (IRQ_STATUS_ADDRESS, IRQ_ENABLE_ADDRESS, DROP_COUNT_ADDRESS)]
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_register_reset_values(revision):
+    registers = SpiRegisters(revision=revision)
+    assert interrupt_registers(registers) == [0, 0x0003, 0]
+    assert read(registers, REVISION_ADDRESS) == revision
+    assert read(registers, ID_ADDRESS) == ID_VALUE
+    assert read(registers, DEPTH_ADDRESS) == 128
+    assert not registers.irq
+
+    write(registers, IRQ_ENABLE_ADDRESS, 0xFFFF, discard=True, halt=True, double_error=True)
+    registers.cycle()
+    assert registers.irq
+    registers.reset()
+    assert interrupt_registers(registers) == [0, 0x0003, 0]
+    assert not registers.irq
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_soft_reset_keeps_the_interrupt_registers(revision):
+    registers = SpiRegisters(revision=revision)
+    registers.cycle(double_error=True, discard=True)
+    write(registers, IRQ_ENABLE_ADDRESS, DOUBLE_ERROR)
+    write(registers, CTRL_ADDRESS, 1)
+    assert read(registers, CTRL_ADDRESS) == 0
+    assert interrupt_registers(registers) == [DOUBLE_ERROR | (DROP if revision else 0), DOUBLE_ERROR, 1]
+
+
+def test_drop_is_set_the_cycle_after_a_discard():
+    registers = SpiRegisters(revision=1)
+    write(registers, IRQ_ENABLE_ADDRESS, DOUBLE_ERROR | HALT | DROP)
+    seen = run(registers, [dict(read=IRQ_STATUS_ADDRESS, discard=True), dict(read=IRQ_STATUS_ADDRESS),
+                           dict(read=IRQ_STATUS_ADDRESS), {}])
+    assert seen == [(False, 0), (False, DROP), (True, DROP), (True, None)]
+    assert read(registers, DROP_COUNT_ADDRESS) == 1
+
+
+def test_no_irq_with_drop_disabled():
+    registers = SpiRegisters(revision=1)
+    seen = run(registers, [dict(discard=True)] + [{}] * 9)
+    assert not any(irq for irq, _ in seen)
+    assert read(registers, IRQ_STATUS_ADDRESS) == DROP
+
+    # enabling the pending bit raises irq two cycles after the write
+    seen = run(registers, [dict(write=(IRQ_ENABLE_ADDRESS, DOUBLE_ERROR | HALT | DROP)), {}, {}])
+    assert [irq for irq, _ in seen] == [False, False, True]
+
+
+@pytest.mark.parametrize("revision, enable", [(0, 0x0003), (1, 0x0007)])
+def test_irq_enable_bit_2_only_in_revision_1(revision, enable):
+    registers = SpiRegisters(revision=revision)
+    write(registers, IRQ_ENABLE_ADDRESS, 0x0007)
+    assert read(registers, IRQ_ENABLE_ADDRESS) == enable
+    write(registers, IRQ_ENABLE_ADDRESS, 0xFFFF)
+    assert read(registers, IRQ_ENABLE_ADDRESS) == enable
+
+    seen = run(registers, [dict(discard=True)] + [{}] * 9)
+    assert any(irq for irq, _ in seen) == bool(revision)
+    assert read(registers, IRQ_STATUS_ADDRESS) == (DROP if revision else 0)
+    assert read(registers, DROP_COUNT_ADDRESS) == 1
+
+
+@pytest.mark.parametrize("revision, bit, event", [
+    (0, DOUBLE_ERROR, "double_error"),
+    (0, HALT, "halt"),
+    (1, DOUBLE_ERROR, "double_error"),
+    (1, HALT, "halt"),
+    (1, DROP, "discard"),
+])
+def test_set_and_clear_in_one_cycle_leave_the_bit_set(revision, bit, event):
+    registers = SpiRegisters(revision=revision)
+    write(registers, IRQ_STATUS_ADDRESS, bit, **{event: True})
+    assert read(registers, IRQ_STATUS_ADDRESS) == bit
+    write(registers, IRQ_STATUS_ADDRESS, 0xFFFF, **{event: True})
+    assert read(registers, IRQ_STATUS_ADDRESS) == bit
+    write(registers, IRQ_STATUS_ADDRESS, bit)
+    assert read(registers, IRQ_STATUS_ADDRESS) == 0
+
+
+def test_clearing_drop_alone_keeps_bits_0_and_1():
+    registers = SpiRegisters(revision=1)
+    registers.cycle(double_error=True, halt=True, discard=True)
+    assert read(registers, IRQ_STATUS_ADDRESS) == DOUBLE_ERROR | HALT | DROP
+    write(registers, IRQ_STATUS_ADDRESS, DROP)
+    assert read(registers, IRQ_STATUS_ADDRESS) == DOUBLE_ERROR | HALT
+    assert registers.irq
+
+    registers.cycle(discard=True)
+    write(registers, IRQ_STATUS_ADDRESS, DOUBLE_ERROR | HALT)
+    assert read(registers, IRQ_STATUS_ADDRESS) == DROP
+    assert read(registers, IRQ_ENABLE_ADDRESS) == 0x0003
+
+
+def test_drop_is_set_while_drop_count_saturates():
+    registers = SpiRegisters(revision=1)
+    for _ in range(COUNT_MAX + 3):
+        registers.cycle(discard=True)
+    assert read(registers, DROP_COUNT_ADDRESS) == COUNT_MAX
+    write(registers, IRQ_STATUS_ADDRESS, DROP)
+    assert read(registers, IRQ_STATUS_ADDRESS) == 0
+
+    registers.cycle(discard=True)
+    assert read(registers, IRQ_STATUS_ADDRESS) == DROP
+    assert read(registers, DROP_COUNT_ADDRESS) == COUNT_MAX
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_drop_count_clear_meets_a_discard(revision):
+    registers = SpiRegisters(revision=revision)
+    for _ in range(3):
+        registers.cycle(discard=True)
+    write(registers, DROP_COUNT_ADDRESS, 0x1234, discard=True)
+    assert read(registers, DROP_COUNT_ADDRESS) == 1
+    write(registers, DROP_COUNT_ADDRESS, 0)
+    assert read(registers, DROP_COUNT_ADDRESS) == 0
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_revision_register_is_read_only(revision):
+    registers = SpiRegisters(revision=revision)
+    registers.cycle(halt=True, discard=True)
+    before = interrupt_registers(registers)
+    write(registers, REVISION_ADDRESS, 0xFFFF)
+    assert read(registers, REVISION_ADDRESS) == revision
+    assert interrupt_registers(registers) == before
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_unlisted_addresses_read_zero_and_ignore_writes(revision):
+    registers = SpiRegisters(revision=revision)
+    registers.cycle(halt=True, discard=True)
+    before = interrupt_registers(registers)
+    unlisted = range(REVISION_ADDRESS + revision, 0x80)
+    for address in unlisted:
+        write(registers, address, 0xFFFF)
+    assert [read(registers, address) for address in unlisted] == [0] * len(unlisted)
+    assert interrupt_registers(registers) == before
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_double_error_and_halt_raise_irq(revision):
+    registers = SpiRegisters(revision=revision)
+    seen = run(registers, [dict(double_error=True), dict(read=IRQ_STATUS_ADDRESS), {},
+                           dict(write=(IRQ_STATUS_ADDRESS, DOUBLE_ERROR)), dict(read=IRQ_STATUS_ADDRESS), {}])
+    assert seen == [(False, None), (False, DOUBLE_ERROR), (True, None), (True, None), (True, 0), (False, None)]
+
+    write(registers, IRQ_ENABLE_ADDRESS, DOUBLE_ERROR)
+    seen = run(registers, [dict(halt=True), {}, dict(read=IRQ_STATUS_ADDRESS)])
+    assert seen == [(False, None), (False, None), (False, HALT)]
+
+
+def test_revisions_agree_on_bits_0_and_1():
+    generator = random.Random(5)
+    base = SpiRegisters(revision=0)
+    changed = SpiRegisters(revision=1)
+    for _ in range(20000):
+        access = {
+            "discard": generator.random() < 0.3,
+            "double_error": generator.random() < 0.05,
+            "halt": generator.random() < 0.05,
+        }
+        choice = generator.random()
+        if choice < 0.2:
+            access["write"] = (IRQ_STATUS_ADDRESS, generator.randrange(0x10000))
+        elif choice < 0.25:
+            access["write"] = (IRQ_ENABLE_ADDRESS, generator.randrange(0x10000) & ~DROP)
+        elif choice < 0.3:
+            access["write"] = (DROP_COUNT_ADDRESS, generator.randrange(0x10000))
+        elif choice < 0.6:
+            access["read"] = generator.choice([IRQ_STATUS_ADDRESS, IRQ_ENABLE_ADDRESS, DROP_COUNT_ADDRESS])
+        assert base.irq == changed.irq
+        data = base.cycle(**access)
+        changed_data = changed.cycle(**access)
+        if access.get("read") == IRQ_STATUS_ADDRESS:
+            changed_data &= ~DROP
+        assert changed_data == data
+
+
+def test_drop_count_follows_the_slot_model():
+    model = VcsModel(depth=96, buffers=64)
+    registers = SpiRegisters(revision=1, depth=96)
+    for conn in range(model.depth):
+        model.set_increment(conn, 0 if conn % 8 == 0 else 48)
+    generator = random.Random(7)
+    for slot in range(4000):
+        drops = model.drops
+        model.step((generator.randrange(100), slot), room=generator.random() < 0.5)
+        for cycle in range(scenarios.SLOT_CYCLES):
+            registers.cycle(discard=model.drops > drops and cycle == 1)
+    assert model.drops > 0
+    assert read(registers, DROP_COUNT_ADDRESS) == model.drops
+    assert read(registers, IRQ_STATUS_ADDRESS) == DROP
+
+
+def test_register_access_errors():
+    with pytest.raises(ValueError):
+        SpiRegisters(revision=2)
+    registers = SpiRegisters(revision=1)
+    for access in (dict(read=STATUS_ADDRESS), dict(read=0x80), dict(write=(IRQ_ENABLE_ADDRESS, 0x10000)),
+                   dict(read=IRQ_STATUS_ADDRESS, write=(IRQ_STATUS_ADDRESS, 1))):
+        with pytest.raises(ValueError):
+            registers.cycle(**access)
 
 
 # GENERATED FIGURES
