@@ -231,3 +231,61 @@ before design work, against the requirements, the whole plan and release 1.0 as 
      - minor
      - No check. The specification derives the worst current density against the technology LEF's limits.
      - document: ``doc/plan.rst``, Power
+
+Review of the metal-only change
+-------------------------------
+
+The plan of revision 1 (the ``DROP`` interrupt and the ``REVISION`` register as a metal-only change on release 1.2's
+base) was reviewed once before design work, by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Spare flops chosen by type and distance alone can be SPI or fabric flops, and two SPI groups sit inside the SPI
+       port beside ``irq_status`` and ``read_data``. An SPI-clocked ``DROP`` bit misses every discard between frames,
+       since SCK runs only in frames, and ``drop_event`` would enter it with no synchronizer.
+     - serious
+     - New flops are chosen only among spare flops whose clock traces back to the core root gate, then by distance.
+     - bench ``test=spi``: a discard between frames sets ``DROP`` and raises ``irq``; sign-off ``crossings`` and
+       ``equiv`` on the change; the change list gives each new flop's clock root
+   * - E2
+     - The detailed router on a routed database moves neighbouring nets and clock trunks whatever their wire type or
+       dont_touch mark, and an incremental global route on this design left about 1,700 shorts at the SRAM supply
+       pins (route-13). Nets outside the change list would be rerouted and frozen layers would change.
+     - serious
+     - The change nets are routed in a scratch session read from the edited DEF, with every other net special, antenna
+       repair there by jumpers only, and their wiring spliced into the edited database.
+     - sign-off ``frozen`` (base layers, clock tree, layers) and the ``nets_rerouted`` goal; ``antenna``, ``routing``
+       and DRC on the change
+   * - E3
+     - The tie nets are dont_touch, so moving a flop's ``RESET_B`` or a gate input off ``spare_<g>_hi`` or ``_lo``
+       stops with ODB-0372.
+     - minor
+     - The tie nets and chosen gates lose the mark for the edit and get it back after it.
+     - run: the edit stage on release 1.2's database (``eco/apply.tcl``)
+   * - E4
+     - Fanout was budgeted on the reset net alone, but the change adds a load to ``drop_event``, both write strobes,
+       ``request_wdata[2]``, the read qualifier, the decodes and the inputs of ``irq`` and ``read_data``. A leaf at 8
+       loads fails ``electrical`` at 9, and no cell may be added or resized.
+     - minor
+     - Every joined net gets a leaf with room. The plan stage stops if any joined net would exceed 8 loads.
+     - sign-off ``electrical`` on the change; the fanout column of ``eco/change_list.tsv``
+   * - E5
+     - The bench already has twelve runs, the sign-off maximum, so new runs for the change cannot be added.
+     - minor
+     - The new cases join existing runs (``spi``, the reset runs, ``limits``).
+     - sign-off ``bench`` and ``design`` on the change's configuration
+   * - E6
+     - In serial order ``make signoff`` needs at least 158 minutes alone (base 98, then a detailed route with antenna
+       rounds, extraction, GDS and a second sign-off), about 3 hours beside other runs.
+     - minor
+     - The change starts from the base's final database once its checksum matches, and runs while the base's
+       sign-off runs.
+     - run: the release run's stage times

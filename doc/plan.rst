@@ -463,6 +463,106 @@ stitcher takes them like any other scan flop, so they are counted in the chain l
 through by the scan shift check. In functional mode their ``D`` is constant and their ``Q`` reaches only a scan input,
 so equivalence with the synthesized netlist holds with ``scan_en`` at 0.
 
+Revision 1
+----------
+
+Revision 1 adds the ``DROP`` interrupt and the ``REVISION`` register (Interface of vcs_chip, sections Registers and Interrupts) as a
+metal-only change on release 1.2's base layers. The base stays as released: its RTL, bench and layout scripts are not
+touched, and ``make`` rebuilds its database bit for bit. The change lives in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rtl.patch``, ``bench.patch``
+     - the change to ``rtl/spi_port.sv`` and the bench, applied with ``patch -p1`` to a copy under
+       ``build/vcs_chip_eco1/src``
+   * - ``design.json``
+     - the design description of the patched copy, read by synthesis and sign-off
+   * - ``base.md5``
+     - checksums of release 1.2's final DEF and netlist (run route-31); the change stops on any other base
+   * - ``logic.tcl``
+     - the new cells, their kit cells and the base nets they join, with the function of each base net
+   * - ``plan.tcl``, ``change_list.tsv``
+     - the choice of spares and leaves, the fanout after the change and the estimated slack of each new path; the
+       committed list is the plan's output and must equal it
+   * - ``edit.tcl``, ``apply.tcl``
+     - the edit of the base's final database, pin by pin from the change list
+   * - ``route.tcl``, ``splice.tcl``
+     - routing of the change nets in a scratch session, and their wiring spliced back
+   * - ``masks.py``
+     - the layers of the change's GDS that differ from the base's
+
+Base and revision 1 side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (revision 0)
+     - revision 1
+   * - ``IRQ_STATUS`` (0x03)
+     - bits 0 and 1
+     - bits 0 to 2, bit 2 ``DROP``
+   * - ``IRQ_ENABLE`` (0x04)
+     - bits 0 and 1, reset 0x0003
+     - bits 0 to 2, reset 0x0003
+   * - ``REVISION`` (0x0A)
+     - unlisted, reads 0
+     - reads 0x0001
+   * - registers
+     - synthesized from ``rtl/spi_port.sv``
+     - two spare flops (``irq_status[2]`` and ``irq_enable[2]``) and 14 spare gates wired in the metal layers
+   * - layers
+     - all
+     - the metal and via layers that the change routes on; cells, tree, pins and the upper layers unchanged
+
+Logic
+~~~~~
+
+The patched RTL adds two register bits and their next-state, interrupt and read terms. The change maps them onto spare
+cells by hand, on nets that the base's netlist already has (the write strobes of 0x03 and 0x04, the read qualifier
+and the address decodes), so that no base cell changes:
+
+* ``DROP`` holds with an AND-OR: its next state is ``drop_event`` or the old bit unless a write of 1 to bit 2 of
+  ``IRQ_STATUS`` clears it (a NAND of the strobe and ``request_wdata[2]``). A discard therefore wins over the clear.
+* ``IRQ_ENABLE`` bit 2 is a flop with a hold mux on the write strobe, not a gated clock, because the spare flops hang
+  on the root gate's output.
+* ``irq`` takes an AND-OR term ahead of its flop, so it still rises two core cycles after a discard.
+* ``read_data`` bits 0 and 2 take an OR term ahead of their flops, qualified by a register access to 0x0A (bit 0) and to
+  0x03 or 0x04 (bit 2).
+
+The flops' ``RESET_B`` moves from the group's high tie to a leaf of the core's power-on reset, the signal that resets
+the other interrupt bits. Their scan inputs and chain places stay, so in capture they load the new logic.
+
+Spares are chosen by query, each new cell the nearest free spare of its kit cell to the centroid of the base pins that
+it joins and of the new cells chosen before it. Flops are taken only from groups whose clock traces back to the core
+root gate, since the SPI groups sit inside the SPI port too. Where a base signal is buffered, the load joins the leaf
+of its tree nearest to the new cell that has room under the fanout limit of 8. The plan stage applies the edit in
+memory and writes each joined net's fanout and each new path's setup and hold slack on the placement estimate at the
+slow and fast corners.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The detailed router on a routed database moves neighbouring nets and clock trunks whatever their wire type or mark.
+The change nets are therefore routed in a scratch session read from the edited DEF, in which every other net is
+special, with its shapes as special wires. No cell can be added, so antenna violations are repaired there by layer
+changes alone (jumpers). The change nets' wiring is then spliced into the edited database, and every other net's
+wiring is compared with the base's. Fill is redone by the base's GDS script, which fills each layer from that layer's
+shapes alone, so the layers that the change does not route on keep the base's fill, and ``eco/masks.py`` lists the
+layers that differ.
+
+Sign-off
+~~~~~~~~
+
+``signoff/vcs_chip_eco1.toml`` (``vcs_chip-eco1``) includes the same locked limits and adds a ``[frozen]`` table on the
+base's final database: base layers, clock tree, ports, pins, pin order and outline, and every routing and via layer that
+the change does not use. Its goals are no cell added, removed, moved or resized, and no more rerouted nets than the
+change list holds. ``files.synth`` is the patched RTL synthesized by the base's script, so equivalence and the RTL
+comparison judge the changed layout against the changed RTL.
+
 Sizes and margins
 -----------------
 

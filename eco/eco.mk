@@ -18,16 +18,19 @@ define ECO_STEP
 endef
 
 # PATCHED SOURCES
-ECO_INPUTS_sources = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+# The copy holds the project's sources and checks, so that the base's own checks run from it on the changed layout
+# with the patched bench.
+ECO_COPY := Makefile design.json rtl tb checks flow views model tests eco signoff
+ECO_INPUTS_sources = $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f | sort)
 $(ECO_SRC)/patched: $(ECO_BUILD)/stamps/sources.md5
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r $(ECO_COPY) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $$patch); done
 	touch $@
 
 # SYNTHESIS
 # The base's synthesis script on the patched copy, which eco/design.json lists.
-ECO_INPUTS_synth = flow/synth.tcl flow/synth_map.v eco/design.json $(ECO_INPUTS_sources) views/clkmul_pll_slow_1p08V_125C.lib
+ECO_INPUTS_synth = flow/synth.tcl flow/synth_map.v eco/design.json eco/rtl.patch $(wildcard rtl/*.sv) views/clkmul_pll_slow_1p08V_125C.lib
 $(ECO_BUILD)/stamps/synth.md5: $(ECO_SRC)/patched
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.md5
 	$(call ECO_STEP,synth,env BUILD=$(ECO_BUILD) DESIGN_JSON=eco/design.json $(YOSYS) -c flow/synth.tcl)
@@ -35,3 +38,80 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.md5
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# BASE
+# The change fits only the masks of release 1.2, so it stops unless the rebuilt base's final DEF and netlist are that
+# release's (run route-31, commit beac2f4).
+ECO_INPUTS_base = eco/base.md5 $(FINAL_DEF) $(FINAL_NETLIST)
+$(ECO_BUILD)/stamps/base.md5: $(FINAL_DEF) $(FINAL_NETLIST)
+$(ECO_BUILD)/base_checked: $(ECO_BUILD)/stamps/base.md5
+	@cd $(BUILD) && md5sum --check $(abspath eco/base.md5) \
+	  || { echo "eco: the base's final DEF or netlist is not release 1.2's"; exit 1; }
+	touch $@
+
+# CHANGE LIST
+# The plan is made again from the base and must equal the committed list, which the edit applies.
+ECO_ENV = ECO_BUILD=$(ECO_BUILD) ECO_BASE_ODB=$(FINAL_ODB)
+ECO_INPUTS_plan = eco/plan.tcl eco/logic.tcl eco/apply.tcl flow/rc.tcl $(FLOW_COMMON) $(FINAL_ODB) $(SDC_FUNC) $(PLL_LIB)
+$(ECO_BUILD)/stamps/plan.md5: $(ECO_BUILD)/base_checked
+$(ECO_BUILD)/change_list.tsv: $(ECO_BUILD)/stamps/plan.md5
+	$(call ECO_STEP,plan,env $(ECO_ENV) SDC=$(SDC_FUNC) $(OPENROAD) eco/plan.tcl)
+	@cmp -s $@ eco/change_list.tsv || { diff eco/change_list.tsv $@ | head -20; \
+	  echo "eco: the plan differs from eco/change_list.tsv"; exit 1; }
+
+# EDIT
+ECO_INPUTS_edit = eco/edit.tcl eco/apply.tcl eco/change_list.tsv $(FLOW_COMMON) $(FINAL_ODB)
+$(ECO_BUILD)/stamps/edit.md5: $(ECO_BUILD)/change_list.tsv
+$(ECO_BUILD)/edit.odb $(ECO_BUILD)/edit.def $(ECO_BUILD)/change_nets.txt &: $(ECO_BUILD)/stamps/edit.md5
+	$(call ECO_STEP,edit,env $(ECO_ENV) ECO_CHANGE_LIST=eco/change_list.tsv $(OPENROAD) eco/edit.tcl)
+
+.PHONY: eco-plan eco-edit
+eco-plan: $(ECO_BUILD)/change_list.tsv
+eco-edit: $(ECO_BUILD)/edit.odb
+
+# FINAL RESULTS
+# The base's final stage on the spliced database gives the change's database, DEF, netlists and extraction, and the
+# base's GDS script its stream, with fill redone on every layer; eco/masks.py then shows which layers differ.
+ECO_FINAL_ODB := $(ECO_BUILD)/final.odb
+ECO_FINAL_GDS := $(ECO_BUILD)/final.gds
+ECO_INPUTS_final = flow/final.tcl flow/spef_opens.py $(FLOW_COMMON) $(ECO_BUILD)/eco_route.odb $(BUILD)/reports/decap.rpt \
+  $(BUILD)/scan_chains.txt
+$(ECO_BUILD)/stamps/final.md5: $(ECO_BUILD)/eco_route.odb
+$(ECO_FINAL_ODB) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def &: $(ECO_BUILD)/stamps/final.md5
+	$(call ECO_STEP,final,env BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl)
+	mkdir -p $(ECO_BUILD)/reports && cp $(BUILD)/reports/decap.rpt $(ECO_BUILD)/reports/
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/
+
+ECO_INPUTS_gds = flow/gds.py flow/settings.tcl $(ECO_FINAL_ODB) $(PLL_LEF)
+$(ECO_BUILD)/stamps/gds.md5: $(ECO_FINAL_ODB)
+$(ECO_FINAL_GDS): $(ECO_BUILD)/stamps/gds.md5
+	$(call ECO_STEP,gds,env BUILD=$(ECO_BUILD) GDS_ODB=$(ECO_FINAL_ODB) GDS_OUT=$@ $(PYTHON) flow/gds.py)
+
+# OWN CHECKS AND VIEWS
+# Run from the patched copy, so that the gate-level bench, the idle power and the four-state check take the patched
+# bench, on the change's database in $(ECO_BUILD).
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)) THREADS=$(THREADS)
+.PHONY: eco-final eco-gds eco-own-checks eco-views
+eco-final: $(ECO_FINAL_ODB)
+eco-gds: $(ECO_FINAL_GDS)
+eco-own-checks: $(ECO_SRC)/patched
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check (revision 1)"; $(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of revision 1 failed:$$failed"; exit 1; fi; \
+	echo "own checks of revision 1: all passed"
+# The change's results are taken as they are, so that the copy's make never walks back into the base's stages.
+ECO_RESULTS = $(foreach file,final.odb final.gds final.v final_pg.v final.def,-o $(abspath $(ECO_BUILD))/$(file))
+eco-views: $(ECO_FINAL_GDS) $(ECO_SRC)/patched
+	$(ECO_MAKE) $(ECO_RESULTS) views
+
+# SIGN-OFF OF REVISION 1
+# The change's own checks and views run beside its sign-off, as the base's do.
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FINAL_GDS) $(ECO_BUILD)/reports/masks.rpt
+	status=0; \
+	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) eco-views || failed=1; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) eco-own-checks || failed=1; exit $$failed ) \
+	  > $(ECO_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/vcs_chip_eco1.toml $(if $(RECORD),--record) || status=1; \
+	wait $$checks || status=1; cat $(ECO_BUILD)/reports/masks.rpt $(ECO_BUILD)/logs/own_checks.log; exit $$status

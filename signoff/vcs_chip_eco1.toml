@@ -8,6 +8,36 @@ synth = "build/vcs_chip_eco1/synth/vcs_chip.v"
 odb = "build/vcs_chip_eco1/final.odb"
 gds = "build/vcs_chip_eco1/final.gds"
 
+# METAL-ONLY CHANGE
+# The start is release 1.2's final database as rebuilt by make, which the change checks against the release's
+# checksums before it is applied.
+[frozen]
+start = "build/vcs_chip/final.odb"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision 1 is made from spare cells in Metal1 to Metal3 and their vias alone, so the base's masks of the cells, the clock tree, the pins and the upper layers are reused"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The 39 nets of eco/change_list.tsv.
+[[goal]]
+figure = "nets_rerouted"
+max = 39
+
 # The pad ring's Liberty at each locked corner.
 [[corner]]
 name = "slow_1p08V_125C"
