@@ -3,7 +3,7 @@
 # and the base's own sources and scripts are read as they are.
 ECO_BUILD := build/vcs_chip_eco1
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/vcs_chip.v
 
 $(ECO_BUILD)/stamps/%.md5: FORCE
