@@ -337,6 +337,160 @@ mode with ``scan_en`` low. They now take ``SCE`` from ``scan_en``. Sign-off's eq
 bypass run and ``check-scan-shift``. In capture (``test_mode`` high, ``scan_en`` low) the enable logic of the RTL's own
 gates cannot be observed through the chains, which leaves it to the functional runs.
 
+Revision 1
+----------
+
+Revision 1 runs the same twelve runs on its own copy of the bench, made by ``make eco-sources``, which applies
+``eco/bench.patch`` after ``eco/rtl.patch``. The bench in ``tb/`` stays as it is and still passes on the base.
+
+Where revision 1 changes an outcome, the patched bench changes the existing check:
+
+* address 0x0A reads ``REVISION`` (1) in the register reads of ``spi`` and after a write to it, and 0x0B takes its place
+  as the unlisted address;
+* every existing read of ``IRQ_STATUS`` compares bits 0 and 1 as before and bit 2 with a model of ``DROP``.
+
+The model counts ``DROP`` as set when an arrival that must be discarded was transferred more than 200 ns after the last
+clear and more than 1 us before the read, because a discard can wait up to 16 slots behind a full arrival FIFO. It counts
+``DROP`` as clear when no arrival that may be discarded was transferred between 1 us before the last clear and the read.
+Either value passes otherwise. A clear is a write of 1 to bit 2, or ``rst_n`` rising.
+
+New cases, each inside an existing run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - case
+     - checks
+   * - ``spi``
+     - ``irq_enable_bit_2``
+     - ``IRQ_ENABLE`` written as 0xFFFF, 4 and 0xFFFB reads 7, 4 and 3.
+   * - ``spi``
+     - ``drop_with_enable_clear``
+     - Three discards and then one more with ``IRQ_ENABLE`` at 3. ``DROP`` reads 1 and ``irq`` never rises. It rises
+       once bit 2 is enabled and falls after the clear.
+   * - ``spi``
+     - ``drop_irq_between_frames``
+     - Eight discards, each over 1 us after the last edge of ``spi_cs_n`` or ``spi_sck``, with ``IRQ_ENABLE`` at 7.
+       ``irq`` must rise 78.8 to 122.9 ns after the edge that transferred the arrival, and ``DROP`` reads 1.
+   * - ``ecc``
+     - ``link_double_error_halts``, ``state_double_error_halts``
+     - A discard after the soft reset that ends the halt makes ``IRQ_STATUS`` read 7. After the link double error, a
+       write of 4 leaves 3 and a write of 3 leaves 4. After the state double error, a write of 1 leaves 6 and a write
+       of 2 leaves 4.
+   * - ``limits``
+     - ``drop_clear_meets_discard``
+     - A disabled connection offered in every ``fabric_clk`` cycle, so one arrival is discarded in every slot, with
+       ``IRQ_ENABLE`` at 7. Thirty clears of ``DROP`` are started 1.3 ns apart against a rising edge of ``ref_clk``.
+       A clear in the cycle of a discard leaves ``irq`` high throughout, any other leaves it low for 1 to 4 core
+       cycles. A gap of 5 cycles fails, since it means that the discard in the cycle of the clear was lost, and so
+       does a sweep in which no clear left ``irq`` high.
+   * - ``limits``
+     - ``drop_with_drop_count_saturated``
+     - The same stream up to 65,600 discards. ``DROP_COUNT`` reads 0xFFFF, and after the stream stops a cleared
+       ``DROP`` is set by one more discard, which raises ``irq`` and leaves ``DROP_COUNT`` at 0xFFFF.
+   * - ``reset_core``
+     - ``drop_through_soft_reset``
+     - Three rounds of ``DROP`` set and enabled, then a soft reset. ``irq`` never falls, and the first three frames
+       read ``IRQ_STATUS`` 4, ``IRQ_ENABLE`` 7 and ``REVISION`` 1, the first of them rotated in each round.
+   * - ``reset_lock``
+     - ``drop_through_lock_loss``
+     - As above, with a lock loss of four reference periods.
+   * - ``reset_chip``
+     - ``drop_cleared_by_rst_n``
+     - Three rounds of ``DROP`` set and enabled, then ``rst_n`` low for 100 ns. ``irq`` is low 1 ns after the fall and
+       never rises again. From 100 ns after the rise, the first frames read ``IRQ_STATUS`` 0, ``IRQ_ENABLE`` 3 and
+       ``REVISION`` 1, rotated as above. In the first round an arrival to a disabled connection is held at the port
+       through ``rst_n`` and must be taken in the first ready cycle, after ``IRQ_STATUS`` has been read.
+
+The window for ``irq`` starts with the path from the transfer: the FIFO write one ``fabric_clk`` cycle later, two core
+cycles of pointer synchronizer, c0 to c3 of the slot that takes the arrival and two core cycles to ``irq`` (78.8 ns).
+The synchronizer's phase, the opening of the root gate and the wait for c0 can add six core cycles (122.9 ns).
+
+Results
+~~~~~~~
+
+On the base RTL with the patched bench, six runs fail and the other six pass. The first failure of each case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - first failure of each new or changed case on the base RTL
+   * - ``spi``
+     - ``REVISION read 0``, ``IRQ_ENABLE written as 0xffff read 3``, ``IRQ_STATUS after three discards read 0``,
+       ``irq did not rise for a discard between SPI frames``
+   * - ``ecc``
+     - ``IRQ_STATUS after a discard read 3 (0x0003), expected 7`` in both halt cases
+   * - ``limits``
+     - ``irq is low with a discard in every slot and IRQ_ENABLE 7``, then
+       ``IRQ_STATUS after a discard with DROP_COUNT saturated read 0``
+   * - ``reset_core``, ``reset_lock``
+     - ``IRQ_STATUS after a discard before a soft reset`` (or ``lock loss``) ``read 0``, and ``IRQ_ENABLE in the first
+       frames after`` the reset ``read 3, expected 7``
+   * - ``reset_chip``
+     - ``IRQ_STATUS after a discard before rst_n read 0``, ``REVISION in the first frames after rst_n read 0``
+
+On a scratch copy of the patched RTL in which the clear wins over the event, ``limits`` fails with gaps of 5 core cycles
+in 6 of the 30 clears and no clear that left ``irq`` high, and ``spi`` still passes.
+
+Run ``eco1-function`` is ``signoff run signoff/vcs_chip_eco1.toml --only lock,design,bench,coverage,mutants`` on the
+patched copy of commit ``d0ba004``. Every check passed. Release 1.2's figures are those of route-31's sign-off, except
+the simulated times, which come from run ``base-function`` (``signoff run signoff/vcs_chip.toml --only
+lock,design,bench`` on the same commit, passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, route-31
+     - revision 1, eco1-function
+   * - simulated, twelve runs
+     - 5.5 ms
+     - 8.4 ms
+   * - simulation wall clock, twelve runs
+     - 5.2 s
+     - 7.0 s
+   * - ``limits`` simulated
+     - 228 us
+     - 2,685 us
+   * - coverage, lines
+     - 100% of 717
+     - 100% of 718
+   * - coverage, branches
+     - 99.64% of 278
+     - 100% of 279
+   * - mutants, all
+     - 27 of 30
+     - 26 of 30
+   * - mutants, control
+     - 17 of 20
+     - 17 of 20
+
+On the patched RTL ``irq`` rose 92.0 to 107.9 ns after the eight transfers of ``drop_irq_between_frames``. In
+``drop_clear_meets_discard`` 6 of the 30 clears met a discard, and the others left ``irq`` low for 1, 2, 3 and 4 core
+cycles 5, 6, 7 and 6 times.
+
+The draw is the same as release 1.2's, and none of its mutants lies in the lines that revision 1 changes. The one
+difference is mutant 24 (``core_in_reset`` never reset), which route-31 proved equivalent and which this run left a
+survivor, because its proof did not end in time on a loaded host. The saturation of ``DROP_COUNT`` also reaches
+the counter branch that the base bench leaves uncovered.
+
+Not checked, and weaknesses:
+
+* The bench sees a discard only through its transfer, so the two cycles from the event to ``irq`` are checked within a
+  window six core cycles wide.
+* A clear that met a discard is told from the pins by ``irq`` staying high. A clear that did nothing would look the
+  same, and only the other clears of the sweep show that the write works.
+* A clear of ``DROP`` during a core reset is not tried, because a frame takes longer than the reset and the
+  initialization together.
+* The ``DROP_COUNT`` clear that meets a discard is not tried, as in the base bench.
+* Around core resets with arrivals still in the scoreboard, and around arrivals that may or may not be discarded, the
+  model leaves bit 2 open, so those reads check bits 0 and 1 only.
+* ``limits`` now simulates 2.7 ms, which the mutants check repeats for every mutant that it runs.
+
 Project checks
 --------------
 
