@@ -478,6 +478,13 @@ difference is mutant 24 (``core_in_reset`` never reset), which route-31 proved e
 survivor, because its proof did not end in time on a loaded host. The saturation of ``DROP_COUNT`` also reaches
 the counter branch that the base bench leaves uncovered.
 
+A second draw (``--seed 2``, mutants alone) caught 21 of 30 and 15 of 20, below the bar of 26 for the whole draw. Its
+two mutants in the interrupt logic of ``spi_port`` (the register space decode of the ``IRQ_STATUS`` clear inverted, and
+``irq`` stuck at 0) were caught in ``reset_chip``. Its nine survivors of the whole draw lie in the sorter, the queue
+manager, the stamp unit, a bank, a synchronizer, the rate memory and the reset sequencer, none in the lines of
+revision 1. Two mutants of the new lines made by hand were caught in ``spi`` and ``reset_chip``: bit 2 of
+``IRQ_ENABLE`` held at 1 in the ``irq`` term, and bit 2 of ``IRQ_ENABLE`` reset to 1.
+
 Not checked, and weaknesses:
 
 * The bench sees a discard only through its transfer, so the two cycles from the event to ``irq`` are checked within a
