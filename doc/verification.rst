@@ -439,7 +439,7 @@ in 6 of the 30 clears and no clear that left ``irq`` high, and ``spi`` still pas
 Run ``eco1-function`` is ``signoff run signoff/vcs_chip_eco1.toml --only lock,design,bench,coverage,mutants`` on the
 patched copy of commit ``d0ba004``. Every check passed. Release 1.2's figures are those of route-31's sign-off, except
 the simulated times, which come from run ``base-function`` (``signoff run signoff/vcs_chip.toml --only
-lock,design,bench`` on the same commit, passed).
+lock,design,bench`` on the same base sources, passed).
 
 .. list-table::
    :header-rows: 1
