@@ -115,3 +115,11 @@ eco-signoff: $(ECO_FINAL_GDS) $(ECO_BUILD)/reports/masks.rpt
 	  > $(ECO_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/vcs_chip_eco1.toml $(if $(RECORD),--record) || status=1; \
 	wait $$checks || status=1; cat $(ECO_BUILD)/reports/masks.rpt $(ECO_BUILD)/logs/own_checks.log; exit $$status
+
+# NEW PATHS
+# Setup at the slow corner and hold at the fast one through each new cell, on the change's extraction.
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL_ODB)
+	$(call ECO_STEP,paths_slow,env ECO_BUILD=$(ECO_BUILD) PATHS_CORNER=slow_1p08V_125C SDC=$(SDC_FUNC) $(OPENROAD) eco/paths.tcl)
+	$(call ECO_STEP,paths_fast,env ECO_BUILD=$(ECO_BUILD) PATHS_CORNER=fast_1p32V_m40C SDC=$(SDC_FUNC) $(OPENROAD) eco/paths.tcl)
+	@paste $(ECO_BUILD)/reports/paths_slow_1p08V_125C.tsv $(ECO_BUILD)/reports/paths_fast_1p32V_m40C.tsv | cut -f 1-4,7-8

@@ -32,11 +32,13 @@ apply_change_rows $pin_rows
 
 # Every net that the list names loses its wiring, and the route stage draws it again. No other net is touched.
 set destroyed 0
+set database_names {}
 foreach name $net_names {
   set net [find_net $name]
   if {$net eq "NULL"} {
     fail "net $name of the change list is not in the edited database"
   }
+  lappend database_names [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -49,6 +51,7 @@ puts "edit: [llength $pin_rows] pins moved, wiring of $destroyed of [llength $ne
 file mkdir $eco_build
 write_db $eco_build/edit.odb
 write_def $eco_build/edit.def
+# The route stage finds the nets by the database's own names, with their escapes.
 set output [open $eco_build/change_nets.txt w]
-puts $output [join $net_names \n]
+puts $output [join $database_names \n]
 close $output

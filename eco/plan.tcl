@@ -146,12 +146,111 @@ foreach inst [$block getInsts] {
 }
 puts "plan: [llength $spares] spare cells"
 
+# PIN ROOM
+# In the scratch route every other net is held as it lies, and a spare whose pin lies under another net's Metal2
+# wire cannot be reached (a short at the pin in the first trial). A pin has room where a point of it is at least the
+# clearance from every other net's Metal2 shape, wires and via pads alike. Nets whose pins' box misses the pin are
+# taken to have no wire over it.
+set pin_clearance [dbu 0.36]
+set pin_step [dbu 0.05]
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set change_net_names {}
+foreach {signal spec} $eco_signals {
+  foreach net $signal_nets($signal) {
+    lappend change_net_names [$net getName]
+  }
+}
+
+proc metal2_boxes {net} {
+  global metal2
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $metal2} {
+            lappend boxes [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+              [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+          }
+        }
+      } elseif {[$path_shape cget -layer] eq $metal2} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc blocked_pins {inst pins} {
+  global pin_clearance pin_step change_net_names
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+    [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
+  lassign $window wx0 wy0 wx1 wy1
+  set blockers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $change_net_names} {
+      continue
+    }
+    if {[string match spare_* [$net getName]]} {
+      continue
+    }
+    set terms [$net getTermBBox]
+    if {[$terms xMax] < $wx0 || [$terms xMin] > $wx1 || [$terms yMax] < $wy0 || [$terms yMin] > $wy1} {
+      continue
+    }
+    foreach shape [metal2_boxes $net] {
+      lassign $shape x0 y0 x1 y1
+      if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+        lappend blockers $shape
+      }
+    }
+  }
+  set blocked {}
+  foreach pin $pins {
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set free 0
+    for {set x [$pin_box xMin]} {$x <= [$pin_box xMax] && !$free} {incr x $pin_step} {
+      for {set y [$pin_box yMin]} {$y <= [$pin_box yMax] && !$free} {incr y $pin_step} {
+        set clear 1
+        foreach shape $blockers {
+          lassign $shape x0 y0 x1 y1
+          if {$x > $x0 - $pin_clearance && $x < $x1 + $pin_clearance && $y > $y0 - $pin_clearance && $y < $y1 + $pin_clearance} {
+            set clear 0
+            break
+          }
+        }
+        set free $clear
+      }
+    }
+    if {!$free} {
+      lappend blocked $pin
+    }
+  }
+  return $blocked
+}
+
 set used {}
 array set chosen {}
 array set chosen_point {}
-proc choose {cell master anchor core_only} {
-  global spares used core_root
-  set best ""
+set skipped {}
+proc choose {cell master anchor core_only pins} {
+  global spares used core_root skipped
+  set candidates {}
   foreach inst $spares {
     if {[[$inst getMaster] getName] ne $master || [lsearch -exact $used $inst] >= 0} {
       continue
@@ -159,17 +258,18 @@ proc choose {cell master anchor core_only} {
     if {$core_only && [clock_root $inst] ne $core_root} {
       continue
     }
-    set cost [distance [center $inst] $anchor]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
+    lappend candidates [list $inst [distance [center $inst] $anchor]]
+  }
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set inst [lindex $candidate 0]
+    set blocked [blocked_pins $inst $pins]
+    if {[llength $blocked] == 0} {
+      lappend used $inst
+      return $inst
     }
+    lappend skipped "[$inst getName] for $cell ([join $blocked {, }] under Metal2)"
   }
-  if {$best eq ""} {
-    fail "no free spare $master for $cell"
-  }
-  lappend used $best
-  return $best
+  fail "no free spare $master for $cell with room at its pins"
 }
 
 # Flops first, by the base pins of their logic, then each gate in order by its base pins and the cells chosen
@@ -179,7 +279,7 @@ foreach {cell master pins} $eco_cells {
   if {[string match sg13g2_sdf* $master]} {
     lappend flops $cell
     set points [lmap signal [dict get $eco_flop_anchors $cell] {signal_point $signal}]
-    set chosen($cell) [choose $cell $master [centroid $points] 1]
+    set chosen($cell) [choose $cell $master [centroid $points] 1 [lmap {pin signal} $pins {set pin}]]
     set chosen_point($cell) [center $chosen($cell)]
   }
 }
@@ -210,7 +310,7 @@ foreach {cell master pins} $eco_cells {
       lappend points [center [find_instance $flop_name]]
     }
   }
-  set chosen($cell) [choose $cell $master [centroid $points] 0]
+  set chosen($cell) [choose $cell $master [centroid $points] 0 [lmap {pin signal} $pins {set pin}]]
   set chosen_point($cell) [center $chosen($cell)]
 }
 
@@ -350,6 +450,10 @@ foreach {cell master pins} $eco_cells {
   set root [expr {[string match sg13g2_sdf* $master] ? [clock_root $inst] : "-"}]
   set register [expr {[dict exists $eco_registers $cell] ? [dict get $eco_registers $cell] : "-"}]
   puts $out [join [list cell $cell [$inst getName] $master [format %.2f [microns $x]] [format %.2f [microns $y]] $root $register] \t]
+}
+puts $out "# passed over\tspare and reason (nearer spares without room at a pin)"
+foreach entry $skipped {
+  puts $out "passed\t$entry"
 }
 puts $out "# pin\tinstance\tpin\tfrom_net\tto_net\tfor"
 foreach row $pin_rows {
