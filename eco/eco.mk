@@ -69,6 +69,41 @@ $(ECO_BUILD)/edit.odb $(ECO_BUILD)/edit.def $(ECO_BUILD)/change_nets.txt &: $(EC
 eco-plan: $(ECO_BUILD)/change_list.tsv
 eco-edit: $(ECO_BUILD)/edit.odb
 
+# ROUTE AND SPLICE
+# The change nets are routed in a scratch session read from the edited DEF, with every other net held as special
+# wires, and their wiring is spliced into the edited database. ECO_TOP_LAYER bounds the layers that they may use.
+ECO_TOP_LAYER ?= Metal3
+ECO_WIRES := $(ECO_BUILD)/eco1_wires.tcl
+ECO_ROUTE_ENV = $(ECO_ENV) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+ECO_INPUTS_route = eco/route.tcl eco/wire_shapes.tcl flow/spef_opens.py $(FLOW_COMMON) $(ECO_BUILD)/edit.def \
+  $(ECO_BUILD)/change_nets.txt $(PLL_LEF)
+ECO_SETTINGS_route = THREADS=$(THREADS) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+$(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/edit.def
+$(ECO_WIRES): $(ECO_BUILD)/stamps/route.md5
+	$(call ECO_STEP,route,env $(ECO_ROUTE_ENV) $(OPENROAD) eco/route.tcl)
+
+ECO_INPUTS_splice = eco/splice.tcl eco/wire_shapes.tcl $(FLOW_COMMON) $(ECO_BUILD)/edit.odb $(ECO_BUILD)/change_nets.txt \
+  $(ECO_WIRES) $(FINAL_ODB)
+$(ECO_BUILD)/stamps/splice.md5: $(ECO_WIRES)
+$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/stamps/splice.md5
+	$(call ECO_STEP,splice,env $(ECO_ROUTE_ENV) $(OPENROAD) eco/splice.tcl)
+
+# The splice must stop on a copy of the edited database in which one held net has lost its wire and another a pin.
+.PHONY: eco-route eco-splice eco-splice-selftest
+eco-route: $(ECO_WIRES)
+eco-splice: $(ECO_BUILD)/eco_route.odb
+eco-splice-selftest: $(ECO_WIRES)
+	@mkdir -p $(ECO_BUILD)/selftest
+	SOURCE_DIR=$(ECO_BUILD) BAD_DIR=$(ECO_BUILD)/selftest/splice $(OPENROAD) tests/cases/splice_bad_edit.tcl \
+	  > $(ECO_BUILD)/selftest/splice_bad_edit.log 2>&1
+	@if env $(ECO_ROUTE_ENV) ECO_BUILD=$(ECO_BUILD)/selftest/splice $(OPENROAD) eco/splice.tcl \
+	  > $(ECO_BUILD)/selftest/splice.log 2>&1; then echo "eco-splice-selftest: the splice passed a bad edit"; exit 1; fi
+	@grep -q "FLOW ERROR: 2 nets outside the change differ from the base" $(ECO_BUILD)/selftest/splice.log \
+	  || { echo "eco-splice-selftest: the splice did not name both faults"; exit 1; }
+	@grep "^fault:" $(ECO_BUILD)/selftest/splice_bad_edit.log
+	@grep "^splice: .*\(differs\|changed\)" $(ECO_BUILD)/selftest/splice.log
+	@echo "eco-splice-selftest: the bad edit was refused"
+
 # FINAL RESULTS
 # The base's final stage on the spliced database gives the change's database, DEF, netlists and extraction, and the
 # base's GDS script its stream, with fill redone on every layer; eco/masks.py then shows which layers differ.
@@ -85,7 +120,41 @@ $(ECO_FINAL_ODB) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def &: $(ECO_BUILD)/sta
 ECO_INPUTS_gds = flow/gds.py flow/settings.tcl $(ECO_FINAL_ODB) $(PLL_LEF)
 $(ECO_BUILD)/stamps/gds.md5: $(ECO_FINAL_ODB)
 $(ECO_FINAL_GDS): $(ECO_BUILD)/stamps/gds.md5
-	$(call ECO_STEP,gds,env BUILD=$(ECO_BUILD) GDS_ODB=$(ECO_FINAL_ODB) GDS_OUT=$@ $(PYTHON) flow/gds.py)
+	$(call ECO_STEP,gds,env BUILD=$(ECO_BUILD) GDS_ODB=$(ECO_FINAL_ODB) GDS_OUT=$@ GDS_WORK=$(ECO_BUILD)/gds $(PYTHON) flow/gds.py)
+
+# MASKS
+# Every GDS layer of the change against the base's. ECO_MASK_LAYERS names the layers that the change may touch: those
+# of the change nets' new wires (Metal1 to Metal3), and Via3 and Metal4, which the base wires of four change nets use
+# (u_core.drop_event among them) and which go with those wires.
+ECO_MASK_LAYERS ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+ECO_INPUTS_masks = eco/masks.py $(ECO_FINAL_GDS) $(FINAL_GDS)
+ECO_SETTINGS_masks = ECO_MASK_LAYERS=$(ECO_MASK_LAYERS)
+$(ECO_BUILD)/stamps/masks.md5: $(ECO_FINAL_GDS)
+$(ECO_BUILD)/reports/masks.rpt: $(ECO_BUILD)/stamps/masks.md5
+	@mkdir -p $(@D)
+	$(call ECO_STEP,masks,$(PYTHON) eco/masks.py $(FINAL_GDS) $(ECO_FINAL_GDS) --allowed $(ECO_MASK_LAYERS) --threads $(THREADS))
+	grep -E "^(layer|MASKS)" $(ECO_BUILD)/logs/masks.log > $@
+
+# The comparison must fail on a copy of the base's GDS with one square added on TopMetal2, naming that layer alone,
+# pass it once TopMetal2 is allowed, and stop on a file that cannot be read.
+.PHONY: eco-masks eco-masks-selftest
+eco-masks: $(ECO_BUILD)/reports/masks.rpt
+	@cat $<
+eco-masks-selftest:
+	@mkdir -p $(ECO_BUILD)/selftest
+	$(PYTHON) tests/cases/masks_added_shape.py $(FINAL_GDS) $(ECO_BUILD)/selftest/added_shape.gds
+	@status=0; $(PYTHON) eco/masks.py $(FINAL_GDS) $(ECO_BUILD)/selftest/added_shape.gds --allowed $(ECO_MASK_LAYERS) \
+	  --threads $(THREADS) > $(ECO_BUILD)/selftest/masks_frozen.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -qx "MASKS FAIL: 134/0 differ outside .*" $(ECO_BUILD)/selftest/masks_frozen.log \
+	  || { echo "eco-masks-selftest: the added square was not found on 134/0 alone (status $$status)"; exit 1; }
+	@$(PYTHON) eco/masks.py $(FINAL_GDS) $(ECO_BUILD)/selftest/added_shape.gds --allowed TopMetal2 --threads $(THREADS) \
+	  > $(ECO_BUILD)/selftest/masks_allowed.log 2>&1 \
+	  || { echo "eco-masks-selftest: the added square failed with TopMetal2 allowed"; exit 1; }
+	@head -c 1000 $(FINAL_GDS) > $(ECO_BUILD)/selftest/cut.gds
+	@status=0; $(PYTHON) eco/masks.py $(FINAL_GDS) $(ECO_BUILD)/selftest/cut.gds > $(ECO_BUILD)/selftest/masks_cut.log 2>&1 \
+	  || status=$$?; test $$status -eq 2 || { echo "eco-masks-selftest: a cut GDS gave status $$status, not 2"; exit 1; }
+	@grep -h "^layer\|^MASKS" $(ECO_BUILD)/selftest/masks_frozen.log $(ECO_BUILD)/selftest/masks_cut.log
+	@echo "eco-masks-selftest: the added square failed, passed when allowed, and the cut file was refused"
 
 # OWN CHECKS AND VIEWS
 # Run from the patched copy, so that the gate-level bench, the idle power and the four-state check take the patched

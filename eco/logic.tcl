@@ -17,7 +17,7 @@ set eco_signals {
   address_2_0_x01   {net _20347_}
   read_4_to_7_n     {net _20073_}
   read_listed_n     {net _20099_}
-  irq_next_base     {pin {u_core.u_spi_port.irq$_DFF_PN0_} D}
+  irq_bit0_term     {pin _45239_ B1}
   read0_next_base   {pin {u_core.u_spi_port.read_data\[0\]$_DFFE_PN0P_} D}
   read2_next_base   {pin {u_core.u_spi_port.read_data\[2\]$_DFFE_PN0P_} D}
 }
@@ -38,7 +38,7 @@ set eco_signal_functions {
   address_2_0_x01   "address bit 2 is 0 and bit 0 is 1"
   read_4_to_7_n     "not a register access to 0x04 to 0x07"
   read_listed_n     "not a register access to 0x00 or 0x02 to 0x09"
-  irq_next_base     "next irq of the base: bits 0 and 1"
+  irq_bit0_term     "IRQ_STATUS bit 0 and its enable, into the OR ahead of the irq flop"
   read0_next_base   "next read_data bit 0 of the base"
   read2_next_base   "next read_data bit 2 of the base"
 }
@@ -53,7 +53,7 @@ set eco_cells {
   drop_clear    sg13g2_nand2_1   {A status_write B wdata2 Y drop_clear_n}
   drop_hold     sg13g2_a21o_1    {A1 drop A2 drop_clear_n B1 discard X drop_next}
   enable_hold   sg13g2_mux2_1    {A0 wdata2 A1 enable S enable_write_n X enable_next}
-  irq_term      sg13g2_a21o_1    {A1 drop A2 enable B1 irq_next_base X irq_next}
+  irq_term      sg13g2_a21o_1    {A1 drop A2 enable B1 irq_bit0_term X irq_terms}
   revision_low  sg13g2_nand2_1   {A register_read B address_3_2_is_2 Y revision_low_n}
   revision_high sg13g2_nand2_1   {A address_6_4_zero B address_1_0_is_2 Y revision_high_n}
   read0_invert  sg13g2_inv_1     {A read0_next_base Y read0_next_base_n}
@@ -70,15 +70,17 @@ set eco_registers {
   enable_flop {u_core.u_spi_port.irq_enable[2]}
 }
 
-# Base flops whose D input moves to the new logic.
+# Base pins that move to the new logic: the next-state inputs of two read data flops, and the input of the OR ahead
+# of the irq flop that takes bit 0's term. The irq flop's own D net runs on Metal4 in the base, and a change there
+# would add Metal4 and Via3 to the masks.
 set eco_moves {
-  {u_core.u_spi_port.irq$_DFF_PN0_} D irq_next
+  _45239_ B1 irq_terms
   {u_core.u_spi_port.read_data\[0\]$_DFFE_PN0P_} D read0_next
   {u_core.u_spi_port.read_data\[2\]$_DFFE_PN0P_} D read2_next
 }
 
 # A flop is placed by the base pins of its own logic, which is chosen after it.
 set eco_flop_anchors {
-  drop_flop   {discard status_write wdata2 irq_next_base read2_next_base}
-  enable_flop {enable_write_n wdata2 irq_next_base read2_next_base}
+  drop_flop   {discard status_write wdata2 irq_bit0_term read2_next_base}
+  enable_flop {enable_write_n wdata2 irq_bit0_term read2_next_base}
 }

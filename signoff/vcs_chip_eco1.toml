@@ -14,8 +14,8 @@ gds = "build/vcs_chip_eco1/final.gds"
 [frozen]
 start = "build/vcs_chip/final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 1 is made from spare cells in Metal1 to Metal3 and their vias alone, so the base's masks of the cells, the clock tree, the pins and the upper layers are reused"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision 1 is made from spare cells with new wires on Metal1 to Metal3; the base wires of the nets that it reroutes reach Metal4 through Via3, so those two layers change as well, and the cells, the clock tree, the pins and every layer from Via4 up keep the base's masks"
 
 [[goal]]
 figure = "cells_added"
