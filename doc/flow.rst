@@ -65,6 +65,48 @@ Stages
      - ``flow/views.tcl``
      - the hand-off views (README, Release)
 
+Revision 1 stages
+-----------------
+
+Revision 1 (plan, section Revision 1) is a metal-only change made on the base's final database by ``eco/eco.mk``, in
+``build/vcs_chip_eco1/``. Its stages are content-stamped like the base's, and each writes a checkpoint that the next
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - scripts
+     - what it does
+   * - ``eco-sources``, ``eco-synth``
+     - ``eco/rtl.patch``, ``eco/bench.patch``, ``flow/synth.tcl``
+     - a patched copy of the sources and checks in ``build/vcs_chip_eco1/src``, and its synthesis by the base's
+       script (``files.synth`` of the change)
+   * - ``eco-plan``
+     - ``eco/plan.tcl``, ``eco/logic.tcl``
+     - stops unless the base's final DEF and netlist match ``eco/base.md5``, then chooses the spares and leaves and
+       writes the change list, which must equal ``eco/change_list.tsv``
+   * - ``eco-edit``
+     - ``eco/edit.tcl``, ``eco/apply.tcl``
+     - the base's final database with the change list's pins moved and the wires of its nets taken out, as
+       ``edit.odb`` and ``edit.def``
+   * - ``eco-route``, ``eco-splice``
+     - ``eco/route.tcl``, ``eco/splice.tcl``
+     - the change nets routed on Metal1 to Metal3 in a scratch session from ``edit.def``, every other net held, with
+       jumper-only antenna rounds; their wires spliced into ``edit.odb`` and every other net compared with the base
+   * - ``eco-final``, ``eco-gds``
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - the base's final stage and stream on the spliced database
+   * - ``eco-masks``
+     - ``eco/masks.py``
+     - the GDS layers that differ from the base's, which must lie in ``ECO_MASK_LAYERS``
+   * - ``eco-signoff``
+     - ``signoff/vcs_chip_eco1.toml``
+     - the change's sign-off, with the base's own checks run from the patched copy and revision 1's views
+
+``make signoff`` starts ``eco-signoff`` beside the base's sign-off once the base's GDS is written. ``make eco-paths``
+reports the slack through each new cell on the change's extraction.
+
 Every stage that adds cells calls ``claim_bank_pin_cells`` (``flow/setup.tcl``) ahead of its legalization, so that
 a bank's tie cells, clock cells, bus buffers and antenna diodes join its pin rows' group and every other cell is kept
 out.
@@ -167,3 +209,8 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 3,944 s, with a trial, its sign-off and CI beside it up to the ECO route
      - first 947 s, ECO route 1,659 s (five antenna rounds)
      - 51 minutes, alone (``make signoff`` 113 minutes in all, ``runs/route_31.rst``)
+   * - route-32 (release 1.2 rebuilt, ``make THREADS=8 gds``)
+     - as route-31
+     - 3,573 s, alone up to its ECO route; final DEF, netlist, database and GDS equal to route-31's by MD5
+     - first 800 s, ECO route 1,675 s
+     - not run (``runs/revision_1.rst``)

@@ -82,7 +82,7 @@ $(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/edit.def
 $(ECO_WIRES): $(ECO_BUILD)/stamps/route.md5
 	$(call ECO_STEP,route,env $(ECO_ROUTE_ENV) $(OPENROAD) eco/route.tcl)
 
-ECO_INPUTS_splice = eco/splice.tcl eco/wire_shapes.tcl $(FLOW_COMMON) $(ECO_BUILD)/edit.odb $(ECO_BUILD)/change_nets.txt \
+ECO_INPUTS_splice = eco/splice.tcl eco/check.tcl eco/wire_shapes.tcl $(FLOW_COMMON) $(ECO_BUILD)/edit.odb $(ECO_BUILD)/change_nets.txt \
   $(ECO_WIRES) $(FINAL_ODB)
 $(ECO_BUILD)/stamps/splice.md5: $(ECO_WIRES)
 $(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/stamps/splice.md5
@@ -177,7 +177,7 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_SRC)/patched
 # SIGN-OFF OF REVISION 1
 # The change's own checks and views run beside its sign-off, as the base's do.
 .PHONY: eco-signoff
-eco-signoff: $(ECO_FINAL_GDS) $(ECO_BUILD)/reports/masks.rpt
+eco-signoff: $(ECO_FINAL_GDS) $(ECO_BUILD)/reports/masks.rpt $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST)
 	status=0; \
 	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) eco-views || failed=1; \
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) eco-own-checks || failed=1; exit $$failed ) \

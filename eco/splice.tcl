@@ -211,16 +211,12 @@ proc one_shape_paths {ops} {
   return $paths
 }
 
-set source [open $eco_build/eco1_wires.tcl]
-set spliced {}
-set encoder [odb::dbWireEncoder]
-while {[gets $source line] >= 0} {
-  lassign $line name routed_ops routed_shapes
-  set ops [one_shape_paths $routed_ops]
-  if {![dict exists $allowed $name]} {
-    fail "the route wrote a wire for $name, which is not a change net"
+proc encode_wire {net ops} {
+  global block tech
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set net [$block findNet $name]
+  set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   foreach op $ops {
     set args [lassign $op kind]
@@ -249,7 +245,21 @@ while {[gets $source line] >= 0} {
     }
   }
   $encoder end
+}
+
+set source [open $eco_build/eco1_wires.tcl]
+set spliced {}
+set spliced_ops {}
+while {[gets $source line] >= 0} {
+  lassign $line name routed_ops routed_shapes
+  set ops [one_shape_paths $routed_ops]
+  if {![dict exists $allowed $name]} {
+    fail "the route wrote a wire for $name, which is not a change net"
+  }
+  set net [$block findNet $name]
+  encode_wire $net $ops
   if {[without_ids [wire_ops [$net getWire]]] ne [without_ids $ops]} {
+
     fail "net $name: the spliced wire does not read back as it was encoded"
   }
   set spliced_shapes [wire_shapes [$net getWire]]
@@ -259,9 +269,154 @@ while {[gets $source line] >= 0} {
     puts "splice: $name: only in the splice [lrange $only_spliced 0 5], only in the route [lrange $only_routed 0 5]"
     fail "net $name: the spliced wire's shapes differ from the route's"
   }
+  dict set spliced_ops $name $ops
   dict set spliced $name 1
 }
 close $source
+
+# ROUTER CHECK AND MINIMUM AREA
+# The router's own checker on the change nets' area, as sign-off runs it. The scratch route leaves via stacks with no
+# wire of their own on the middle layer, whose two via pads (0.06 um2 on Metal2) are under the rule's 0.144 um2; its
+# own checks passed them, and sign-off's check of the first full change (run change-1) found 39. Each such via gets a
+# patch of the layer's width and 0.76 um along its direction, centred, then shifted to one side or the other while a
+# marker stays there, and any other marker on a change net stops the stage.
+proc change_markers {box} {
+  global allowed eco_build check_runs
+  incr check_runs
+  set odb $eco_build/eco1_check.odb
+  set report $eco_build/reports/eco1_check_drc_$check_runs.rpt
+  write_db $odb
+  file delete -force $report
+  if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) [file dirname [info script]]/check.tcl \
+    > $eco_build/logs/eco1_check_$check_runs.log 2>@1} message]
+      || ![file exists $report]} {
+    fail "the router's check $check_runs did not run: $message ($eco_build/logs/eco1_check_$check_runs.log)"
+  }
+  set source [open $report]
+  set markers {}
+  set type ""
+  set nets {}
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> bx0 by0 bx1 by1 layer]} {
+      foreach name $nets {
+        if {[dict exists $allowed $name]} {
+          lappend markers [list $type $layer $name [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]]
+          break
+        }
+      }
+    }
+  }
+  close $source
+  file delete -force $odb
+  return $markers
+}
+
+set check_runs 0
+set x0 ""
+dict for {name kind} $allowed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set margin [dbu 10.0]
+set ::env(CHECK_BOX) "[expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]"
+set ::env(CHECK_ODB) $eco_build/eco1_check.odb
+file mkdir $eco_build/reports
+
+set placements {{-380 380} {-100 660} {-660 100}}
+set patch_try {}
+set first_markers ""
+for {set round 0} {$round <= 2 * [llength $placements]} {incr round} {
+  set ::env(CHECK_REPORT) $eco_build/reports/eco1_check_drc_[expr {$check_runs + 1}].rpt
+  set markers [change_markers $::env(CHECK_BOX)]
+  if {$first_markers eq ""} {
+    set first_markers [llength $markers]
+  }
+  puts "splice: check $check_runs found [llength $markers] markers on change nets ([elapsed])"
+  set open_vias {}
+  foreach marker $markers {
+    lassign $marker type layer_name name mx0 my0 mx1 my1
+    if {$type ne "Min Area"} {
+      # A marker of another kind next to a patch of its net moves that patch on.
+      set near [dbu 1.0]
+      set moved 0
+      dict for {via index} $patch_try {
+        lassign $via via_net via_layer x y
+        if {$via_net eq $name && $via_layer eq $layer_name && $x >= $mx0 - $near && $x <= $mx1 + $near
+          && $y >= $my0 - $near && $y <= $my1 + $near} {
+          lappend open_vias $via
+          set moved 1
+        }
+      }
+      if {!$moved} {
+        fail "the router's check finds [join $marker { }] away from any patch"
+      }
+      continue
+    }
+    set place ""
+    foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via_name x y
+        if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} {
+          set place [list $x $y]
+          break
+        }
+      }
+    }
+    if {$place eq ""} {
+      fail "no via of $name inside the minimum-area marker on $layer_name at [microns $mx0] [microns $my0]"
+    }
+    lappend open_vias [list $name $layer_name {*}$place]
+  }
+  if {[llength $open_vias] == 0} {
+    break
+  }
+  foreach via [lsort -unique $open_vias] {
+    dict set patch_try $via [expr {[dict exists $patch_try $via] ? [dict get $patch_try $via] + 1 : 0}]
+    if {[dict get $patch_try $via] >= [llength $placements]} {
+      fail "no patch placement clears the markers at [join $via { }]"
+    }
+  }
+  set touched {}
+  dict for {via index} $patch_try {
+    lappend touched [lindex $via 0]
+  }
+  foreach name [lsort -unique $touched] {
+    set ops [dict get $spliced_ops $name]
+    dict for {via index} $patch_try {
+      lassign $via via_net layer_name x y
+      if {$via_net ne $name} {
+        continue
+      }
+      set layer [find_layer $layer_name]
+      set half [expr {[$layer getWidth] / 2}]
+      lassign [lindex $placements $index] low high
+      set rect [expr {[$layer getDirection] eq "VERTICAL" ? [list -$half $low $half $high] : [list $low -$half $high $half]}]
+      lappend ops [list path $layer_name ROUTED] [list point - $x $y] [list rect {*}$rect]
+    }
+    encode_wire [$block findNet $name] $ops
+  }
+}
+set other [lsearch -all -inline -not -index 0 $markers "Min Area"]
+puts "splice: [dict size $patch_try] minimum-area patches of $first_markers markers; [llength $markers] markers on change nets left"
+foreach marker [lrange $markers 0 9] {
+  puts "splice: marker [join $marker { }]"
+}
+if {[llength $markers] > 0} {
+  fail "[llength $markers] markers of the router's check are on change nets"
+}
+
 dict for {name kind} $allowed {
   set net [$block findNet $name]
   if {![dict exists $spliced $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
