@@ -466,8 +466,8 @@ so equivalence with the synthesized netlist holds with ``scan_en`` at 0.
 Revision 1
 ----------
 
-Revision 1 adds the ``DROP`` interrupt and the ``REVISION`` register (Interface of vcs_chip, sections Registers and Interrupts) as a
-metal-only change on release 1.2's base layers. The base stays as released: its RTL, bench and layout scripts are not
+Revision 1 adds the ``DROP`` interrupt and the ``REVISION`` register (Interface of vcs_chip, sections Registers and
+Interrupts) as a metal-only change on release 1.2's base layers. The base stays as released: its RTL, bench and layout scripts are not
 touched, and ``make`` rebuilds its database bit for bit. The change lives in ``eco/``:
 
 .. list-table::
@@ -489,8 +489,11 @@ touched, and ``make`` rebuilds its database bit for bit. The change lives in ``e
        committed list is the plan's output and must equal it
    * - ``edit.tcl``, ``apply.tcl``
      - the edit of the base's final database, pin by pin from the change list
-   * - ``route.tcl``, ``splice.tcl``
-     - routing of the change nets in a scratch session, and their wiring spliced back
+   * - ``route.tcl``, ``splice.tcl``, ``check.tcl``
+     - routing of the change nets in a scratch session, their wiring spliced back with minimum-area patches, and the
+       router's checker on the change's area
+   * - ``paths.tcl``
+     - the slack through each new cell on the change's extraction
    * - ``masks.py``
      - the layers of the change's GDS that differ from the base's
 
@@ -516,7 +519,7 @@ Base and revision 1 side by side:
      - two spare flops (``irq_status[2]`` and ``irq_enable[2]``) and 14 spare gates wired in the metal layers
    * - layers
      - all
-     - the metal and via layers that the change routes on; cells, tree, pins and the upper layers unchanged
+     - Metal1 to Metal4 and Via1 to Via3 changed; cells, clock tree, pins and every layer from Via4 up unchanged
 
 Logic
 ~~~~~
@@ -533,6 +536,10 @@ and the address decodes), so that no base cell changes:
 * ``read_data`` bits 0 and 2 take an OR term ahead of their flops, qualified by a register access to 0x0A (bit 0) and to
   0x03 or 0x04 (bit 2).
 
+The 16 cells come from groups 20, 21 and 24 beside the SPI registers, and the change moves 53 pins on 39 nets
+(``eco/change_list.tsv``). The irq term enters the base's OR gate ahead of the irq flop rather than the flop's own
+input, whose base wire runs on Metal4.
+
 The flops' ``RESET_B`` moves from the group's high tie to a leaf of the core's power-on reset, the signal that resets
 the other interrupt bits. Their scan inputs and chain places stay, so in capture they load the new logic.
 
@@ -548,9 +555,14 @@ Routing and masks
 
 The detailed router on a routed database moves neighbouring nets and clock trunks whatever their wire type or mark.
 The change nets are therefore routed in a scratch session read from the edited DEF, in which every other net is
-special, with its shapes as special wires. No cell can be added, so antenna violations are repaired there by layer
-changes alone (jumpers). The change nets' wiring is then spliced into the edited database, and every other net's
-wiring is compared with the base's. Fill is redone by the base's GDS script, which fills each layer from that layer's
+special, with its shapes as special boxes of a type that the router keeps as drawn. No cell can be added, so antenna
+violations are repaired there by layer changes alone (jumpers). The change nets' wiring is then spliced into the
+edited database, and every other net's wiring is compared with the base's. The router leaves via stacks without a
+wire of their own on the middle layer, under the minimum area, and does not flag them in the scratch session, so the
+splice runs the router's checker on the change's area in a session of its own and patches each such island along its
+layer. A net that the change reroutes loses its whole base wire, and four of them (``u_core.drop_event`` among them)
+ran on Metal4 through Via3 in the base, so those two layers change as well, though the new wires stay on Metal1 to
+Metal3. Fill is redone by the base's GDS script, which fills each layer from that layer's
 shapes alone, so the layers that the change does not route on keep the base's fill, and ``eco/masks.py`` lists the
 layers that differ.
 

@@ -158,14 +158,18 @@ eco-masks-selftest:
 
 # OWN CHECKS AND VIEWS
 # Run from the patched copy, so that the gate-level bench, the idle power and the four-state check take the patched
-# bench, on the change's database in $(ECO_BUILD).
+# bench, on the change's database in $(ECO_BUILD). The change's own stages' self-tests follow.
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)) THREADS=$(THREADS)
 .PHONY: eco-final eco-gds eco-own-checks eco-views
 eco-final: $(ECO_FINAL_ODB)
 eco-gds: $(ECO_FINAL_GDS)
+ECO_SELFTESTS := eco-masks-selftest eco-splice-selftest
 eco-own-checks: $(ECO_SRC)/patched
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check (revision 1)"; $(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(ECO_SELFTESTS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of revision 1 failed:$$failed"; exit 1; fi; \
 	echo "own checks of revision 1: all passed"

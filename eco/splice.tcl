@@ -330,6 +330,7 @@ dict for {name kind} $allowed {
   }
 }
 set margin [dbu 10.0]
+file mkdir $eco_build/logs
 set ::env(CHECK_BOX) "[expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]"
 set ::env(CHECK_ODB) $eco_build/eco1_check.odb
 file mkdir $eco_build/reports

@@ -1,16 +1,16 @@
 # A copy of the edited database with two faults outside the change: one held net loses its wire, and another loses
-# one of its pins. The route's lists and wires are copied beside it.
+# one of its pins. The route's net list and wires are copied beside it.
 set source_dir $::env(SOURCE_DIR)
 set bad_dir $::env(BAD_DIR)
 file mkdir $bad_dir
-foreach file {change_nets.txt eco1_released.txt eco1_wires.tcl} {
+foreach file {change_nets.txt eco1_wires.tcl} {
   file copy -force $source_dir/$file $bad_dir/$file
 }
 read_db $source_dir/edit.odb
 set block [ord::get_db_block]
 
 set listed {}
-foreach file {change_nets.txt eco1_released.txt} {
+foreach file {change_nets.txt} {
   set stream [open $source_dir/$file]
   foreach name [split [read $stream] "\n"] {
     dict set listed [string trim $name] 1
