@@ -498,6 +498,33 @@ Not checked, and weaknesses:
   model leaves bit 2 open, so those reads check bits 0 and 1 only.
 * ``limits`` now simulates 2.7 ms, which the mutants check repeats for every mutant that it runs.
 
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``model/vcs_model.py``) takes the revision as a setting in ``SpiRegisters``: one call per core
+cycle with that cycle's events and register access, for ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``, ``DROP_COUNT``,
+``REVISION`` and the unlisted addresses. Fifteen tests (26 cases) in ``model/test_vcs_model.py`` run each rule on both
+revisions, and one ties ``DROP_COUNT`` to the slot model's discards under random traffic (1,900 drops).
+``tests/cases/model_register_mutants.py`` runs the tests on 13 wrong copies of the model (the revision swapped, the
+clear winning over the event, ``irq`` not registered and others) and fails unless every new test fails on one of them;
+it is run by hand, not in CI (32 s).
+
+Checks on the changed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff`` runs every own check of the base on revision 1's final database (``OWN_CHECKS``, section Project
+checks), from the patched copy, so that the gate-level bench, the four-state check and the idle power take the patched
+bench and the scan shift takes the base's chains, which the change keeps. The base's self-tests are not repeated, since
+the checks are the same. Two checks of the change's own stages follow, each with a bad input:
+
+* ``eco-masks-selftest``: a copy of the base's GDS with a 2 um square added on TopMetal2 must fail on 134/0 alone and
+  pass once TopMetal2 is allowed, and a GDS cut short must stop with status 2.
+* ``eco-splice-selftest``: a copy of the edited database in which one held net has lost its wire and another a pin
+  must stop the splice with both named.
+
+Both refused their bad inputs on route-32's build folder (``runs/revision_1.rst``), and every own check passed on the
+changed layout in run change-2.
+
 Project checks
 --------------
 

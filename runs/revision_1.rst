@@ -204,3 +204,53 @@ that it read first), patches each minimum-area island with 0.2 by 0.76 um along 
 marker of another kind to one side (one of the 39), and stops on any marker left on a change net. Change-2, the same
 run with commit ``1fa1802``: the splice's three checks found 39, 1 and 0 markers on change nets, and 42,144 other nets
 still compared equal to the base's.
+
+Change-2 ran ``make THREADS=8 eco-signoff`` on route-32's build folder, with release run route-33's base stages
+beside it. Its stages to GDS took 314 s (plan 25, edit 4, route 115, splice 58, final 34, GDS 79) and the mask
+comparison 222 s more. Sign-off ended SIGNOFF FAIL on ``record`` alone, which has no row for ``vcs_chip-eco1`` until a
+run records one; every other check passed or was open on its ``tool:`` row:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   OPEN  routing      5 of 6 items passed     (top_layer: the 69 bond pads, as the base)
+   PASS  slack        63 of 63 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          26 of 26 items passed, 1688 s
+   PASS  drc          3 of 3 items passed, 3170 s
+   PASS  goals        7 of 7 items passed     (cells added, removed, moved, resized 0; nets_rerouted 39 of 39)
+   OPEN  gatesim, power, ir                   (the analog pad model's assign x = x, as the base)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (route-31)
+     - revision 1 (change-2)
+   * - setup, worst (``func``, slow)
+     - +0.114 ns
+     - +0.114 ns
+   * - hold, worst (fast)
+     - +0.087 ns
+     - +0.087 ns
+   * - scan port skew
+     - 1.089 ns
+     - 1.089 ns
+   * - utilization
+     - 47.4%
+     - 47.4%
+   * - cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 39 (the change list's 39)
+   * - GDS layers that differ from the base's
+     - 
+     - 8/0, 8/22, 10/0, 10/22, 19/0, 29/0, 30/0, 30/22, 49/0, 50/0, 50/22 (Metal1 to Metal4 with fill, Via1 to Via3)
+
+Every own check of the base passed on the changed layout, run from the patched copy: floorplan (47.4%, 8,462 decap
+cells, 282.0 pF, PLL keep-out), scan shift through the 16 chains, four-state, clock figures at three corners, idle
+power (0.0525 of load), core drop (``VDD`` 0.327%, ``VSS`` 0.244%), TopMetal2 spacing, PLL supply drop (0.463% and
+0.385%) and the gate-level bench with the patched bench (48 of 48). The two spare flops kept their chain places. The
+change's own self-tests ran on the same build folder and each refused its bad input.
