@@ -487,7 +487,8 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) views || failed=1; \
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || failed=1; exit $$failed ) \
 	  > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) $(if $(RECORD),RECORD=1) eco-signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 & \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $(if $(RECORD),RECORD=1) $(ECO_BASE_OLD) eco-signoff \
+	  > $(ECO_BUILD)/logs/signoff.log 2>&1 & \
 	change=$$!; \
 	signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
 	wait $$checks || status=1; cat $(BUILD)/logs/own_checks.log; \

@@ -2,6 +2,10 @@
 # A metal-only change on release 1.2's base layers. The patched RTL and bench are a copy under $(ECO_BUILD)/src,
 # and the base's own sources and scripts are read as they are.
 ECO_BUILD := build/vcs_chip_eco1
+
+# The base's results are taken as they are in every make that runs beside the base's own sign-off, views and checks,
+# so that two makes never rewrite the base's stamps at once (run route-33's base views stopped on that).
+ECO_BASE_OLD = $(foreach file,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS),-o $(file))
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/vcs_chip.v
@@ -169,7 +173,7 @@ eco-own-checks: $(ECO_SRC)/patched
 	  echo "== $$check (revision 1)"; $(ECO_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	for check in $(ECO_SELFTESTS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || failed="$$failed $$check"; \
+	  echo "== $$check"; $(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_BASE_OLD) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of revision 1 failed:$$failed"; exit 1; fi; \
 	echo "own checks of revision 1: all passed"
@@ -183,8 +187,8 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_SRC)/patched
 .PHONY: eco-signoff
 eco-signoff: $(ECO_FINAL_GDS) $(ECO_BUILD)/reports/masks.rpt $(ECO_SRC)/patched $(ECO_SYNTH_NETLIST)
 	status=0; \
-	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) eco-views || failed=1; \
-	  $(MAKE) --no-print-directory THREADS=$(THREADS) eco-own-checks || failed=1; exit $$failed ) \
+	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_BASE_OLD) eco-views || failed=1; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) $(ECO_BASE_OLD) eco-own-checks || failed=1; exit $$failed ) \
 	  > $(ECO_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/vcs_chip_eco1.toml $(if $(RECORD),--record) || status=1; \
 	wait $$checks || status=1; cat $(ECO_BUILD)/reports/masks.rpt $(ECO_BUILD)/logs/own_checks.log; exit $$status

@@ -16,3 +16,20 @@ vcs_chip,setup_slack_ns,0.114347
 vcs_chip,synth_cells,30348
 vcs_chip,timed_endpoints,57149
 vcs_chip,wire_length_um,2.73188e+06
+vcs_chip-eco1,bench_departure_mcells_per_s,27.221
+vcs_chip-eco1,bench_idle_end_ns,587350
+vcs_chip-eco1,bench_idle_start_ns,565350
+vcs_chip-eco1,bench_load_end_ns,521220
+vcs_chip-eco1,bench_load_start_ns,440400
+vcs_chip-eco1,cell_area_um2,761288
+vcs_chip-eco1,core_area_um2,3.23784e+06
+vcs_chip-eco1,die_area_um2,6.4516e+06
+vcs_chip-eco1,excepted_endpoints,5878
+vcs_chip-eco1,exceptions,29
+vcs_chip-eco1,hold_slack_ns,0.087099
+vcs_chip-eco1,max_delays_ns,77.348
+vcs_chip-eco1,period_ns,51.44
+vcs_chip-eco1,setup_slack_ns,0.11439
+vcs_chip-eco1,synth_cells,30384
+vcs_chip-eco1,timed_endpoints,57161
+vcs_chip-eco1,wire_length_um,2.73557e+06
