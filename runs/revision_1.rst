@@ -254,3 +254,32 @@ cells, 282.0 pF, PLL keep-out), scan shift through the 16 chains, four-state, cl
 power (0.0525 of load), core drop (``VDD`` 0.327%, ``VSS`` 0.244%), TopMetal2 spacing, PLL supply drop (0.463% and
 0.385%) and the gate-level bench with the patched bench (48 of 48). The two spare flops kept their chain places. The
 change's own self-tests ran on the same build folder and each refused its bad input.
+
+Route-33: the release run
+-------------------------
+
+Route-33 is ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on a clean checkout of ``1fa1802``, started
+at 01:22 on 2026-12-28, with change-2 beside it up to the base's GDS and a local CI run at its end. Its base reached
+its GDS in 3,947 s (detailed route 869 s, ECO route 1,737 s, GDS 77 s) and equals route-31's by MD5 (final DEF,
+netlist, database and GDS), so the change's checksum check passed. The change's stages then took 389 s to its GDS
+(plan 30, edit 3, route 149, splice 67, final 37, GDS 103) and 234 s of mask comparison, beside the base's sign-off.
+``make signoff`` ended after 8,005 s.
+
+.. code-block:: text
+
+   SIGNOFF OPEN vcs_chip (not signed off): 25 passed; open: gatesim, routing, power, ir; not applicable: frozen,
+   rebuilt, levels, faults, record
+   SIGNOFF OPEN vcs_chip-eco1 (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable:
+   rebuilt, levels, faults, record
+
+The base's sign-off gave setup +0.114 ns and hold +0.087 ns, DRC in 3,524 s and LVS in 1,888 s. The change's passed
+frozen (12 of 12), goals, equiv, rtl, slack, electrical, clocks, DRC and LVS, and wrote its figures to
+``runs/signoff.csv``. Every own check passed on both revisions, with the base's self-tests.
+
+The run returned 2. The base's ``make views`` and the change's make started together and both rewrote the base's
+synthesis stamp (``rm: cannot remove 'build/vcs_chip/stamps/synth.md5.new'``), so the base's views were not written;
+its own checks ran after it and passed. ``4d9a8ee`` gives every make beside the base's sign-off the base's results as
+old files (``-o``), so that only one make walks the base's stamps. That fix has not had a release run. Afterwards a dry
+run of ``make -n eco-signoff`` in route-33's folder still ran the recipe's recursive make and started a second sign-off
+of the change there, which emptied route-33's report of ``vcs_chip-eco1`` before it was stopped; the figures above come
+from route-33's sign-off log and ``runs/signoff.csv``.

@@ -435,6 +435,46 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 47.4%
+   * - route-32
+     - release 1.2 rebuilt: ``make THREADS=8 gds`` on ``e66ce9e``; final DEF, netlist, database and GDS equal to
+       route-31's; GDS in 3,573 s
+     - as route-31
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 47.4%
+   * - change-1
+     - revision 1 on route-32's base (``3eab1b6``): ``make eco-signoff``; routing failed on 39 Min Area islands of
+       the change nets
+     - 30,348 (16 spare cells used)
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - stopped
+     - 47.4%
+   * - change-2
+     - revision 1 with the splice's minimum-area patches (``1fa1802``): SIGNOFF FAIL on ``record`` alone (no row yet),
+       frozen 12 of 12, 39 nets rerouted, every own check passed
+     - 30,348 (16 spare cells used)
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
+   * - route-33
+     - release 1.3: ``make THREADS=8 RECORD=1 signoff`` on a clean checkout of ``1fa1802``; base equal to route-31's
+       by MD5, GDS in 3,947 s with change-2 beside it; base SIGNOFF OPEN, revision 1 SIGNOFF OPEN (the four ``tool:`` rows each); ``make`` returned 2 on the base's views (stamp race)
+     - 30,348 (16 spare cells used in revision 1)
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.087 (sign-off)
+     - 0
+     - clean (sign-off ``drc``, both)
+     - 47.4%
 
 Records:
 
@@ -491,3 +531,6 @@ Records:
   pin rows, the net that the extraction split, and the antenna rounds that three did not close.
 * ``route_31.rst``: run ``route-31``, release 1.2: its identity with route-29 and eco-29, the ECO route's rounds, stage
   times, sign-off, the own checks and the reports on the final database.
+* ``revision_1.rst``: runs ``route-32``, ``change-1``, ``change-2`` and ``route-33``, release 1.3: the base rebuilt
+  bit for bit, the change list and its paths before and after routing, the scratch routes, the minimum-area patches,
+  and the sign-off of both revisions.

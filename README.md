@@ -10,48 +10,54 @@ signed off at 136.08 MHz at the slow corner.
 
 ## Release
 
-Release 1.2 (commit `beac2f4`, run `route-31`, `runs/route_31.rst`) is the current release. It rebuilds from that
-commit alone:
+Release 1.3 is run `route-33`, one `make THREADS=8 RECORD=1 signoff` from an empty build folder on a clean checkout
+of commit `1fa1802` (`runs/revision_1.rst`). Both revisions ended SIGNOFF OPEN with only the four `tool:` rows open and
+every own check passed, but the run itself returned 2: the base's `make views` stopped on a stamp file that the
+change's make rewrote at the same moment. Commit `4d9a8ee` keeps the two makes apart; the release run on it has not
+been made (Open items).
 
-    git checkout beac2f4
-    make THREADS=8 signoff
+| revision | what it is | commit | run | verdict |
+|---|---|---|---|---|
+| base (revision 0) | release 1.2's layout, rebuilt bit for bit (final DEF, netlist, database and GDS equal to route-31's by MD5) | `beac2f4`, rebuilt from `1fa1802` | route-31; route-33 | SIGNOFF OPEN, 25 passed, the four `tool:` rows open |
+| revision 1 | the `DROP` interrupt and the `REVISION` register (0x0A reads 1), made from spare cells in Metal1 to Metal4 and Via1 to Via3 alone (`doc/plan.rst`, Revision 1) | `1fa1802` (`eco/`) | route-33 | SIGNOFF OPEN, 26 passed, the four `tool:` rows open |
 
-It keeps the design content of release 1.1 (three signed-off modes, spare cell groups, 282 pF of decap, the capture
-repair) on a layout respun by a flow that converges in one detailed route and one ECO stage (`doc/flow.rst`): the
-rows along each bank's pins are a region for that bank's own cells, design rules, setup and hold are repaired on the
-global routes in all three modes, and the ECO stage repairs the first route's extracted wires and routes only the
-nets that it changed. Route-31 is one `make THREADS=8 RECORD=1 signoff` from an empty build folder on a clean checkout
-of `beac2f4`: SIGNOFF OPEN, every check passed but the four `tool:` rows of release 1.1 (Open items), and every own
-check passed. It renewed `runs/signoff.csv`.
+The base's RTL, bench and layout scripts are release 1.2's. The change lives in `eco/`: patches to the RTL and bench,
+applied to a copy under `build/vcs_chip_eco1/src`, the change list (16 spare cells, 53 pins, 39 nets) and the scripts
+that edit the base's final database, route the change nets with every other wire held, and splice them back. It
+starts only if the rebuilt base's final DEF and netlist match release 1.2's checksums (`eco/base.md5`), and it runs
+beside the base's sign-off. `make views` writes both revisions' hand-off views, revision 1's into
+`build/vcs_chip_eco1/views/`. Release 1.2 stays buildable from `beac2f4` with `make THREADS=8 signoff`, as do release
+1.1 (`84feaa3`, run `route-20`) and release 1.0 (`0a17378`; its limits file predates the capture mode, so its `lock`
+check fails against the specification's current lock).
 
-| figure | release 1.1 (`route-20`) | release 1.2 (`route-31`) |
-|---|---|---|
-| synthesis to GDS, 8 threads | 16,117 s, three detailed routes | 3,944 s with other runs beside it (route-28 alone: 2,993 s), one detailed route (947 s) and one ECO route (1,659 s) |
-| `make signoff`, one command | 6 h 2 min | 1 h 53 min (route-28: 98 min) |
-| spare groups, logic cells | 48, 576 (1.90%) | 47, 564 (1.86%) |
+| revision 1 target | limit | measured (route-33) | source |
+|---|---|---|---|
+| metal-only | frozen: base layers, clock tree, ports, pins, pin order, outline, and Via4 to TopMetal2 | pass, 12 of 12 | sign-off `frozen` |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off `goals` |
+| nets rerouted | at most the change list's 39 | 39 | sign-off `goals` |
+| masks changed | as few as the change allows | Metal1 to Metal4 and Via1 to Via3 with their fill (GDS layers 8, 10, 19, 29, 30, 49, 50); every other layer equal to the base's | `make eco-masks` |
+| equivalence with the patched RTL | proved | pass, 6 of 6 (`scan_en` and `test_mode` at 0); `rtl` 7 of 7 | sign-off `equiv`, `rtl` |
+| setup and hold, every mode and corner | no violation | pass, 63 of 63 (change-2: +0.114 ns and +0.087 ns, as the base); new paths at least +1.435 ns setup at the slow corner and +0.192 ns hold at the fast one | sign-off `slack`, `make eco-paths` |
+| electrical, clocks, port skew | as the base | pass (28 of 28, 18 of 18; change-2's port skew 1.089 ns) | sign-off |
+| DRC, LVS | clean | pass (3 of 3, 26 of 26) | sign-off |
+| bench, coverage, mutants | the base's bars | pass: 17 of 17 runs, coverage 3 of 3, mutants 2 of 2 (change-1's rerun: 26 of 30, 17 of 20) | sign-off |
+| own checks of the base | all pass on the changed layout | all passed: drops 0.327% (`VDD`), 0.244% (`VSS`), 0.463% (`VDDPLL`); idle 5.25%; gate bench 48 of 48 with the patched bench; 16 chains shifted; four-state; clock figures | `make eco-own-checks` |
+| change stage, base final database to GDS | within 30 minutes at 8 threads | 389 s (plan 30, edit 3, route 149, splice 67, final 37, GDS 103) and 234 s of mask comparison, with the base's sign-off beside it | run logs |
+| `make signoff`, both revisions | within 3 hours at 8 threads, nothing beside it | 8,005 s (2 h 13 min), with run change-2 beside it up to the base's GDS (3,947 s) | run logs |
 
-Release 1.2's time targets are 90 minutes to GDS and 3 hours for `make signoff` at 8 threads with nothing beside the
-run. Route-28 (`runs/route_28.rst`), alone on the host up to its GDS, reached it in 2,993 s and ended `make signoff`
-in 98 minutes, with route-29 beside its sign-off;
-route-31, with a trial, its sign-off and CI beside it up to its ECO route, reached GDS in 3,944 s and ended `make
-signoff` in 1 hour 53 minutes.
-
-Earlier releases rebuild from their commits alone, with `make THREADS=8 signoff`: release 1.1 is `84feaa3` (run
-`route-20`, `runs/route_20.rst`), release 1.0 is `0a17378` (runs `route-14` and `route-15`, `runs/release.rst`;
-its limits file predates the capture mode, so its `lock` check fails against the specification's current lock).
-
-Handed over by `make views`, which `make signoff` runs, into `build/vcs_chip/views/` (not committed): the GDS with seal
-ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final netlist without
-and with supply connections, SPEF at each corner, the SDC of each mode (`func`, `shift`, `capture`) as signed off with
-propagated clocks, the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the integration note
-for the board and the package, with route-31's pad list, pin timing, supply drop, idle power, scan chains and
-capture timing.
+Handed over by `make views` into `build/vcs_chip/views/` and `build/vcs_chip_eco1/views/` (not committed): the GDS
+with seal ring and fill that sign-off read, a LEF abstract, Liberty of the chip at the three corners, the final
+netlist without and with supply connections, SPEF at each corner, the SDC of each mode (`func`, `shift`, `capture`)
+as signed off with propagated clocks, the pad list, and the PLL's LEF, Liberty and model. `doc/integration.rst` is the
+integration note for the board and the package, with route-31's pad list, pin timing, supply drop, idle power, scan
+chains and capture timing, and a section on revision 1.
 
 ## Targets and results
 
-Every figure is from run `route-31` on `beac2f4`: its `signoff run signoff/vcs_chip.toml --record` and the project's
-own checks, which `make signoff` ran beside it, and the reports that the row names, run on its build folder after
-its GDS.
+These are the base's targets. Every figure is from run `route-31` on `beac2f4`: its `signoff run
+signoff/vcs_chip.toml --record` and the project's own checks, which `make signoff` ran beside it, and the reports that
+the row names, run on its build folder after its GDS. Route-33 rebuilt the same layout and signed it off again
+(SIGNOFF OPEN, setup +0.114 ns, hold +0.087 ns, every own check passed; its base GDS at 3,947 s, `make signoff` 8,005 s with revision 1); the time rows give both runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -114,16 +120,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, the self-test of `flow/spef_opens.py`, `signoff run signoff/vcs_chip.toml --only
-lock,design,bench,coverage,mutants`, the
+It runs the reference model's tests (both revisions), the self-test of `flow/spef_opens.py`, `signoff run
+signoff/vcs_chip.toml --only lock,design,bench,coverage,mutants`, revision 1's patched copy (`make eco-sources`) with
+`signoff run signoff/vcs_chip_eco1.toml --only lock,design,bench`, the
 flow from synthesis through detailed placement with the timing report and the floorplan check (and that check's run on
 a bad floorplan), and `signoff run signoff/vcs_chip.toml --early` on the placed database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/vcs_chip.toml` whole (three
 modes, every corner) and, beside it, writes the hand-off views (`make views`) and runs `make own-checks`, the
 project's own checks and their self-tests (`doc/verification.rst`, section Project checks), whose output lands in
-`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. It runs outside CI. `runs/signoff.csv` holds
-release 1.2's main figures (route-31), written by `signoff run --record`, and sign-off's `record` check compares each
+`build/vcs_chip/logs/own_checks.log` and is shown when sign-off ends. Once the base's GDS is written it applies
+revision 1 (`make eco-signoff`, `eco/eco.mk`) and runs `signoff run signoff/vcs_chip_eco1.toml` with the own checks on
+the changed layout beside the base's sign-off. It runs outside CI. `runs/signoff.csv` holds
+the main figures of both revisions, written by `signoff run --record`, and sign-off's `record` check compares each
 later run with them; `make RECORD=1 signoff` writes them anew.
 
 The flow's stages, the reports on the final database and the run times are in `doc/flow.rst`. Run no other make
@@ -139,14 +148,40 @@ checks every stage's stamp and rebuilds the flow at its own thread count.
 - `flow/`: synthesis, constraints by mode (`flow/constraints/`), floorplan, power grid, placement, scan, clock tree,
   repair, routing and GDS scripts.
 - `checks/`: the project's own checks, each a Make fragment with its self-test; their bad inputs are in `tests/cases/`.
-- `signoff/`: the sign-off configuration, the specification's limits (unchanged) and the pending list.
+- `signoff/`: the sign-off configurations of the base and of revision 1, the specification's limits (unchanged) and
+  the pending list.
+- `eco/`: revision 1, a metal-only change on the base's final database: patches, change list and stage scripts.
 - `doc/`: the specification (`plan.rst`), the pins and registers (`interface.rst`), the design review, the
   verification note, the layout flow (`flow.rst`) and the integration note (`integration.rst`).
 - `runs/`: the run table and the records of runs that decided something.
 
 ## Open items
 
-- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-28, route-29 and route-31 with the same
+Revision 1:
+
+- Release 1.3 is not yet one clean run. Route-33 (`1fa1802`) signed off both revisions (SIGNOFF OPEN, only the
+  `tool:` rows open, every own check passed), but its `make signoff` returned 2 because the base's views stopped on a
+  stamp race with the change's make, so route-33 wrote no base views. `4d9a8ee` passes the base's results to every
+  make beside the base's sign-off as old files; a release run on it is the next step. Route-33's report of
+  `vcs_chip-eco1` was overwritten afterwards by a sign-off started by mistake in its build folder, so its figures come
+  from its log and `runs/signoff.csv`.
+- Via3 and Metal4 change although the change's wires stay on Metal1 to Metal3. A rerouted net loses its whole base
+  wire, and four of the change's nets (`u_core.drop_event`, a leaf of `u_core.core_por_rst_n`, a leaf of
+  `request_address[1]` and `spare_24_lo`) ran on Metal4 in the base. Keeping a net's base wire and routing only a
+  branch to its new pin would spare both masks; the router does not do that on a held database, and no script here
+  does it.
+- The scratch route leaves via stacks without a wire of their own on Metal2 under the minimum area (39 in run
+  change-1) and reports them clean. The splice patches them by script, checked with the router's checker in a session
+  of its own; a patch that the checker would miss is not ruled out.
+- Mutants on the patched RTL: 26 of 30 (the bar) and 17 of 20. Mutant 24 (`core_in_reset` never reset), proved
+  equivalent in route-31's run, stayed a survivor because its proof timed out on a loaded host.
+- The bench sees a discard only at the pins, so `irq` two core cycles after it is checked within a six-cycle window,
+  and a clear of `DROP` during a core reset is not tried (`doc/verification.rst`, Revision 1).
+
+Base:
+
+
+- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-28, route-29, route-31 and route-33 with the same
   errors: `routing` counts the 69 bond pads' TopMetal2 pins of a padded chip as routing (`check-floorplan-final`
   stands in), and the final netlist does not build in sign-off's simulator, since the analog supply pads' model
   becomes `assign x = x`, which stops `gatesim`, `power` and `ir`. `check-gate-bench`, `check-idle-power` and
