@@ -37,7 +37,7 @@ check fails against the specification's current lock).
 | nets rerouted | at most the change list's 39 | 39 | sign-off `goals` |
 | masks changed | as few as the change allows | Metal1 to Metal4 and Via1 to Via3 with their fill (GDS layers 8, 10, 19, 29, 30, 49, 50); every other layer equal to the base's | `make eco-masks` |
 | equivalence with the patched RTL | proved | pass, 6 of 6 (`scan_en` and `test_mode` at 0); `rtl` 7 of 7 | sign-off `equiv`, `rtl` |
-| setup and hold, every mode and corner | no violation | pass, 63 of 63 (change-2: +0.114 ns and +0.087 ns, as the base); new paths at least +1.435 ns setup at the slow corner and +0.192 ns hold at the fast one | sign-off `slack`, `make eco-paths` |
+| setup and hold, every mode and corner | no violation | pass, 63 of 63, +0.114 ns and +0.087 ns as the base; new paths (change-2) at least +1.435 ns setup at the slow corner and +0.192 ns hold at the fast one | sign-off `slack`, `make eco-paths` |
 | electrical, clocks, port skew | as the base | pass (28 of 28, 18 of 18; change-2's port skew 1.089 ns) | sign-off |
 | DRC, LVS | clean | pass (3 of 3, 26 of 26) | sign-off |
 | bench, coverage, mutants | the base's bars | pass: 17 of 17 runs, coverage 3 of 3, mutants 2 of 2 (change-1's rerun: 26 of 30, 17 of 20) | sign-off |
