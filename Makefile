@@ -459,7 +459,6 @@ picture: $(BUILD)/detail_place.odb
 
 # The project's own checks, each with a self-test on a bad input.
 include $(wildcard checks/*.mk)
-include eco/eco.mk
 
 # SIGN-OFF
 # Every result from a clean checkout to GDS, sign-off's whole run in both modes, and the project's own checks with
@@ -480,23 +479,18 @@ own-checks:
 
 # RECORD=1 renews runs/signoff.csv from this run, for a change that moves the main figures. The views and the own
 # checks run beside sign-off, since neither reads what the other writes; their output is in
-# $(BUILD)/logs/own_checks.log and is shown once sign-off has ended. Revision 1 (eco/eco.mk) is applied to the base's
-# final database and signed off while the base's sign-off runs, and its output is shown after the base's.
+# $(BUILD)/logs/own_checks.log and is shown once sign-off has ended.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	status=0; mkdir -p $(ECO_BUILD)/logs; \
+	status=0; \
 	( failed=0; $(MAKE) --no-print-directory THREADS=$(THREADS) views || failed=1; \
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || failed=1; exit $$failed ) \
 	  > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) $(if $(RECORD),RECORD=1) $(ECO_BASE_OLD) eco-signoff \
-	  > $(ECO_BUILD)/logs/signoff.log 2>&1 & \
-	change=$$!; \
 	signoff run signoff/vcs_chip.toml $(if $(RECORD),--record) || status=1; \
-	wait $$checks || status=1; cat $(BUILD)/logs/own_checks.log; \
-	wait $$change || status=1; cat $(ECO_BUILD)/logs/signoff.log; exit $$status
+	wait $$checks || status=1; cat $(BUILD)/logs/own_checks.log; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Sign-off's function checks of the base and of revision 1 (on the patched copy), the
-# model's tests, the flow through placement with its floorplan check, and sign-off's early run on the placed database.
+# The README's test command. Sign-off's function checks, the model's tests, the flow through placement with its
+# floorplan check, and sign-off's early run on the placed database.
 CI_THREADS ?= 8
 
 .PHONY: ci model-test
@@ -513,9 +507,8 @@ spef-opens-selftest:
 	  echo "spef-opens-selftest: the cut SPEF was read"; exit 1; fi
 	@echo "spef-opens-selftest: the split net was named and the cut SPEF refused"
 
-ci: model-test spef-opens-selftest eco-sources
+ci: model-test spef-opens-selftest
 	signoff run signoff/vcs_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	signoff run signoff/vcs_chip_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function
 	$(MAKE) THREADS=$(CI_THREADS) place timing-place check-floorplan check-floorplan-selftest
 	cat $(BUILD)/reports/place_timing.rpt | sed -n '1,40p'
 	signoff run signoff/vcs_chip.toml --early $(BUILD)/detail_place.odb
