@@ -145,8 +145,9 @@ The chip takes at most one arrival per slot, that is 27.2 M arrivals/s, so a fab
 Departure port
 --------------
 
-The credit counter (8 bits) is reset to 0 by ``rst_n`` only. It rises by one in each ``fabric_clk`` cycle with ``dep_credit``
-high, saturates at 255, and falls by one in each cycle with ``dep_valid`` high. ``dep_valid`` is high in a cycle only if the
+The credit counter (8 bits) is reset to 0 by ``rst_n`` only. A credit is counted in the cycle after the one with
+``dep_credit`` high. It raises the counter by one, unless the counter is at 255 and ``dep_valid`` is low in that cycle.
+The counter falls by one in each cycle with ``dep_valid`` high. ``dep_valid`` is high in a cycle only if the
 counter is above zero at the start of that cycle, the departure FIFO holds a cell, and the core is neither in reset nor
 initializing. ``dep_desc`` and ``dep_conn`` are valid in every cycle with ``dep_valid`` high and are held low otherwise.
 
@@ -338,14 +339,15 @@ Every read of a stored codeword is checked. A single error is corrected and coun
 counted in ``DED_COUNT`` and sets ``IRQ_STATUS.DOUBLE_ERROR``, and then:
 
 * in a descriptor, the descriptor departs as read;
-* in a next pointer or a state word, the scheduler stops (``STATUS.HALTED``, ``IRQ_STATUS.HALT``): no arrival is taken and
-  none departs until a core reset. Cells already in the departure FIFO still leave, and a departure still in the pipeline
-  is dropped;
+* in a next pointer or a state word, the scheduler stops (``STATUS.HALTED``, ``IRQ_STATUS.HALT``): the core takes nothing
+  from the arrival FIFO and nothing departs until a core reset. ``arr_ready`` stays high until the arrival FIFO is full,
+  and the arrivals in it are lost in that reset. Cells already in the departure FIFO still leave, and a departure still
+  in the pipeline is dropped;
 * in a rate word, the increment reads as 16,383 until the word is written again. A single error in a rate word is written
-  back corrected.
+  back corrected after a departure or an arrival reads it. An SPI read counts it and does not write it back.
 
-A state word is rewritten at every access and a rate word is scrubbed, so one injected single error counts once when its
-word is read once before the rewrite. A word that is read twice before the rewrite counts twice.
+A state word is rewritten at every access, and a rate word after every read by a departure or an arrival, so one injected
+single error counts once when its word is read once before the rewrite. A word that is read twice before the rewrite counts twice.
 
 Three flipped bits in one word are beyond the code. A read whose syndrome points past the word's last code position is
 handled as a double error in every respect above. Three flips whose syndrome names a position are taken for a single
@@ -370,13 +372,13 @@ Resets
      - The core: queues, sorter, free list, ``now``, both FIFOs, ``ERR_INJECT``, the halted state. Keeps the rates, the
        credit counter, the registers and the SPI port.
    * - lock loss
-     - ``pll_lock`` low for at least three core clock periods
+     - ``pll_lock`` low for at least three core clock periods. A drop shorter than two core clock periods is ignored.
      - As a soft reset. The core stays in reset until the PLL locks again.
 
 After ``rst_n`` rises, or after a core reset has been held long enough, the chip initializes its memories for 256 core
 cycles (1.9 us). ``arr_ready`` and ``dep_valid`` stay low from the start of any reset until the core has initialized and
 both sides of both FIFOs are out of reset. The first arrival offered once ``arr_ready`` rises is taken in that cycle, and
-``STATUS.INIT_DONE`` reads 1 from then on. After ``rst_n`` the chip is ready within 3 us once the PLL is locked.
+``STATUS.INIT_DONE`` reads 1 from then on, and 0 while a core reset is asserted and during the initialization after it. After ``rst_n`` the chip is ready within 3 us once the PLL is locked.
 
 ``rst_n`` may be asserted at any time. It must rise while ``spi_cs_n`` is high, at least one SCK period before the first
 edge of the next frame, because the SPI port leaves reset without a synchronizer. A soft reset or a lock loss is sequenced

@@ -26,9 +26,9 @@ departure to exactly one arrival. The scoreboard keeps one list per connection a
 * a core reset marks every waiting cell as lost, and such a cell must not depart once the ports have reopened.
 
 The credit model follows the departure port section: it rises with ``dep_credit``, saturates at 255, falls with
-``dep_valid``, and is cleared by ``rst_n`` alone. The specification does not say how many cycles a credit takes to reach
-the counter, which changes which credits are lost while the counter saturates, so the bench keeps the model for a latency
-of zero, one and two cycles. ``dep_valid`` while all three are at zero is an error. A watch also fails the run when no cell
+``dep_valid``, and is cleared by ``rst_n`` alone. The interface counts a credit in the cycle after ``dep_credit``. The
+bench keeps the model for a latency of zero, one and two cycles, so it does not hold the chip to the one-cycle latency
+where the counter saturates. ``dep_valid`` while all three are at zero is an error. A watch also fails the run when no cell
 departs for 40 us while cells wait and every model holds credit.
 
 For each reset the bench finds the interval in which ``arr_ready`` is low. It must start within 2.5 us of the request,

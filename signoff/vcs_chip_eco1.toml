@@ -96,9 +96,9 @@ reason = "the output pads' Liberty limits stop at 2.1 pF, while the board load o
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_port.*"]
+to = ["u_core.u_spi_port.bit_count", "u_core.u_spi_port.frame_shift", "u_core.u_spi_port.read_shift", "u_core.u_spi_port.request_toggle", "u_core.u_spi_port.request_write", "u_core.u_spi_port.request_space", "u_core.u_spi_port.request_address", "u_core.u_spi_port.request_wdata"]
 modes = ["func"]
-reason = "the SPI registers take rst_n without a synchronizer; rst_n must rise while spi_cs_n is high, at least one SCK period before the first frame, so no SPI register is clocked near its release"
+reason = "the spi_sck registers (frame counter, shift registers and request fields) take rst_n without a synchronizer; rst_n must rise while spi_cs_n is high, at least one SCK period before the first frame, so none of them is clocked near its release. The SPI port's core-clocked registers take the synchronized reset and are checked by the reset entry"
 
 [[crossing]]
 scheme = "reset"
