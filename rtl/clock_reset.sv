@@ -113,8 +113,8 @@ module clock_reset (
   assign lock_lost = lock_low_count == 2'd3;
 
   // RESET SEQUENCER
-  // A request that arrives after the core reset has been released starts the sequence again before the ports open,
-  // and the fabric hold stays up through it.
+  // A request during INIT starts the sequence again with the fabric hold still up. RELEASE has dropped the hold, so it
+  // waits for the acknowledgement to fall before a new sequence, because HOLD would otherwise take the old one.
   always_ff @(posedge core_free_clock or negedge core_por_rst_n) begin
     if (!core_por_rst_n) begin
       reset_pending <= 1'b0;
@@ -131,7 +131,7 @@ module clock_reset (
       HOLD:    if (hold_acknowledged) next_state = RESET;
       RESET:   if (step_count == 3'd7 && lock_synced) next_state = INIT;
       INIT:    if (reset_pending) next_state = QUIESCE; else if (init_done) next_state = RELEASE;
-      default: if (reset_pending) next_state = QUIESCE; else if (!hold_acknowledged) next_state = RUN;
+      default: if (!hold_acknowledged) next_state = reset_pending ? QUIESCE : RUN;
     endcase
   end
 
