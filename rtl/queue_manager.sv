@@ -270,14 +270,15 @@ module queue_manager #(
 
   // POP AND TAKE
   // The pop is decided in c4 so that its fanout into the sorter starts from a flop. A halt found
-  // in c4 still blocks it, and a quiesce that starts at that edge lets this last pop run.
+  // in c4 still blocks it, and a quiesce that starts at that edge lets this last pop run. This slot's
+  // pop reaches the departure FIFO in c1 of the next slot, so it needs an entry of its own.
   always_ff @(posedge core_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pop_armed <= 1'b0;
       sorter_inserting <= 1'b0;
     end else begin
       pop_armed <= slot_cycle[4] && starting && !halt_now && (head_valid || sorter_inserting)
-                 && departure_room >= 5'd2;
+                 && departure_room >= (dep_valid ? 5'd2 : 5'd1);
       sorter_inserting <= sorter_load;
     end
   end
