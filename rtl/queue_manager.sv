@@ -60,7 +60,6 @@ module queue_manager #(
   logic        starting;                 // new work may start
   logic [7:0]  init_address;
   logic        init_write;
-  logic        rate_init_pending;        // rate words still to clear after rst_n
   logic        pop_armed;                // pop conditions met at the end of c4
   logic        sorter_inserting;         // broadcast register loaded in the last cycle
   logic        pop;
@@ -126,6 +125,11 @@ module queue_manager #(
   logic        spi_busy;
   logic        spi_finished;             // spi_done in the last cycle
   logic        spi_accept;
+  logic        schedule_done;
+  logic [15:0] schedule_rdata;
+  logic        service_accept;           // taken while the core is quiesced or initializing
+  logic        service_write;
+  logic        service_done;
   logic        spi_in_range;
   logic        spi_rate_access;
   logic        spi_state_access;
@@ -149,6 +153,8 @@ module queue_manager #(
   logic [15:0] state_last;
 
   // RATE MEMORY
+  logic        rate_clearing;            // rate words still to clear after rst_n
+  logic [7:0]  clear_address;
   logic        rate_enable;              // rate macro flops, on core_por_rst_n only
   logic        rate_write;
   logic        rate_from_head;
@@ -247,7 +253,6 @@ module queue_manager #(
   assign starting = init_done && !halted && !core_quiesce;
 
   // INITIALIZATION
-  // The count stops during quiesce, so a reset that interrupts it leaves the rate clear pending.
   assign init_write = !init_done && core_running && !core_quiesce;
 
   always_ff @(posedge core_clock or negedge core_rst_n) begin
@@ -257,14 +262,6 @@ module queue_manager #(
     end else if (init_write) begin
       init_address <= init_address + 8'd1;
       init_done <= init_address == 8'd255;
-    end
-  end
-
-  always_ff @(posedge core_clock or negedge core_por_rst_n) begin
-    if (!core_por_rst_n) begin
-      rate_init_pending <= 1'b1;
-    end else if (init_write && init_address == 8'd255) begin
-      rate_init_pending <= 1'b0;
     end
   end
 
@@ -703,7 +700,7 @@ module queue_manager #(
   // SPI ACCESS
   // A request is taken in c3 and served in the free cycle c4.
   assign spi_in_range = {1'b0, spi_address} < CONNECTIONS;
-  assign spi_accept = slot_cycle[3] && spi_request && !spi_busy && init_done && !core_quiesce;
+  assign spi_accept = slot_cycle[3] && spi_request && !spi_busy && !service_done && init_done && !core_quiesce;
   assign spi_rate_access = spi_accept && spi_space == SPACE_RATE && spi_in_range;
   assign spi_state_access = spi_accept && spi_space == SPACE_LENGTH && !spi_write && spi_in_range;
 
@@ -713,29 +710,46 @@ module queue_manager #(
       spi_finished <= 1'b0;
       spi_rate_reading <= 1'b0;
       spi_state_reading <= 1'b0;
-      spi_done <= 1'b0;
-      spi_rdata <= '0;
+      schedule_done <= 1'b0;
+      schedule_rdata <= '0;
     end else begin
       spi_finished <= spi_done;
-      spi_done <= 1'b0;
+      schedule_done <= 1'b0;
       if (spi_accept) begin
         spi_busy <= 1'b1;
         spi_rate_reading <= spi_rate_access && !spi_write;
         spi_state_reading <= spi_state_access;
         if (!((spi_rate_access && !spi_write) || spi_state_access)) begin
-          spi_done <= 1'b1;
-          spi_rdata <= '0;
+          schedule_done <= 1'b1;
+          schedule_rdata <= '0;
         end
       end else if (slot_cycle[1] && (spi_rate_reading || spi_state_reading)) begin
         spi_rate_reading <= 1'b0;
         spi_state_reading <= 1'b0;
-        spi_done <= 1'b1;
-        spi_rdata <= spi_rate_reading ? rate_increment : {4'd0, state_count};
+        schedule_done <= 1'b1;
+        schedule_rdata <= spi_rate_reading ? rate_increment : {4'd0, state_count};
       end else if (spi_finished) begin
         spi_busy <= 1'b0;
       end
     end
   end
+
+  // RESET SERVICE
+  // While the core is quiesced, in reset or initializing, a rate write goes straight to the rate port once the rate
+  // clear is over, and a read returns 0. A request whose done is on its way is not taken again.
+  assign service_accept = (core_quiesce || !init_done) && spi_request && !spi_busy && !spi_done && !rate_clearing;
+  assign service_write = service_accept && spi_write && spi_space == SPACE_RATE && spi_in_range;
+
+  always_ff @(posedge core_clock or negedge core_por_rst_n) begin
+    if (!core_por_rst_n) begin
+      service_done <= 1'b0;
+    end else begin
+      service_done <= service_accept;
+    end
+  end
+
+  assign spi_done = schedule_done || service_done;
+  assign spi_rdata = service_done ? 16'd0 : schedule_rdata;
 
   // STATE MEMORY
   always_comb begin
@@ -792,6 +806,19 @@ module queue_manager #(
     .read_data  (state_read_data)
   );
 
+  // RATE CLEAR
+  // The clear runs once after rst_n and is over long before INIT_DONE, so it never meets the slot schedule and a
+  // rate write during the core reset after rst_n waits at most 256 cycles for it.
+  always_ff @(posedge core_clock or negedge core_por_rst_n) begin
+    if (!core_por_rst_n) begin
+      rate_clearing <= 1'b1;
+      clear_address <= '0;
+    end else if (rate_clearing) begin
+      rate_clearing <= clear_address != 8'd255;
+      clear_address <= clear_address + 8'd1;
+    end
+  end
+
   // RATE MEMORY
   // Each access is set up one cycle ahead in flops that only rst_n clears and that are
   // disabled synchronously, so a core reset never cuts a rate access short.
@@ -828,10 +855,18 @@ module queue_manager #(
     rate_next_address = '0;
     rate_next_value = '0;
     rate_next_inject = 1'b0;
-    if (!init_done) begin
-      rate_next_enable = rate_init_pending && init_write;
+    if (rate_clearing) begin
+      rate_next_enable = 1'b1;
       rate_next_write = 1'b1;
-      rate_next_address = init_address;
+      rate_next_address = clear_address;
+    end else if (service_write) begin
+      rate_next_enable = 1'b1;
+      rate_next_write = 1'b1;
+      rate_next_address = {1'b0, spi_address};
+      rate_next_value = spi_wdata;
+      rate_next_inject = inject_armed && inject_target == TARGET_RATE && service_write;
+    end else if (!init_done) begin
+      rate_next_enable = 1'b0;
     end else if (slot_cycle[4]) begin
       rate_next_enable = starting && (head_valid || sorter_inserting);
       rate_next_from_head = 1'b1;
@@ -872,7 +907,7 @@ module queue_manager #(
       rate_address <= '0;
       rate_write_data <= '0;
     end else begin
-      rate_enable <= rate_next_enable && core_running && !core_quiesce;
+      rate_enable <= rate_next_enable && (rate_clearing || service_write || (core_running && !core_quiesce));
       rate_write <= rate_next_write;
       rate_from_head <= rate_next_from_head;
       rate_address <= rate_next_address;

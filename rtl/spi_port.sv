@@ -65,7 +65,6 @@ module spi_port #(
   logic        in_range;
   logic        memory_access;
   logic        slot_load;
-  logic        slot_valid;
   logic        read_owner;       // the waiting memory read belongs to the newest frame
   logic [15:0] read_data;
   logic [15:0] register_value;
@@ -156,9 +155,11 @@ module spi_port #(
   end
 
   // MEMORY REQUEST
-  // A memory access waits in one slot until the core is out of reset, and the request then holds until done.
+  // A read accepted during a core reset reads 0 and never reaches the core, so read_data takes a memory result only
+  // within a few cycles of the accept. Every other memory access is held in the slot until done.
   assign in_range = {1'b0, request_address} < 8'(DEPTH);
-  assign memory_access = accept && in_range && (request_space == 2'd1 || (request_space == 2'd2 && !request_write));
+  assign memory_access = accept && in_range && (request_space == 2'd1 || (request_space == 2'd2 && !request_write))
+                       && (request_write || !core_in_reset);
   assign slot_load = memory_access && (!spi_request || spi_done);
 
   always_comb begin
@@ -173,29 +174,19 @@ module spi_port #(
 
   always_ff @(posedge core_clock or negedge core_por_rst_n) begin
     if (!core_por_rst_n) begin
-      slot_valid <= 1'b0;
+      spi_request <= 1'b0;
       spi_write <= 1'b0;
       spi_space <= '0;
       spi_address <= '0;
       spi_wdata <= '0;
     end else if (slot_load) begin
-      slot_valid <= 1'b1;
+      spi_request <= 1'b1;
       spi_write <= request_write;
       spi_space <= request_space;
       spi_address <= request_address;
       spi_wdata <= rate_value;
     end else if (spi_done) begin
-      slot_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge core_clock or negedge core_por_rst_n) begin
-    if (!core_por_rst_n) begin
       spi_request <= 1'b0;
-    end else if (spi_done) begin
-      spi_request <= 1'b0;
-    end else if (slot_valid && !core_in_reset) begin
-      spi_request <= 1'b1;
     end
   end
 
