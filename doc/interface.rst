@@ -141,6 +141,8 @@ Every transferred arrival has exactly one outcome:
 * or it is lost in a core reset, which flushes the arrival FIFO and every queue.
 
 The chip takes at most one arrival per slot, that is 27.2 M arrivals/s, so a fabric that offers more sees ``arr_ready`` fall.
+While the scheduler runs, the core takes an arrival within three slots of its transfer when the arrival FIFO holds no
+other, and one slot later for each arrival ahead of it.
 
 Departure port
 --------------
@@ -214,8 +216,8 @@ the clock-to-output delay after the next one, so that it meets the 50 ns output 
      - read data [15:0], or low for a write
 
 A read is requested when bit 10 is sampled, and its data is loaded at the edge that samples bit 16, so the core has six
-SCK periods (600 ns at 10 MHz) to fetch it. A write is performed after bit 32 has been sampled. A frame that ends early
-performs no write. ``spi_cs_n`` must stay high for at least one SCK period between frames. Space 3 reads 0 and ignores writes.
+SCK periods (600 ns at 10 MHz) to fetch it. A write takes effect within 11 core cycles of the edge that samples bit 32. A frame that ends
+early performs no write. ``spi_cs_n`` must stay high for at least one SCK period between frames. Space 3 reads 0 and ignores writes.
 
 Rate table (space 1)
 ~~~~~~~~~~~~~~~~~~~~
@@ -376,9 +378,14 @@ Resets
      - As a soft reset. The core stays in reset until the PLL locks again.
 
 After ``rst_n`` rises, or after a core reset has been held long enough, the chip initializes its memories for 256 core
-cycles (1.9 us). ``arr_ready`` and ``dep_valid`` stay low from the start of any reset until the core has initialized and
-both sides of both FIFOs are out of reset. The first arrival offered once ``arr_ready`` rises is taken in that cycle, and
-``STATUS.INIT_DONE`` reads 1 from then on, and 0 while a core reset is asserted and during the initialization after it. After ``rst_n`` the chip is ready within 3 us once the PLL is locked.
+cycles (1.9 us). ``arr_ready`` and ``dep_valid`` stay low from the start of ``rst_n`` until the core has initialized and
+both sides of both FIFOs are out of reset. After a soft reset or a lock loss they are low within 8 ``fabric_clk``
+cycles of the edge that samples bit 32 of the write of 1 to ``CTRL.SOFT_RESET``, or of ``pll_lock`` falling, until the
+same point. A request that comes in the last core cycles of an earlier reset, as the ports reopen, waits for the fabric
+side to take the reopening first, so the ports may be open for a few cycles and are low again within 13 ``fabric_clk``
+cycles. The first arrival offered once ``arr_ready`` rises is taken in that cycle, and ``STATUS.INIT_DONE`` reads 1
+from then on, and 0 while a core reset is asserted and during the initialization after it. After ``rst_n`` the chip is
+ready within 3 us once the PLL is locked. The rate table is cleared once after ``rst_n``, in the first 256 core cycles.
 
 ``rst_n`` may be asserted at any time. It must rise while ``spi_cs_n`` is high, at least one SCK period before the first
 edge of the next frame, because the SPI port leaves reset without a synchronizer. A soft reset or a lock loss is sequenced
@@ -386,8 +393,11 @@ inside the chip, so it has no minimum length of its own: the core first stops it
 FIFOs is cleared synchronously in the ``fabric_clk`` domain, and only then is the core reset asserted for at least eight
 core cycles.
 
-SPI frames are served during every core reset and initialization. A register access is done at once. A rate or
-queue-length access that arrives during a core reset or initialization waits and is done once, after initialization.
+SPI frames are served during every core reset and initialization. A register access and a rate write are done at once,
+so every write is done exactly once and in the order of the frames, however long the reset lasts. A rate or queue-length
+read returns 0 when its request reaches the core during a core reset or initialization, that is from the start of the
+reset until ``arr_ready`` rises after it, to within a few core cycles. The rate table is kept through a core reset, and
+every queue is empty after one.
 A frame during ``rst_n`` low is ignored.
 
 Requests that meet

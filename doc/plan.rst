@@ -139,7 +139,8 @@ memory or sorter port is ever asked for twice in one cycle. Operations of slot `
      - descriptor write, or free-list push
 
 The arrival of slot ``k`` is taken from the FIFO in c0. The departure pops in c0 when the sorter is not empty, the departure
-FIFO has room for two cells (one more may be in flight), the core is initialized and not halted. The pop is decided in c4
+FIFO has room for one cell, or for two while the previous slot's pop is still on its way into it (it is written in c1),
+and the core is initialized and not halted. The pop is decided in c4
 of the slot before and held in a flop, so that its fanout into the sorter starts from a register. Bank accesses are set up
 one cycle early in flops, with the encoders after them.
 
@@ -224,8 +225,9 @@ Initialization and errors
 
 After every core reset the queue manager writes all 256 state words to zero (empty, last stamp 0) and links the 2,048 buffers
 into the free list, eight banks in parallel, in 256 cycles: buffer {b, a} links to {b, a+1}, the last of bank b to {b+1, 0},
-and the free head is buffer 0. After ``rst_n`` it also writes the 256 rate words to zero. Initialization ends with
-``INIT_DONE``, and the FIFOs open after that.
+and the free head is buffer 0. Initialization ends with ``INIT_DONE``, and the FIFOs open after that. The rate words are
+cleared separately, once after ``rst_n``: a counter on the power-on reset writes all 256 to zero in the first 256 core cycles,
+whatever the sequencer does, so the clear is over before ``INIT_DONE`` can rise.
 
 A double error in a next pointer that is used (a link of a connection with more than one cell, or of the free head) or in a
 state word stops the scheduler until a core reset, because the lists can no longer be trusted. Operations already in the
@@ -285,7 +287,9 @@ the tree builder. On the routed layout the core insertion is at most 2.77 ns and
 
 Crossings: the FIFO pointers cross in Gray code through two-flop synchronizers, FIFO words are read only behind a
 synchronized pointer, the SPI request is a toggle through a two-flop synchronizer with its address and data held stable, and
-SPI read data is held stable in the core for the six SCK periods of the turnaround before the SPI side loads it. Both
+SPI read data is written within 14 core cycles (103 ns) of the edge that samples bit 10 and loaded by the SPI side at the
+edge that samples bit 16, six SCK periods (600 ns at 10 MHz) later. A read that reaches the core during a core reset
+reads 0 without a memory access, so no read completes later than that. Both
 flops of every synchronizer are cleared by its reset, so a FIFO side counts its room and its words from the reset
 pointers in every cycle after its own reset, even when that reset is shorter than a clock period.
 
@@ -299,18 +303,22 @@ so no synchronizer on ``spi_sck`` is needed. Because ``spi_sck`` only runs durin
 
 A core-only reset (soft reset or lock loss) is sequenced on the always-on branch by flops that only ``rst_n`` resets:
 
-#. quiesce: for two cycles the queue manager starts no memory access, and the rate memory's enable is held low;
+#. quiesce: for two cycles the queue manager starts no memory access of its own;
 #. hold: ``fabric_hold`` is raised in the fabric domain through a synchronizer. The fabric side of both FIFOs clears its
    pointers and its output flags synchronously, and the hold is synchronized back;
 #. reset: the core reset is asserted for at least eight cycles, and for as long as the synchronized lock is low;
-#. release: the queue manager initializes, and the hold is dropped once ``INIT_DONE`` is seen.
+#. release: the queue manager initializes, and the hold is dropped once ``INIT_DONE`` is seen. A new request that comes
+   after the hold has been dropped waits until the acknowledgement of that hold has fallen, so that the next hold is
+   acknowledged on its own.
 
 Only ``rst_n`` clears fabric flops asynchronously, and the rate memory's address, enable and write flops sit on ``rst_n``
 alone, so a core-only reset never disturbs an SRAM access or a fabric flop mid-cycle. The credit counter and the SPI
 registers are on ``rst_n`` alone.
 
-The SPI request logic is on ``rst_n`` alone too, so a core reset neither replays nor loses a request. A memory access waits
-for ``INIT_DONE``. The soft-reset bit starts the sequence, which stretches the reset itself.
+The SPI request logic is on ``rst_n`` alone too, so a core reset neither replays nor loses a request. From the quiesce
+until ``INIT_DONE`` the queue manager answers a waiting request at once: a rate write goes straight to the rate memory,
+whose port the core leaves idle then, and a read returns 0. The SPI port itself answers 0 to a rate or queue-length read
+that arrives while the core is in reset, without a request. The soft-reset bit starts the sequence, which stretches the reset itself.
 
 Minimum lengths: ``rst_n`` 100 ns (five fabric cycles, longer than the 30 ns that the flops' recovery and the pads need).
 A lock loss is seen when ``pll_lock`` is low for three core cycles. Soft reset and lock loss have no outside minimum.

@@ -139,7 +139,7 @@ reason = "SPI request fields, held from the frame's end and taken by the core af
 scheme = "other"
 from = ["u_core.u_spi_port.read_data"]
 to = ["u_core.u_spi_port.read_shift"]
-reason = "the core answers a read within a few core cycles of the synchronized request and holds read_data until the next request; the SPI side loads it at bit 15 of the next frame, over a microsecond later"
+reason = "read_data is written at a read's accept and, for a memory read taken while the core runs, once more at most 9 core cycles later, so within 14 core cycles (103 ns) of the edge that samples bit 10; a read that reaches the core during a core reset is answered with 0 at once; the SPI side loads read_data at the edge that samples bit 16 of the same frame, six SCK periods (600 ns at 10 MHz) after bit 10"
 
 [[crossing]]
 scheme = "other"
