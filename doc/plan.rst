@@ -475,8 +475,9 @@ Revision 1
 ----------
 
 Revision 1 adds the ``DROP`` interrupt and the ``REVISION`` register (Interface of vcs_chip, sections Registers and
-Interrupts) as a metal-only change on release 1.2's base layers. The base stays as released: its RTL, bench and layout scripts are not
-touched, and ``make`` rebuilds its database bit for bit. The change lives in ``eco/``:
+Interrupts). It was first made as a metal-only change on release 1.2's base layers (release 1.3), and is part of the RTL
+and laid out whole from release 1.4 on. The change's patches and stage scripts stay in ``eco/``, outside the build, and
+run at the commit that the README names for release 1.3. They were:
 
 .. list-table::
    :header-rows: 1
@@ -522,15 +523,15 @@ Base and revision 1 side by side:
    * - ``REVISION`` (0x0A)
      - unlisted, reads 0
      - reads 0x0001
-   * - registers
+   * - registers in release 1.3
      - synthesized from ``rtl/spi_port.sv``
      - two spare flops (``irq_status[2]`` and ``irq_enable[2]``) and 14 spare gates wired in the metal layers
-   * - layers
+   * - layers in release 1.3
      - all
      - Metal1 to Metal4 and Via1 to Via3 changed; cells, clock tree, pins and every layer from Via4 up unchanged
 
-Logic
-~~~~~
+Logic of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patched RTL adds two register bits and their next-state, interrupt and read terms. The change maps them onto spare
 cells by hand, on nets that the base's netlist already has (the write strobes of 0x03 and 0x04, the read qualifier
