@@ -87,3 +87,104 @@ bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_pin_check u_sram_pin_check (.A_CLK(A_C
                                                                       .A_REN(A_REN));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_pin_check u_sram_pin_check (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN),
                                                                       .A_REN(A_REN));
+
+// CORE RESET UNDER THE FABRIC HOLD
+// The core reset is read at the reset of the arrival FIFO's write pointer synchronizer, and the fabric hold at the
+// second stage of its own synchronizer, which stores it inverted. Outside rst_n and test mode the core reset may be
+// low only while the hold is high, and arr_ready and dep_valid must then be low. One probe of the core reset checks.
+module core_reset_check (
+  input wire RESET_B,
+  input wire Q
+);
+
+  function automatic bit named(string path, string part);
+    for (int index = 0; index + part.len() <= path.len(); index++)
+      if (path.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit functional();
+    return vcs_tb.rst_n && !vcs_tb.test_mode;
+  endfunction
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (named(path, "u_hold_sync") && named(path, "u_stage2")) begin
+      vcs_tb.hold_probes++;
+      forever begin
+        vcs_tb.fabric_hold_seen = !Q;
+        @(Q);
+      end
+    end else if (named(path, "u_arrival_port") && named(path, "g_write_pointer_sync") && named(path, "u_stage1")) begin
+      if (vcs_tb.core_reset_probes++ == 0) begin
+        fork
+          forever begin
+            @(RESET_B or vcs_tb.fabric_hold_seen);
+            #0.001;
+            if (functional() && !RESET_B && !vcs_tb.fabric_hold_seen) begin
+              vcs_tb.errors++;
+              if (vcs_tb.errors <= 60)
+                $display("BENCH FAIL [core reset] at %0.3f ns: core reset low while the fabric hold is low",
+                         $realtime);
+            end
+          end
+          forever begin
+            @(negedge vcs_tb.fabric_clk);
+            if (functional() && !RESET_B && (vcs_tb.arr_ready || vcs_tb.dep_valid)) begin
+              vcs_tb.errors++;
+              if (vcs_tb.errors <= 60)
+                $display("BENCH FAIL [core reset] at %0.3f ns: arr_ready %b dep_valid %b while the core is in reset",
+                         $realtime, vcs_tb.arr_ready, vcs_tb.dep_valid);
+            end
+          end
+        join
+      end
+    end
+  end
+
+endmodule
+
+bind sg13g2_dfrbpq_1 core_reset_check u_core_reset_check (.RESET_B(RESET_B), .Q(Q));
+
+// CORE CLOCK PERIOD
+// Bound to the core clock multiplexer, whose A0 is the PLL output. Once running, every period must stay near seven
+// times the reference frequency, also across a lock loss and the restart after it.
+module core_clock_check (
+  input wire A0,
+  input wire S
+);
+
+  localparam real CORE_NS = 51.44 / 7.0;
+
+  function automatic bit named(string path, string part);
+    for (int index = 0; index + part.len() <= path.len(); index++)
+      if (path.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    if (named($sformatf("%m"), "u_core_clock_mux")) begin
+      real last;
+      real period;
+      vcs_tb.core_clock_probes++;
+      last = -1.0;
+      forever begin
+        @(posedge A0);
+        period = $realtime - last;
+        if (last >= 0.0 && !S && (period < 0.9 * CORE_NS || period > 1.1 * CORE_NS)) begin
+          vcs_tb.errors++;
+          if (vcs_tb.errors <= 60)
+            $display("BENCH FAIL [core clock] at %0.3f ns: PLL output period %0.3f ns, expected %0.3f ns",
+                     $realtime, period, CORE_NS);
+        end
+        last = $realtime;
+      end
+    end
+  end
+
+endmodule
+
+bind sg13g2_mux2_2 core_clock_check u_core_clock_check (.A0(A0), .S(S));

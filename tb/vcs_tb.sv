@@ -151,6 +151,10 @@ module vcs_tb;
   int          synchronizer_checks = 0;
   int          sram_checks = 0;
   bit          core_idle_expected = 1'b0;
+  int          core_reset_probes = 0;
+  int          hold_probes = 0;
+  int          core_clock_probes = 0;
+  bit          fabric_hold_seen = 1'b1;
 
   // REGISTER MODEL
   int irq_enable_model = 3;
@@ -232,6 +236,8 @@ module vcs_tb;
   real spi_request_t = 0.0;
   real spi_data_t = 0.0;
   real spi_write_t = 0.0;
+  bit  hold_last_edge = 1'b0;                  // spi_frame waits before the edge that samples bit 32
+  bit  last_edge_waiting = 1'b0;
 
   // REPORTING
   function automatic void fail(string message);
@@ -748,6 +754,11 @@ module vcs_tb;
     else
       #(SCK_HALF);
     for (int bit_index = 0; bit_index < bits; bit_index++) begin
+      if (bit_index == 31 && hold_last_edge) begin
+        last_edge_waiting = 1'b1;
+        wait (!hold_last_edge);
+        last_edge_waiting = 1'b0;
+      end
       if (bit_index >= 16)
         captured = {captured[14:0], spi_miso};
       else if (spi_miso)
@@ -1651,10 +1662,43 @@ module vcs_tb;
       fail($sformatf("shares %0d:%0d:%0d after soft resets, expected 450:360:300", departed[2], departed[3], departed[4]));
     settle("shares after soft resets");
     end_case();
+
+    // A rate read is swept across the end of the initialization after a soft reset, and each timing is run twice.
+    // The read is requested at the edge that samples bit 10. Well before the ports reopen it is accepted during
+    // the initialization and must read 0, well after it must read the stored value, and in between one of the two.
+    // The core clock's phase against the pins differs between the two runs, so only that band may differ.
+    begin_case("rate_read_across_initialization_end");
+    set_rate(14, 321);
+    for (int step = 0; step < 32; step++) begin
+      int  results [2];
+      real margins [2];
+      for (int run = 0; run < 2; run++) begin
+        @(posedge fabric_clk);
+        #3.0;
+        earlier_windows = windows;
+        soft_reset();
+        #(100.0 + 40.0 * step);
+        read_register(SPACE_RATE, 14, value);
+        wait_window(earlier_windows, 8000.0);
+        results[run] = value;
+        margins[run] = ready_t - spi_request_t;
+        if (margins[run] > 150.0 && value != 0)
+          fail($sformatf("rate read requested %0.1f ns before the ports reopened read %0d, expected 0", margins[run], value));
+        else if (margins[run] < -100.0 && value != 321)
+          fail($sformatf("rate read requested %0.1f ns after the ports reopened read %0d, expected 321", -margins[run],
+                         value));
+        else if (value != 0 && value != 321)
+          fail($sformatf("rate read requested %0.1f ns before the ports reopened read %0d, neither 0 nor 321",
+                         margins[run], value));
+      end
+      if (results[0] != results[1] && (margins[0] > 150.0 || margins[0] < -100.0))
+        fail($sformatf("rate read at the same timing (%0.1f and %0.1f ns before the ports reopened) read %0d, then %0d",
+                       margins[0], margins[1], results[0], results[1]));
+    end
+    end_case();
   endtask
 
-  task automatic lock_loss(int periods);
-    real stopped;
+  task automatic stop_reference(output real stopped);
     ref_enable = 1'b0;
     @(negedge ref_clk);
     stopped = $realtime;
@@ -1664,8 +1708,47 @@ module vcs_tb;
     if (pll_lock)
       fail("pll_lock did not fall with the reference stopped");
     lock_fall_t = $realtime;
+  endtask
+
+  task automatic lock_loss(int periods);
+    real stopped;
+    stop_reference(stopped);
     #(periods * 2.0 * ref_half - ($realtime - stopped));
     ref_enable = 1'b1;
+  endtask
+
+  // Rate accesses while the core is held in reset by a lock loss, or by a soft reset whose initialization a lock loss
+  // prolongs. A soft reset alone ends before a second frame can reach its bit 32. Connections 11 to 13 are written in
+  // frame order, and a read that takes the place of the second frame is accepted during the reset, so it reads 0.
+  task automatic accesses_during_reset(int count, int read_space, bit with_soft_reset, int value_base, string what);
+    int earlier_windows;
+    int periods;
+    earlier_windows = windows;
+    periods = int'((real'(count) * 3450.0 + 1500.0) / (2.0 * ref_half));
+    if (with_soft_reset)
+      soft_reset();
+    fork
+      begin
+        if (with_soft_reset)
+          #1000.0;
+        lock_loss(periods);
+      end
+      begin
+        if (!with_soft_reset)
+          wait (!pll_lock);
+        for (int index = 0; index < count; index++) begin
+          if (index == 1 && read_space != SPACE_REGISTER)
+            expect_read(read_space, 11 + index, 0, $sformatf("%s, %s read of connection %0d in the reset", what,
+                                                            read_space == SPACE_RATE ? "rate" : "queue length",
+                                                            11 + index));
+          else
+            set_rate(11 + index, value_base + index);
+        end
+      end
+    join
+    wait_window(earlier_windows, 20000.0);
+    for (int index = 0; index < count; index++)
+      expect_read(SPACE_RATE, 11 + index, rate[11 + index], $sformatf("%s, rate of connection %0d", what, 11 + index));
   endtask
 
   task automatic test_reset_lock();
@@ -1785,6 +1868,80 @@ module vcs_tb;
     begin_case("credits_across_lock_losses");
     check_credit_loop("after lock losses");
     settle("lock losses");
+    end_case();
+
+    begin_case("rate_accesses_in_one_reset");
+    for (int conn = 11; conn <= 13; conn++)
+      set_rate(conn, 100 * (conn - 6));
+    accesses_during_reset(2, SPACE_REGISTER, 1'b0, 1100, "two writes in a lock loss");
+    accesses_during_reset(3, SPACE_REGISTER, 1'b0, 1200, "three writes in a lock loss");
+    accesses_during_reset(2, SPACE_QUEUE, 1'b0, 1300, "a write and a queue-length read in a lock loss");
+    accesses_during_reset(3, SPACE_RATE, 1'b0, 1400, "a write, a rate read and a write in a lock loss");
+    accesses_during_reset(2, SPACE_REGISTER, 1'b1, 1500, "two writes in a soft reset");
+    accesses_during_reset(3, SPACE_REGISTER, 1'b1, 1600, "three writes in a soft reset");
+    end_case();
+
+    // The edge that samples bit 32 of a write is held until pll_lock has fallen and then given after the lead, so
+    // that the write's request meets the start of the lock loss. A second write follows during the lock loss.
+    begin_case("rate_write_as_lock_falls");
+    for (int step = 0; step < 13; step++) begin
+      real lead;
+      real stopped;
+      lead = 4.0 + 2.0 * step;
+      earlier_windows = windows;
+      hold_last_edge = 1'b1;
+      fork
+        set_rate(11, 2000 + step);
+        begin
+          wait (last_edge_waiting);
+          stop_reference(stopped);
+          #(lead);
+          hold_last_edge = 1'b0;
+        end
+      join
+      set_rate(12, 3000 + step);
+      ref_enable = 1'b1;
+      wait_window(earlier_windows, 20000.0);
+      expect_read(SPACE_RATE, 11, rate[11], $sformatf("rate of connection 11 written %0.0f ns after pll_lock fell", lead));
+      expect_read(SPACE_RATE, 12, rate[12], $sformatf("rate of connection 12 written during the lock loss (lead %0.0f ns)",
+                                                       lead));
+    end
+    end_case();
+
+    // The behavioural PLL drops LOCK two reference periods after the last edge, plus its check step.
+    begin_case("lock_falls_after_reference_stops");
+    for (int round = 0; round < 2; round++) begin
+      real stopped;
+      real last_rise;
+      real latency;
+      earlier_windows = windows;
+      if (round == 1) begin
+        stop_reference(stopped);
+        #(8000.0 - ($realtime - stopped));
+        ref_enable = 1'b1;
+        stopped = $realtime;
+        while (!pll_lock && $realtime - stopped < 2000.0)
+          #1.0;
+        if (!pll_lock)
+          fail("pll_lock did not rise within 2 us of a restart after 8 us");
+        #100.0;
+      end
+      ref_enable = 1'b0;
+      @(negedge ref_clk);
+      last_rise = ref_rise_t;
+      begin_core_reset(2000.0);
+      while (pll_lock && $realtime - last_rise < 8000.0)
+        #1.0;
+      latency = $realtime - last_rise;
+      note($sformatf("%s: pll_lock fell %0.1f ns after the last rising edge of ref_clk",
+                     round == 0 ? "reference stopped" : "stopped 100 ns after a relock that followed an 8 us stop",
+                     latency));
+      if (latency > 160.0)
+        fail($sformatf("pll_lock fell %0.1f ns after the last rising edge of ref_clk, expected at most 160 ns", latency));
+      #(8.0 * ref_half);
+      ref_enable = 1'b1;
+      wait_window(earlier_windows, 20000.0);
+    end
     end_case();
   endtask
 
@@ -1965,6 +2122,54 @@ module vcs_tb;
       settle("lock loss during initialization");
       end_case();
     end
+
+    // A soft reset is landed in the last cycles of the initialization after a lock loss, where the sequencer leaves
+    // it for the release of the fabric hold. The reference is restarted so that the edge that samples bit 32 of the
+    // soft reset comes the lead before the ports would reopen. With +bound_checks the core reset is checked against
+    // the fabric hold and the port pins, which the pins alone cannot show.
+    begin_case("soft_reset_as_initialization_ends");
+    begin
+      real stopped;
+      real restart;
+      real reopen;
+      int  merged;
+      earlier_windows = windows;
+      stop_reference(stopped);
+      #850.0;
+      restart = $realtime;
+      ref_enable = 1'b1;
+      wait_window(earlier_windows, 10000.0);
+      reopen = ready_t - restart;
+      merged = 0;
+      for (int step = 0; step < 60; step++) begin
+        real lead;
+        lead = 10.0 + 3.1 * step;
+        earlier_windows = windows;
+        stop_reference(stopped);
+        fork
+          begin
+            #100.0;
+            soft_reset();
+          end
+          begin
+            #(100.0 + 3150.0 - reopen + lead);
+            ref_enable = 1'b1;
+          end
+        join
+        // Ports that opened before the soft reset was seen close again, and the bench then expects a second closure.
+        #400.0;
+        if (!reset_wait)
+          begin_core_reset(8000.0);
+        wait_ready_stable(20000.0);
+        if (windows == earlier_windows + 1)
+          merged++;
+        else if (windows != earlier_windows + 2)
+          fail($sformatf("%0d port closures for one lock loss and one soft reset", windows - earlier_windows));
+      end
+      note($sformatf("ports reopen %0.1f ns after the reference restarts, %0d of 60 soft resets kept them closed",
+                     reopen, merged));
+    end
+    end_case();
   endtask
 
   // SPI
@@ -2479,7 +2684,27 @@ module vcs_tb;
     for (int conn = 1; conn <= 4; conn++)
       set_rate(conn, 16);
 
-    begin_case("free_list_empty");
+    // No credit has been given since rst_n, so the departure FIFO fills with 16 cells and 24 stay queued. Each
+    // single credit then lets one cell depart and one pop refill the FIFO.
+    begin_case("single_credit_refills_departure_fifo");
+    credit_mode = CREDIT_NONE;
+    offer_many(1, 40);
+    wait_offers();
+    #(40.0 * SLOT_NS);
+    expect_read(SPACE_QUEUE, 1, 24, "queue length of connection 1 with the departure FIFO full");
+    for (int round = 0; round < 2; round++) begin
+      total = departure_count;
+      grants = 1;
+      #(100.0 * SLOT_NS);
+      if (departure_count != total + 1)
+        fail($sformatf("%0d departures for one credit", departure_count - total));
+      expect_read(SPACE_QUEUE, 1, 23 - round, $sformatf("queue length of connection 1 after single credit %0d", round + 1));
+    end
+    grants = 38;
+    wait_departures(38, 20000.0);
+    #2000.0;
+    end_case();
+
     credit_mode = CREDIT_NONE;
     total = 2048 + 16 + 120;
     for (int index = 0; index < total; index++)
@@ -2494,6 +2719,17 @@ module vcs_tb;
     note($sformatf("queues hold %0d cells with every buffer taken", sum));
     if (sum != 2048)
       fail($sformatf("queues hold %0d cells with the free list empty, expected 2048", sum));
+    end_case();
+
+    // The departure for a single credit is followed by a pop, which frees one buffer for the next arrival.
+    begin_case("single_credit_frees_a_buffer");
+    read_register(SPACE_REGISTER, REG_DROP_COUNT, value);
+    grants = 1;
+    #(100.0 * SLOT_NS);
+    offer(1, DELIVER);
+    wait_offers();
+    #2000.0;
+    expect_read(SPACE_REGISTER, REG_DROP_COUNT, value, "DROP_COUNT after an arrival to the buffer freed by one credit");
     end_case();
 
     begin_case("freed_buffer_to_arrival");
@@ -2716,7 +2952,10 @@ module vcs_tb;
     if (bound_checks) begin
       $display("bound checks: %0d synchronizer second stages, %0d SRAMs, %0d rate memory upset", synchronizer_checks,
                sram_checks, rate_upsets_bound);
-      if (synchronizer_checks == 0 || sram_checks != 10 || rate_upsets_bound != 1)
+      $display("bound checks: %0d core reset probes, %0d fabric hold probe, %0d core clock probe", core_reset_probes,
+               hold_probes, core_clock_probes);
+      if (synchronizer_checks == 0 || sram_checks != 10 || rate_upsets_bound != 1 || core_reset_probes == 0 ||
+          hold_probes != 1 || core_clock_probes != 1)
         fail("bench: +bound_checks without the modules of tb/vcs_checks.sv bound into the design");
     end
     case (test_name)
