@@ -1578,8 +1578,10 @@ module vcs_tb;
   endtask
 
   task automatic test_reset_core();
-    int earlier_windows;
-    int value;
+    int  earlier_windows;
+    int  value;
+    real latest_zero;
+    real earliest_stored;
 
     begin_case("soft_reset_repeats_no_write");
     for (int conn = 1; conn <= 6; conn++)
@@ -1669,6 +1671,8 @@ module vcs_tb;
     // The core clock's phase against the pins differs between the two runs, so only that band may differ.
     begin_case("rate_read_across_initialization_end");
     set_rate(14, 321);
+    latest_zero = -1.0e9;
+    earliest_stored = 1.0e9;
     for (int step = 0; step < 32; step++) begin
       int  results [2];
       real margins [2];
@@ -1682,6 +1686,10 @@ module vcs_tb;
         wait_window(earlier_windows, 8000.0);
         results[run] = value;
         margins[run] = ready_t - spi_request_t;
+        if (value == 0 && -margins[run] > latest_zero)
+          latest_zero = -margins[run];
+        if (value == 321 && -margins[run] < earliest_stored)
+          earliest_stored = -margins[run];
         if (margins[run] > 150.0 && value != 0)
           fail($sformatf("rate read requested %0.1f ns before the ports reopened read %0d, expected 0", margins[run], value));
         else if (margins[run] < -100.0 && value != 321)
@@ -1695,6 +1703,8 @@ module vcs_tb;
         fail($sformatf("rate read at the same timing (%0.1f and %0.1f ns before the ports reopened) read %0d, then %0d",
                        margins[0], margins[1], results[0], results[1]));
     end
+    note($sformatf("relative to the ports reopening, the latest read of 0 was requested at %0.1f ns and the earliest read of 321 at %0.1f ns",
+                   latest_zero, earliest_stored));
     end_case();
   endtask
 
@@ -1913,9 +1923,12 @@ module vcs_tb;
     for (int round = 0; round < 2; round++) begin
       real stopped;
       real last_rise;
-      real latency;
+      real   latency;
+      string how;
       earlier_windows = windows;
+      how = "reference stopped";
       if (round == 1) begin
+        how = "stopped 100 ns after a relock that followed an 8 us stop";
         stop_reference(stopped);
         #(8000.0 - ($realtime - stopped));
         ref_enable = 1'b1;
@@ -1933,9 +1946,7 @@ module vcs_tb;
       while (pll_lock && $realtime - last_rise < 8000.0)
         #1.0;
       latency = $realtime - last_rise;
-      note($sformatf("%s: pll_lock fell %0.1f ns after the last rising edge of ref_clk",
-                     round == 0 ? "reference stopped" : "stopped 100 ns after a relock that followed an 8 us stop",
-                     latency));
+      note($sformatf("%s: pll_lock fell %0.1f ns after the last rising edge of ref_clk", how, latency));
       if (latency > 160.0)
         fail($sformatf("pll_lock fell %0.1f ns after the last rising edge of ref_clk, expected at most 160 ns", latency));
       #(8.0 * ref_half);
@@ -2705,6 +2716,7 @@ module vcs_tb;
     #2000.0;
     end_case();
 
+    begin_case("free_list_empty");
     credit_mode = CREDIT_NONE;
     total = 2048 + 16 + 120;
     for (int index = 0; index < total; index++)
