@@ -214,3 +214,8 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 3,573 s, alone up to its ECO route; final DEF, netlist, database and GDS equal to route-31's by MD5
      - first 800 s, ECO route 1,675 s
      - not run (``runs/revision_1.rst``)
+   * - route-34 (release 1.4, ``make THREADS=8 gds``, then ``make THREADS=8 RECORD=1 signoff``)
+     - as route-31, on revision 1's repaired RTL
+     - 2,303 s, with short bench simulations beside it
+     - first 749 s, ECO route 548 s (one antenna round)
+     - 2,917 s with the views and own checks (``runs/route_34.rst``)

@@ -340,10 +340,11 @@ gates cannot be observed through the chains, which leaves it to the functional r
 Revision 1
 ----------
 
-Revision 1 runs the same twelve runs on its own copy of the bench, made by ``make eco-sources``, which applies
-``eco/bench.patch`` after ``eco/rtl.patch``. The bench in ``tb/`` stays as it is and still passes on the base.
+Revision 1's cases are part of the bench in ``tb/`` from release 1.4 on. In release 1.3 they ran on a patched copy of
+the bench, made by ``make eco-sources`` at commit ``dee117a``, which applied ``eco/bench.patch`` after
+``eco/rtl.patch``. The results below are from that copy.
 
-Where revision 1 changes an outcome, the patched bench changes the existing check:
+Where revision 1 changes an outcome, the bench changes the existing check:
 
 * address 0x0A reads ``REVISION`` (1) in the register reads of ``spi`` and after a write to it, and 0x0B takes its place
   as the unlisted address;
@@ -512,7 +513,7 @@ it is run by hand, not in CI (32 s).
 Checks on the changed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-signoff`` runs every own check of the base on revision 1's final database (``OWN_CHECKS``, section Project
+In release 1.3 (commit ``dee117a``), ``make eco-signoff`` ran every own check of the base on revision 1's final database (``OWN_CHECKS``, section Project
 checks), from the patched copy, so that the gate-level bench, the four-state check and the idle power take the patched
 bench and the scan shift takes the base's chains, which the change keeps. The base's self-tests are not repeated, since
 the checks are the same. Two checks of the change's own stages follow, each with a bad input:
@@ -524,6 +525,78 @@ the checks are the same. Two checks of the change's own stages follow, each with
 
 Both refused their bad inputs on route-32's build folder (``runs/revision_1.rst``), and every own check passed on the
 changed layout in run change-2.
+
+Resets, SPI and the departure FIFO
+----------------------------------
+
+These cases check the SPI port across a core reset, the departure FIFO's refill, the reset sequencer's release and the
+PLL model. Each was seen to fail on the RTL and PLL model of commit ``4c248ff``, before their repair, with the bench
+built as sign-off builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - case
+     - checks
+   * - ``reset_lock``
+     - ``rate_accesses_in_one_reset``
+     - Two and three rate writes to connections 11 to 13 in one lock loss, a queue-length or rate read in place of the
+       second frame (it must read 0), and two and three writes in a soft reset prolonged by a lock loss. Every write is
+       read back after the ports reopen. Before the repair: ``rate of connection 11 read 500 (0x01f4), expected 1100
+       (0x044c)``, ten errors over the six cases.
+   * - ``reset_lock``
+     - ``rate_write_as_lock_falls``
+     - The edge that samples bit 32 of a write to connection 11 is held until ``pll_lock`` falls and given 4 to 28 ns
+       later, then a write to connection 12 follows during the lock loss. Both must be read back. Before the repair,
+       leads of 10 to 18 ns lost the second write and leads of 20 to 28 ns the first.
+   * - ``reset_lock``
+     - ``lock_falls_after_reference_stops``
+     - ``pll_lock`` must fall within 160 ns of the last rising edge of ``ref_clk``, also when the reference stops 100 ns
+       after a relock that followed an 8 us stop. Before the repair: ``pll_lock fell 3484.7 ns after the last rising
+       edge of ref_clk``.
+   * - ``reset_core``
+     - ``rate_read_across_initialization_end``
+     - A rate read swept in 40 ns steps across the end of the initialization after a soft reset, each timing twice. It
+       must read 0 when bit 10 is sampled more than 150 ns before the ports reopen, the stored value when more than
+       100 ns after, one of the two in between, and the same value at the same timing. Before the repair: ``rate read
+       requested 527.0 ns before the ports reopened read 321, expected 0``, 20 errors.
+   * - ``limits``
+     - ``single_credit_refills_departure_fifo``
+     - 40 cells on connection 1 with no credit (queue length 24), then one credit at a time must leave 23 and 22.
+       Before the repair: ``queue length of connection 1 after single credit 1 read 24 (0x0018), expected 23``.
+   * - ``limits``
+     - ``single_credit_frees_a_buffer``
+     - With 2,048 buffers in use and the departure FIFO full, one credit must free a buffer for the next arrival,
+       which is queued and not discarded. Before the repair: ``DROP_COUNT ... read 121 (0x0079), expected 120``.
+   * - ``reset_chip``
+     - ``soft_reset_as_initialization_ends``
+     - A soft reset whose bit 32 comes 10 to 193 ns before the ports would reopen after a lock loss, in 60 steps. The
+       pins do not show a core reset, so the bound check below judges it.
+
+Two bound checks in ``tb/vcs_checks.sv`` serve these cases. The first fails when the core reset (the reset pin of the
+arrival FIFO's write pointer synchronizer) is low while the fabric hold (the second stage of its synchronizer) is
+low, or while ``arr_ready`` or ``dep_valid`` is high, outside ``rst_n`` and test mode. Before the repair it reported
+``core reset low while the fabric hold is low`` and ``arr_ready 1 dep_valid 0 while the core is in reset`` in
+``reset_chip``. The second holds every period of the PLL output at the core clock multiplexer within 10% of 7.349 ns,
+and reported ``PLL output period 18.371 ns`` after each restart of the reference before the repair.
+
+Not checked, and weaknesses:
+
+* The latencies that the interface gives (an arrival taken within three slots, a write within 11 core cycles of bit
+  32, the ports closed within 8 ``fabric_clk`` cycles) are derived from the RTL. The bench allows 2.5 us from a
+  request to the ports closing and 250 ns from a lock loss, and does not hold the chip to these bounds.
+* A request in the last core cycles of a reset is swept at one ``fabric_clk`` phase per step, so the 13-cycle bound for
+  that case is not measured. The sweep uses soft resets alone: a fall of ``pll_lock`` in the last cycles of
+  initialization cannot be placed to within a core cycle through the PLL model.
+* A soft reset alone ends (about 2.1 us) before a second frame reaches bit 32, so several writes in one reset are
+  tried in lock losses and in a soft reset prolonged by a lock loss.
+* The read crossing is judged by the outcome's timing class. A two-state RTL simulation cannot show a mix of old and
+  new bits, and with 40 ns steps only one or two reads of a sweep land in the band where either value passes.
+* In test mode the SPI port runs on ``fabric_clk``, so six SCK periods are six core cycles, fewer than the read's
+  bound, and a second rate write within the 256 cycles of the rate clear after ``rst_n`` would find the request slot
+  full and be lost. No case tries SPI accesses in test mode.
 
 Project checks
 --------------

@@ -475,6 +475,27 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``, both)
      - 47.4%
+   * - trial-16
+     - revision 1's RTL before the repairs (``4c248ff``), ``make THREADS=6 gds``; stopped in its detailed route once
+       the repaired RTL was ready
+     - 
+     - +0.145 (repair at global route)
+     - 
+     - 
+     - 
+     - stopped
+     - 
+   * - route-34
+     - release 1.4: ``make THREADS=8 gds`` on a clean checkout of ``62b7297`` (2,303 s), then ``make THREADS=8
+       RECORD=1 signoff`` on ``62b7297`` and on ``d7ac219`` in its build folder; SIGNOFF OPEN both times (the four
+       ``tool:`` rows), every own check passed
+     - 30,406
+     - +0.277 (sign-off)
+     - 0.000
+     - +0.103 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
 
 Records:
 
@@ -534,3 +555,5 @@ Records:
 * ``revision_1.rst``: runs ``route-32``, ``change-1``, ``change-2`` and ``route-33``, release 1.3: the base rebuilt
   bit for bit, the change list and its paths before and after routing, the scratch routes, the minimum-area patches,
   and the sign-off of both revisions.
+* ``route_34.rst``: run ``route-34`` and trial ``trial-16``, release 1.4: revision 1 laid out whole with the repairs,
+  stage times and sign-off against route-31, and the own checks.
