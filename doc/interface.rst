@@ -237,8 +237,8 @@ Registers (space 0)
 
 Registers are reset by ``rst_n`` only, unless the table says otherwise. Unlisted addresses read 0 and ignore writes.
 The chip exists in two revisions with the same pins and timing. The base (revision 0) is release 1.2. Revision 1 adds the
-``DROP`` interrupt and the ``REVISION`` register, and is made in the metal layers of the base. Where a row names only the
-base, revision 1 is the same.
+``DROP`` interrupt and the ``REVISION`` register. Release 1.3 made it in the metal layers of the base, and release 1.4
+lays it out whole. Where a row names only the base, revision 1 is the same.
 
 .. list-table::
    :header-rows: 1
