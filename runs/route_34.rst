@@ -61,7 +61,7 @@ count, so its stages do not compare with route-34's exactly.
      - 2,303
    * - ``make signoff``, GDS up to date
      - 
-     - 2,917 (``62b7297``); SECOND_TIME (``d7ac219``)
+     - 2,917 (``62b7297``); 3,270 (``d7ac219``)
 
 Sign-off
 --------
@@ -93,16 +93,16 @@ The figures below are the second run's; the layout figures of both runs are equa
      - 47.4%
    * - DRC
      - pass, 2,803 s
-     - pass, 2,352 s
+     - pass, 2,277 s
    * - LVS
      - pass, 1,426 s
-     - pass, 1,085 s
+     - pass, 1,197 s
    * - coverage, lines and branches
      - 100%, 99.6%
-     - LINES, BRANCHES
+     - 100%, 100%
    * - mutants, all and control
      - 27 of 30, 17 of 20
-     - MUTANTS
+     - 26 of 30, 17 of 20
 
 The scan port skew is 13 ps inside its locked limit, against 111 ps in route-31. It is the spread of the scan ports'
 registers against the mean clock arrival, and no step of the flow balances it.
@@ -110,7 +110,8 @@ registers against the mean clock arrival, and no step of the flow balances it.
 Own checks
 ----------
 
-Every own check and self-test passed beside both sign-offs. From the first:
+Every own check and self-test passed beside both sign-offs. The second ran the bench of ``d7ac219``, new cases
+included, on the final netlist (48 of 48). The layout figures of both are equal:
 
 .. list-table::
    :header-rows: 1
