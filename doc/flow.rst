@@ -68,8 +68,9 @@ Stages
 Revision 1 stages
 -----------------
 
-Revision 1 (plan, section Revision 1) is a metal-only change made on the base's final database by ``eco/eco.mk``, in
-``build/vcs_chip_eco1/``. Its stages are content-stamped like the base's, and each writes a checkpoint that the next
+Release 1.3 made revision 1 (plan, section Revision 1) as a metal-only change on release 1.2's final database, by
+``eco/eco.mk`` in ``build/vcs_chip_eco1/``. From release 1.4 on the Makefile no longer includes it, and the stages
+below run at commit ``dee117a``. They are content-stamped like the base's, and each writes a checkpoint that the next
 reads.
 
 .. list-table::
@@ -104,8 +105,8 @@ reads.
      - ``signoff/vcs_chip_eco1.toml``
      - the change's sign-off, with the base's own checks run from the patched copy and revision 1's views
 
-``make signoff`` starts ``eco-signoff`` beside the base's sign-off once the base's GDS is written. ``make eco-paths``
-reports the slack through each new cell on the change's extraction.
+At ``dee117a``, ``make signoff`` starts ``eco-signoff`` beside the base's sign-off once the base's GDS is written, and
+``make eco-paths`` reports the slack through each new cell on the change's extraction.
 
 Every stage that adds cells calls ``claim_bank_pin_cells`` (``flow/setup.tcl``) ahead of its legalization, so that
 a bank's tie cells, clock cells, bus buffers and antenna diodes join its pin rows' group and every other cell is kept

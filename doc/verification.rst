@@ -246,7 +246,8 @@ Weaknesses of the bound checks:
 Results on the RTL
 ------------------
 
-The twelve runs were run by ``signoff run --only bench`` with the list above. They take 7 s together.
+The twelve runs were run by ``signoff run --only bench`` with the list above. They took 5.8 s of simulation together
+before the cases of Resets, SPI and the departure FIFO, and 7.3 s with them; the table gives release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +323,9 @@ taken then are flushed by the reset that follows, as with any lock loss just aft
 latency from ``pll_lock`` to the ports closing, and the bench allows 250 ns. The case reaches that branch of the
 sequencer, but cannot tell from the pins whether the restart or the new reset served it.
 
-Coverage over the twelve runs, from ``signoff run --only coverage``: 100% of 713 lines and 99.64% of 278 branches. The
-branch left is the saturation of an error counter at 0xFFFF in ``spi_port``, which needs 65,536 counted events (about
-1.2 ms of double errors on a backlogged connection), too long for the bench's budget.
+Coverage over the twelve runs, from sign-off's ``coverage`` in route-34 on ``d7ac219``: 100% of lines and of branches,
+by the design's own bench alone as well. The saturation of ``DROP_COUNT`` in revision 1's ``limits`` case reaches the
+counter branch that release 1.2's bench left uncovered.
 
 Not shown by the bench: whether the sweep against an arrival (R2) and the rate write-back against an SPI write (S6) hit
 their one-slot windows, since neither is visible at the pins. Both are swept over many offsets and are covered only if one
