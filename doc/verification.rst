@@ -247,7 +247,7 @@ Results on the RTL
 ------------------
 
 The twelve runs were run by ``signoff run --only bench`` with the list above. They took 5.8 s of simulation together
-before the cases of Resets, SPI and the departure FIFO, and 7.3 s with them; the table gives release 1.2's.
+before the cases of Resets, SPI and the departure FIFO, and 7.3 s with them. The table below is from an earlier run of the bench and was not measured again.
 
 .. list-table::
    :header-rows: 1
