@@ -3,8 +3,9 @@
 A virtual-clock ATM cell scheduler for OC-192c egress in IHP SG13G2. Cell descriptors arrive from the switch fabric, wait
 in per-connection queues in eight ECC-protected SRAM banks, and leave for the SONET framer in virtual-clock order, one per
 slot of five core cycles, while the framer holds credit. The chip has 128 connections, 2,048 descriptor buffers, ten kit
-SRAMs, an 89-pad ring and a clock-multiplier PLL (a black-box hard macro, seven times the 19.44 MHz reference), and is
-signed off at 136.08 MHz at the slow corner.
+SRAMs, an 89-pad ring and a clock-multiplier PLL (a black-box hard macro, seven times the 19.44 MHz reference), and meets
+timing at 136.08 MHz at the slow corner. Sign-off reads SIGNOFF OPEN: four checks stay open on faults of the sign-off
+tool itself (Open items).
 
 <img src="runs/route_34.png" width="320" alt="vcs_chip, release 1.4, routed">
 
