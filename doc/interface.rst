@@ -343,8 +343,8 @@ counted in ``DED_COUNT`` and sets ``IRQ_STATUS.DOUBLE_ERROR``, and then:
 * in a descriptor, the descriptor departs as read;
 * in a next pointer or a state word, the scheduler stops (``STATUS.HALTED``, ``IRQ_STATUS.HALT``): the core takes nothing
   from the arrival FIFO and nothing departs until a core reset. ``arr_ready`` stays high until the arrival FIFO is full,
-  and the arrivals in it are lost in that reset. Cells already in the departure FIFO still leave, and a departure still
-  in the pipeline is dropped;
+  and the arrivals in it are lost in that reset. Cells already in the departure FIFO still leave, and so does the
+  departing cell whose own next pointer has the error. Any other departure still in the pipeline is dropped;
 * in a rate word, the increment reads as 16,383 until the word is written again. A single error in a rate word is written
   back corrected after a departure or an arrival reads it. An SPI read counts it and does not write it back.
 

@@ -231,9 +231,10 @@ whatever the sequencer does, so the clear is over before ``INIT_DONE`` can rise.
 
 A double error in a next pointer that is used (a link of a connection with more than one cell, or of the free head) or in a
 state word stops the scheduler until a core reset, because the lists can no longer be trusted. Operations already in the
-pipeline finish, except a departure, whose descriptor is dropped, and ``now`` and the sweep stop. A double error in a descriptor is passed on, and one in a rate word reads as
-16,383. A corrected rate word is written back in c2 (departure read) or c3 (arrival read) of the slot after the read, unless SPI
-wrote the same word in between. A link error is counted, and halts the scheduler, only when the link is used.
+pipeline finish, except a departure, whose descriptor is dropped unless the error is in its own next pointer, and ``now``
+and the sweep stop. A double error in a descriptor is passed on, and one in a rate word reads as 16,383. A corrected
+rate word is written back in c2 (departure read) or c3 (arrival read) of the slot after the read, unless SPI wrote the
+same word in between. A link error is counted, and halts the scheduler, only when the link is used.
 
 Clocks
 ------

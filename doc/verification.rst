@@ -312,7 +312,8 @@ Two runs first failed on the design, and the checks were kept as they were:
   the arrivals taken in those cycles were lost without being counted (``reset_chip``). The reset sequencer now starts
   again from initialization with the fabric hold kept up.
 * After a double error injected in a state word, a descriptor 0x00000 that never arrived departed on connection 1 before
-  the scheduler stopped (``ecc``). A departure still in the pipeline is now dropped when the scheduler halts.
+  the scheduler stopped (``ecc``). A departure still in the pipeline is now dropped when the scheduler halts, unless
+  the error is in its own next pointer.
 
 The random rounds of all resets together showed the first fault with seeds 1, 4, 6, 7 and 9 and not with seed 3, so the
 two directed cases in ``reset_chip`` keep it covered whatever the seed.
