@@ -155,6 +155,19 @@ module vcs_tb;
   int          hold_probes = 0;
   int          core_clock_probes = 0;
   bit          fabric_hold_seen = 1'b1;
+  bit          core_reset_seen = 1'b1;
+  int          core_cycles = 0;                // rising edges of the PLL output
+  int          take_probes = 0;
+  int          take_due [$];                   // core cycle by which each arrival in the FIFO must be taken
+  real         take_transfer_t [$];
+  int          take_worst = -1;
+  int          take_count = 0;
+  int          rate_write_probes = 0;
+  int          rate_write_address [$];
+  int          rate_write_value [$];
+  int          rate_write_cycle [$];
+  int          rate_write_worst = -1;
+  int          rate_write_count = 0;
 
   // REGISTER MODEL
   int irq_enable_model = 3;
@@ -231,6 +244,23 @@ module vcs_tb;
   real select_high_since = -1.0;
   real lock_fall_t = 0.0;
 
+  // PORT CLOSING
+  typedef struct {
+    real   request_t;
+    bit    lock;                               // a lock loss, else a soft reset
+    int    edges;                              // rising edges of fabric_clk since the request
+    int    limit;
+    int    open_edge;                          // last edge after which a port was seen open
+    bit    reported;
+  } closing_t;
+
+  localparam int CLOSE_CYCLES        = 8;
+  localparam int CLOSE_REOPEN_CYCLES = 13;
+
+  closing_t closings [$];
+  int       close_worst [3] = '{-1, -1, -1};   // soft reset, lock loss, as the ports reopen
+  int       close_count [3] = '{0, 0, 0};
+
   // SPI
   bit  spi_busy = 1'b0;
   real spi_request_t = 0.0;
@@ -264,6 +294,14 @@ module vcs_tb;
   endfunction
 
   task automatic finish_run();
+    string requests [3] = '{"soft resets", "lock losses", "requests as the ports reopened"};
+    foreach (close_count[kind])
+      if (close_count[kind] > 0)
+        $display("ports closed within %0d fabric_clk cycles of %0d %s", close_worst[kind], close_count[kind],
+                 requests[kind]);
+    if (bound_checks)
+      $display("arrivals taken within %0d core cycles (%0d checked), rate writes within %0d core cycles (%0d checked)",
+               take_worst, take_count, rate_write_worst, rate_write_count);
     $display("arrivals %0d, departures %0d, discards %0d, lost in resets or discarded %0d, resets %0d",
              arrival_count, departure_count, discards_total, arrival_count - departure_count - discards_total, windows);
     if (errors == 0)
@@ -450,6 +488,61 @@ module vcs_tb;
     end
   endfunction
 
+  // PORT CLOSING AFTER A REQUEST
+  // Each soft reset or lock loss must close both ports within CLOSE_CYCLES rising edges of fabric_clk, and they stay
+  // closed until initialization can have ended. A request that finds the ports of an earlier reset reopening after it
+  // may see them open for a few cycles, and gets CLOSE_REOPEN_CYCLES.
+  function automatic void request_closing(bit lock);
+    closing_t item;
+    if (!rst_n || test_mode)
+      return;
+    item.request_t = $realtime;
+    item.lock = lock;
+    item.edges = 0;
+    item.limit = CLOSE_CYCLES;
+    item.open_edge = -1;
+    item.reported = 1'b0;
+    closings.push_back(item);
+  endfunction
+
+  function automatic void check_closings(bit reopened, real reopened_from);
+    bit open;
+    open = arr_ready || dep_valid;
+    for (int index = 0; index < closings.size(); index++) begin
+      if (reopened && reopened_from < closings[index].request_t && closings[index].open_edge < 0)
+        closings[index].limit = CLOSE_REOPEN_CYCLES;
+      if (open)
+        closings[index].open_edge = closings[index].edges;
+      if (open && closings[index].edges >= closings[index].limit && !closings[index].reported) begin
+        string request;
+        request = closings[index].lock ? "fall of pll_lock" : "edge that samples bit 32 of the soft reset";
+        fail($sformatf("arr_ready %b dep_valid %b %0d fabric_clk cycles after the %s at %0.1f ns, bound %0d",
+                       arr_ready, dep_valid, closings[index].edges, request, closings[index].request_t,
+                       closings[index].limit));
+        closings[index].reported = 1'b1;
+      end
+    end
+    while (closings.size() > 0 && $realtime > closings[0].request_t + INIT_NS) begin
+      int kind;
+      kind = closings[0].limit == CLOSE_REOPEN_CYCLES ? 2 : int'(closings[0].lock);
+      close_count[kind]++;
+      if (closings[0].open_edge + 1 > close_worst[kind])
+        close_worst[kind] = closings[0].open_edge + 1;
+      void'(closings.pop_front());
+    end
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    for (int index = 0; index < closings.size(); index++)
+      if ($realtime > closings[index].request_t)
+        closings[index].edges++;
+  end
+
+  always @(negedge pll_lock) begin
+    if ($realtime > 1.0)
+      request_closing(1'b1);
+  end
+
   // CREDIT
   // The specification does not fix how many cycles a credit takes to reach the counter. That only matters while the
   // counter saturates, so the bench keeps models for zero, one and two cycles and takes the most or the least.
@@ -505,6 +598,8 @@ module vcs_tb;
       select_high_since = $realtime;
     else if (spi_miso && rst_n && $realtime - select_high_since > 20.0)
       fail("spi_miso high between frames");
+
+    check_closings(arr_ready && low_run && $realtime - low_start > 1000.0, low_start);
 
     // reset windows
     if (!arr_ready) begin
@@ -731,6 +826,20 @@ module vcs_tb;
   endtask
 
   // SPI MASTER
+  // The soft reset starts the port closing check, and with +bound_checks a rate write is handed to the rate memory
+  // check in tb/vcs_checks.sv.
+  function automatic void note_write(int space, int address, int data);
+    if (!rst_n || test_mode)
+      return;
+    if (space == SPACE_REGISTER && address == REG_CTRL && data[0])
+      request_closing(1'b0);
+    if (bound_checks && space == SPACE_RATE && address < depth) begin
+      rate_write_address.push_back(address);
+      rate_write_value.push_back(clamp_rate(data));
+      rate_write_cycle.push_back(core_cycles);
+    end
+  endfunction
+
   task automatic spi_frame(input bit write, input int space, input int address, input int data,
                            output int read_data, input int bits = 32, input bit reset_at_end = 1'b0);
     logic [31:0] word;
@@ -769,6 +878,8 @@ module vcs_tb;
         spi_write_t = $realtime;
         if (reset_at_end)
           begin_core_reset(2500.0);
+        if (write && bits == 32)
+          note_write(space, address, data);
       end
       if (bit_index == 15)
         spi_data_t = $realtime;
@@ -2138,6 +2249,9 @@ module vcs_tb;
     // it for the release of the fabric hold. The reference is restarted so that the edge that samples bit 32 of the
     // soft reset comes the lead before the ports would reopen. With +bound_checks the core reset is checked against
     // the fabric hold and the port pins, which the pins alone cannot show.
+    // The lead moves in 1.5 ns steps, about a fifth of a core cycle, across the point where the sequencer stops taking
+    // the request in its initialization. Just past it the request waits for the reopening, and the ports take longest
+    // to close again.
     begin_case("soft_reset_as_initialization_ends");
     begin
       real stopped;
@@ -2154,7 +2268,7 @@ module vcs_tb;
       merged = 0;
       for (int step = 0; step < 60; step++) begin
         real lead;
-        lead = 10.0 + 3.1 * step;
+        lead = 30.0 + 1.5 * step;
         earlier_windows = windows;
         stop_reference(stopped);
         fork
@@ -2966,8 +3080,9 @@ module vcs_tb;
                sram_checks, rate_upsets_bound);
       $display("bound checks: %0d core reset probes, %0d fabric hold probe, %0d core clock probe", core_reset_probes,
                hold_probes, core_clock_probes);
+      $display("bound checks: %0d arrival take probes, %0d rate write probe", take_probes, rate_write_probes);
       if (synchronizer_checks == 0 || sram_checks != 10 || rate_upsets_bound != 1 || core_reset_probes == 0 ||
-          hold_probes != 1 || core_clock_probes != 1)
+          hold_probes != 1 || core_clock_probes != 1 || take_probes != 5 || rate_write_probes != 1)
         fail("bench: +bound_checks without the modules of tb/vcs_checks.sv bound into the design");
     end
     case (test_name)
