@@ -218,6 +218,12 @@ module arrival_take_check (
            !vcs_tb.core_reset_seen && !vcs_tb.fabric_hold_seen;
   endfunction
 
+  function automatic void report(string message);
+    vcs_tb.errors++;
+    if (vcs_tb.errors <= 60)
+      $display("BENCH FAIL [arrival take] at %0.3f ns: %s", $realtime, message);
+  endfunction
+
   function automatic void flush();
     vcs_tb.take_due.delete();
     vcs_tb.take_transfer_t.delete();
@@ -245,10 +251,8 @@ module arrival_take_check (
             if (!running())
               flush();
             else if (vcs_tb.take_due.size() > 0 && vcs_tb.core_cycles > vcs_tb.take_due[0]) begin
-              vcs_tb.errors++;
-              if (vcs_tb.errors <= 60)
-                $display("BENCH FAIL [arrival take] at %0.3f ns: arrival transferred at %0.1f ns not taken within %0d core cycles and %0d for each arrival ahead",
-                         $realtime, vcs_tb.take_transfer_t[0], TAKE_CYCLES, SLOT_CYCLES);
+              report($sformatf("arrival transferred at %0.1f ns not taken within %0d core cycles and %0d for each %s",
+                               vcs_tb.take_transfer_t[0], TAKE_CYCLES, SLOT_CYCLES, "arrival ahead"));
               flush();
             end
           end
@@ -262,12 +266,9 @@ module arrival_take_check (
         end else if (vcs_tb.take_due.size() > 0) begin
           int used;
           used = vcs_tb.core_cycles - vcs_tb.take_due[0] + TAKE_CYCLES;
-          if (used > TAKE_CYCLES) begin
-            vcs_tb.errors++;
-            if (vcs_tb.errors <= 60)
-              $display("BENCH FAIL [arrival take] at %0.3f ns: arrival transferred at %0.1f ns taken after %0d core cycles, bound %0d",
-                       $realtime, vcs_tb.take_transfer_t[0], used, TAKE_CYCLES);
-          end
+          if (used > TAKE_CYCLES)
+            report($sformatf("arrival transferred at %0.1f ns taken after %0d core cycles, bound %0d",
+                             vcs_tb.take_transfer_t[0], used, TAKE_CYCLES));
           if (used > vcs_tb.take_worst)
             vcs_tb.take_worst = used;
           vcs_tb.take_count++;
@@ -296,6 +297,12 @@ module rate_write_check (
 
   localparam int WRITE_CYCLES = 11;
 
+  function automatic void report(string message);
+    vcs_tb.errors++;
+    if (vcs_tb.errors <= 60)
+      $display("BENCH FAIL [rate write] at %0.3f ns: %s", $realtime, message);
+  endfunction
+
   function automatic void flush();
     vcs_tb.rate_write_address.delete();
     vcs_tb.rate_write_value.delete();
@@ -309,11 +316,10 @@ module rate_write_check (
       #0.001;
       if (!vcs_tb.rst_n || vcs_tb.test_mode)
         flush();
-      else if (vcs_tb.rate_write_cycle.size() > 0 && vcs_tb.core_cycles - vcs_tb.rate_write_cycle[0] > WRITE_CYCLES) begin
-        vcs_tb.errors++;
-        if (vcs_tb.errors <= 60)
-          $display("BENCH FAIL [rate write] at %0.3f ns: rate write to connection %0d not in the rate memory %0d core cycles after bit 32",
-                   $realtime, vcs_tb.rate_write_address[0], WRITE_CYCLES);
+      else if (vcs_tb.rate_write_cycle.size() > 0 &&
+               vcs_tb.core_cycles - vcs_tb.rate_write_cycle[0] > WRITE_CYCLES) begin
+        report($sformatf("rate write to connection %0d not in the rate memory %0d core cycles after bit 32",
+                         vcs_tb.rate_write_address[0], WRITE_CYCLES));
         void'(vcs_tb.rate_write_address.pop_front());
         void'(vcs_tb.rate_write_value.pop_front());
         void'(vcs_tb.rate_write_cycle.pop_front());
@@ -332,12 +338,9 @@ module rate_write_check (
         if (vcs_tb.rate_write_address[index] == address && (vcs_tb.rate_write_value[index] >> 2) == (value >> 2)) begin
           int used;
           used = vcs_tb.core_cycles - vcs_tb.rate_write_cycle[index];
-          if (used > WRITE_CYCLES) begin
-            vcs_tb.errors++;
-            if (vcs_tb.errors <= 60)
-              $display("BENCH FAIL [rate write] at %0.3f ns: rate write to connection %0d reached the rate memory %0d core cycles after bit 32, bound %0d",
-                       $realtime, address, used, WRITE_CYCLES);
-          end
+          if (used > WRITE_CYCLES)
+            report($sformatf("rate write to connection %0d reached the rate memory %0d core cycles after %s, bound %0d",
+                             address, used, "bit 32", WRITE_CYCLES));
           if (used > vcs_tb.rate_write_worst)
             vcs_tb.rate_write_worst = used;
           vcs_tb.rate_write_count++;
