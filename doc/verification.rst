@@ -38,6 +38,14 @@ every reset and must be taken in the first cycle of ``arr_ready``. While ``rst_n
 for over 1 us with no reset pending is an error, which catches a soft reset that repeats itself and a reset that closes
 the ports again after they have reopened.
 
+The bench also holds the chip to the closing times of "Interface of vcs_chip", section Resets. From the edge of
+``spi_sck`` that samples bit 32 of a write of 1 to ``CTRL.SOFT_RESET``, or from a fall of ``pll_lock``, it counts the
+rising edges of ``fabric_clk``. After the eighth, ``arr_ready`` and ``dep_valid`` must be low, and they must stay low
+until 1.85 us after the request, before which the initialization cannot end. A request after which the ports of an
+earlier reset reopen (``arr_ready`` rises at the end of a closure of over 1 us that began before the request) may see
+them open, and must see them low from the 13th edge on. Every run prints the most edges that it needed for soft resets,
+for lock losses and for requests as the ports reopen.
+
 ``DEPTH`` is read from its register at the start of every run, and the tests adapt to it. A watchdog ends every run after
 1.5 ms of simulated time (2 ms for ``workload`` and ``shares``).
 
@@ -141,8 +149,9 @@ Sign-off's design check does not allow a bind in the bench, because it reaches i
 form an extra bench in the sign-off configuration (``[[extra_bench]]`` in ``signoff/vcs_chip.toml``): the same top and
 bench file with ``tb/vcs_checks.sv`` added, running ``ecc`` and ``reset_chip +seed=3`` with ``+bound_checks``. Sign-off
 counts an extra bench for coverage and mutants, but not at a release. With ``+bound_checks`` a run prints how many
-checks were bound and fails unless the rate memory upset, the ten SRAM checks and at least one synchronizer check are
-there. Without it, as in the main bench and in ``check-gate-bench``, the cases of the table below are not run.
+checks were bound and fails unless the rate memory upset, the ten SRAM checks, at least one synchronizer check, the five
+arrival take probes and the rate write check are there. Without it, as in the main bench and in ``check-gate-bench``,
+the cases of the table below are not run.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +180,23 @@ there. Without it, as in the main bench and in ``check-gate-bench``, the cases o
        ``A_CLK`` must not rise while the bench holds the core idle.
      - plan, Memories
      - mutant 13
+   * - arrival take
+     - ``sg13g2_dfrbpq_1``, acting only in the first stages of the arrival FIFO's read pointer synchronizer
+     - Every change of a ``D`` input is one arrival taken by the core. An arrival transferred at the pins must be taken
+       within 15 core cycles (three slots) of the transferring edge, and 5 more for each arrival transferred before it
+       and not yet taken. Not applied from a reset request until the ports reopen, while a halt is allowed, or in test
+       mode.
+     - interface, Arrival port
+     - scratch RTL (below)
+   * - rate write
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - A rate write must reach the macro (``A_WEN`` high, its address, bits 15 to 2 of the stored value on ``A_DIN``)
+       within 11 core cycles of the edge that samples bit 32.
+     - interface, SPI, and Requests that meet (SPI rate write against traffic)
+     - scratch RTL (below)
+
+Core cycles are counted as rising edges of the PLL output at the core clock multiplexer, where the core clock check
+is bound. Bits 0 and 1 are left out of the data compare, because an injected error flips them.
 
 The extra bench adds four cases:
 
@@ -320,9 +346,9 @@ two directed cases in ``reset_chip`` keep it covered whatever the seed.
 
 A lock loss that reaches the sequencer in the last cycles before the ports reopen is served as a new reset: ``arr_ready``
 still rises for two or three ``fabric_clk`` cycles, 20 to 80 ns after ``pll_lock`` falls at the pin, and the arrivals
-taken then are flushed by the reset that follows, as with any lock loss just after reopening. The interface gives no
-latency from ``pll_lock`` to the ports closing, and the bench allows 250 ns. The case reaches that branch of the
-sequencer, but cannot tell from the pins whether the restart or the new reset served it.
+taken then are flushed by the reset that follows, as with any lock loss just after reopening. The port closing
+check holds such a lock loss to 13 ``fabric_clk`` cycles from the fall of ``pll_lock``. The case reaches that branch
+of the sequencer, but cannot tell from the pins whether the restart or the new reset served it.
 
 Coverage over the twelve runs, from sign-off's ``coverage`` in route-34 on ``d7ac219``: 100% of lines and of branches,
 by the design's own bench alone as well. The saturation of ``DROP_COUNT`` in revision 1's ``limits`` case reaches the
@@ -574,8 +600,9 @@ built as sign-off builds it.
        which is queued and not discarded. Before the repair: ``DROP_COUNT ... read 121 (0x0079), expected 120``.
    * - ``reset_chip``
      - ``soft_reset_as_initialization_ends``
-     - A soft reset whose bit 32 comes 10 to 193 ns before the ports would reopen after a lock loss, in 60 steps. The
-       pins do not show a core reset, so the bound check below judges it.
+     - A soft reset whose bit 32 comes 30 to 118.5 ns before the ports would reopen after a lock loss, in 60 steps of
+       1.5 ns (about a fifth of a core cycle). The pins do not show a core reset, so the bound check below judges it.
+       The steps that find the ports reopening are held to the bound of 13 ``fabric_clk`` cycles.
 
 Two bound checks in ``tb/vcs_checks.sv`` serve these cases. The first fails when the core reset (the reset pin of the
 arrival FIFO's write pointer synchronizer) is low while the fabric hold (the second stage of its synchronizer) is
@@ -584,14 +611,82 @@ low, or while ``arr_ready`` or ``dep_valid`` is high, outside ``rst_n`` and test
 ``reset_chip``. The second holds every period of the PLL output at the core clock multiplexer within 10% of 7.349 ns,
 and reported ``PLL output period 18.371 ns`` after each restart of the reference before the repair.
 
+The latencies of the interface are held by the port closing check of the bench (Testbench) and by the arrival take
+and rate write checks (Bound checks). In run ``h17-function`` (``signoff run signoff/vcs_chip.toml --only
+bench,coverage,mutants`` on commit ``5a6634e``) they measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - latency
+     - bound
+     - worst seen
+     - runs and count
+   * - soft reset to ports closed
+     - 8 ``fabric_clk`` cycles
+     - 6
+     - ``reset_core`` (92), ``reset_lock`` (15), ``reset_chip`` (29)
+   * - fall of ``pll_lock`` to ports closed
+     - 8 ``fabric_clk`` cycles
+     - 7
+     - ``reset_lock`` (41), ``reset_chip`` (66)
+   * - request as the ports reopen to ports closed again
+     - 13 ``fabric_clk`` cycles
+     - 9
+     - ``reset_chip`` (36), ``reset_lock`` (7)
+   * - transfer to arrival taken, less 5 for each arrival ahead
+     - 15 core cycles
+     - 11
+     - ``ecc`` (669), ``reset_chip`` (2,438), both with ``+bound_checks``
+   * - bit 32 to rate write in the rate memory
+     - 11 core cycles
+     - 10
+     - ``ecc`` (49), ``reset_chip`` (33), both with ``+bound_checks``
+
+The same run passed bench (17 of 17 items, the twelve runs simulating the same time as before), coverage (100% of
+lines and branches, by the design's own bench alone as well) and mutants (26 of 30 over all modules and 17 of 20 in
+control logic, with survivors 6, 24, 26, 27, 97, 105 and 108).
+
+The runs of the extra bench count their own closings (``reset_chip`` with ``+bound_checks`` needed at most 6, 7 and 9
+cycles as well). The two soft resets of ``ecc`` end a halt, where the full arrival FIFO already holds ``arr_ready``
+low. Each check was seen to fail once on a scratch copy of the RTL, kept outside the repository and built with the
+same bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change to the scratch copy
+     - first failure
+   * - three more ``fabric_clk`` flops on the fabric hold
+     - ``reset_core``: ``arr_ready 1 dep_valid 0 8 fabric_clk cycles after the edge that samples bit 32 of the soft
+       reset at 206281.5 ns, bound 8``. ``reset_lock``: the same ``after the fall of pll_lock at 37757.0 ns``.
+   * - a request that meets the release of the fabric hold waits 16 more core cycles
+     - ``reset_chip +seed=3``: ``arr_ready 1 dep_valid 0 13 fabric_clk cycles after the edge that samples bit 32 of the
+       soft reset at 628426.6 ns, bound 13``, in ``soft_reset_as_initialization_ends``. ``reset_lock`` fails the same
+       way in ``lock_loss_as_ports_reopen``, and ``reset_core`` passes.
+   * - an arrival taken only when it already waited at the previous slot's first cycle, and two more core flops on the
+       SPI request
+     - ``ecc +bound_checks``: ``arrival transferred at 43410.0 ns not taken within 15 core cycles and 5 for each arrival
+       ahead`` and ``rate write to connection 2 reached the rate memory 12 core cycles after bit 32, bound 11``.
+
 Not checked, and weaknesses:
 
-* The latencies that the interface gives (an arrival taken within three slots, a write within 11 core cycles of bit
-  32, the ports closed within 8 ``fabric_clk`` cycles) are derived from the RTL. The bench allows 2.5 us from a
-  request to the ports closing and 250 ns from a lock loss, and does not hold the chip to these bounds.
-* A request in the last core cycles of a reset is swept at one ``fabric_clk`` phase per step, so the 13-cycle bound for
-  that case is not measured. The sweep uses soft resets alone: a fall of ``pll_lock`` in the last cycles of
-  initialization cannot be placed to within a core cycle through the PLL model.
+* The arrival take and rate write checks run only in the two runs of the extra bench, so a release counts neither.
+  Register writes are not timed, and neither is a rate write in test mode.
+* The arrival take check counts the arrivals ahead from its own queue of transfers. After a failure it empties the
+  queue, so later arrivals of the same burst are judged with fewer ahead than they have. It does not act from a reset
+  request until the ports reopen, nor while a halt is allowed.
+* A rate write is matched by address and bits 15 to 2 of its value, so a write-back of the same value within the 11
+  cycles would stand in for it.
+* The closing bound of a lock loss leaves one cycle, since a lock loss needed 7 of its 8 cycles in these runs.
+* A request just after ``arr_ready`` has risen is held to 8 cycles, not 13. The interface does not say where "as the
+  ports reopen" ends, and every such request of these runs closed the ports within 8.
+* The soft reset sweep moves the request in steps finer than a core cycle, but the ``fabric_clk`` phase of each step
+  follows from the free-running clocks and is not set. The worst case of the design's synchronizer phases is
+  therefore not shown to be reached. A fall of ``pll_lock`` in the last cycles of initialization cannot be placed to
+  within a core cycle through the PLL model, so ``lock_loss_as_ports_reopen`` keeps its 20 ns steps.
 * A soft reset alone ends (about 2.1 us) before a second frame reaches bit 32, so several writes in one reset are
   tried in lock losses and in a soft reset prolonged by a lock loss.
 * The read crossing is judged by the outcome's timing class. A two-state RTL simulation cannot show a mix of old and
