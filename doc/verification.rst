@@ -612,7 +612,7 @@ low, or while ``arr_ready`` or ``dep_valid`` is high, outside ``rst_n`` and test
 and reported ``PLL output period 18.371 ns`` after each restart of the reference before the repair.
 
 The latencies of the interface are held by the port closing check of the bench (Testbench) and by the arrival take
-and rate write checks (Bound checks). In run ``h17-function`` (``signoff run signoff/vcs_chip.toml --only
+and rate write checks (Bound checks). In run ``function-38`` (``signoff run signoff/vcs_chip.toml --only
 bench,coverage,mutants`` on commit ``5a6634e``) they measured:
 
 .. list-table::
