@@ -220,3 +220,13 @@ times slower than route-18's by the CPU time of the same first detailed route.
      - 2,303 s, with short bench simulations beside it
      - first 749 s, ECO route 548 s (one antenna round)
      - 2,917 s with the views and own checks (``runs/route_34.rst``)
+   * - route-37 (release 1.4 rebuilt, ``make THREADS=8 RECORD=1 signoff``)
+     - as route-34; GDS equal to route-34's by MD5
+     - 1,959 s, with a short sign-off retry beside it
+     - first 628 s, ECO route 511 s
+     - 3,110 s with the views and own checks (5,069 s in all, ``runs/route_37.rst``)
+   * - route-38 (as route-37, on ``5a6634e``)
+     - as route-34; GDS equal to route-34's by MD5
+     - 2,264 s, with short bench simulations beside it
+     - first 732 s, ECO route 508 s
+     - 3,988 s with the views and own checks, CI beside them (6,252 s in all, ``runs/route_37.rst``)

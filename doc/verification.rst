@@ -350,8 +350,8 @@ taken then are flushed by the reset that follows, as with any lock loss just aft
 check holds such a lock loss to 13 ``fabric_clk`` cycles from the fall of ``pll_lock``. The case reaches that branch
 of the sequencer, but cannot tell from the pins whether the restart or the new reset served it.
 
-Coverage over the twelve runs, from sign-off's ``coverage`` in route-34 on ``d7ac219``: 100% of lines and of branches,
-by the design's own bench alone as well. The saturation of ``DROP_COUNT`` in revision 1's ``limits`` case reaches the
+Coverage over the twelve runs, from sign-off's ``coverage`` in route-34 on ``d7ac219`` and in route-38 on ``5a6634e``
+with the latency checks: 100% of lines and of branches, by the design's own bench alone as well. The saturation of ``DROP_COUNT`` in revision 1's ``limits`` case reaches the
 counter branch that release 1.2's bench left uncovered.
 
 Not shown by the bench: whether the sweep against an arrival (R2) and the rate write-back against an SPI write (S6) hit

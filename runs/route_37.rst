@@ -31,26 +31,26 @@ Times
    * - synthesis to GDS
      - 2,303
      - 1,959
-     - R38_GDS
+     - 2,264
    * - detailed route
      - 749
      - 628
-     - R38_DR
+     - 732
    * - ECO route
      - 548
      - 511
-     - R38_ECO
+     - 508
    * - sign-off, views and own checks after the GDS
      - 2,917 (``62b7297``)
      - 3,110
-     - R38_SIGNOFF
+     - 3,988
    * - ``make signoff`` in all
      - not run as one command
      - 5,069
-     - R38_TOTAL
+     - 6,252
 
 Route-37 had a sign-off retry of four checks on route-34's database beside it for its first five minutes. Route-38
-had the bench's last edits beside it, short simulations and no layout run. The stage times differ from route-34's with
+had short bench simulations beside it up to its GDS and the project's CI beside its own checks. The stage times differ from route-34's with
 the host's load, and the results do not.
 
 Sign-off
@@ -69,35 +69,35 @@ Both runs read SIGNOFF OPEN with 25 checks passed and only the four ``tool:`` ro
    * - setup, worst (``func``, slow)
      - +0.277 ns
      - +0.277 ns
-     - R38_SETUP
+     - +0.277 ns
    * - hold, worst (fast), slow
      - +0.103 ns, +0.111 ns
      - +0.103 ns, +0.111 ns
-     - R38_HOLD
+     - +0.103 ns, +0.111 ns
    * - scan port skew (limit 1.2 ns)
      - 1.187 ns
      - 1.187 ns
-     - R38_SKEW
+     - 1.187 ns
    * - DRC, LVS
      - pass 2,277 s, pass 1,197 s
      - pass 2,299 s, pass 1,234 s
-     - R38_DECKS
+     - pass 2,293 s, pass 1,308 s
    * - coverage, lines and branches
      - 100%, 100%
      - 100%, 100%
-     - R38_COV
+     - 100%, 100%
    * - mutants, all and control
      - 26 of 30, 17 of 20
      - 26 of 30, 17 of 20
-     - R38_MUT
+     - 26 of 30, 17 of 20
    * - bench
      - 17 of 17
      - 17 of 17
-     - R38_BENCH
+     - 17 of 17
 
 Own checks
 ----------
 
 Every own check and self-test passed in both runs, with route-34's layout figures (``VDD`` 0.299%, ``VSS`` 0.248%,
 ``VDDPLL`` 0.463%, idle 1.549 mW). ``check-gate-bench`` ran each commit's bench on the final netlist, 48 of 48 in both,
-so in route-38 the port closing check of the new bench ran on the final netlist too. R38_GATE
+so in route-38 the port closing check of the new bench ran on the final netlist too.

@@ -496,6 +496,27 @@ the commit that landed their scripts. All runs from ``cts-6`` on use 8 threads.
      - 0
      - clean (sign-off ``drc``)
      - 47.4%
+   * - route-37
+     - release 1.4 rebuilt: ``make THREADS=8 RECORD=1 signoff`` from an empty build folder on a clean checkout of
+       ``56b8081`` (5,069 s); GDS equal to route-34's by MD5, SIGNOFF OPEN (the four ``tool:`` rows), every own check
+       passed
+     - 30,406
+     - +0.277 (sign-off)
+     - 0.000
+     - +0.103 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
+   * - route-38
+     - as route-37 on ``5a6634e``, with the bench's latency checks (6,252 s); GDS equal to route-34's by MD5, SIGNOFF
+       OPEN (the four ``tool:`` rows), every own check passed
+     - 30,406
+     - +0.277 (sign-off)
+     - 0.000
+     - +0.103 (sign-off)
+     - 0
+     - clean (sign-off ``drc``)
+     - 47.4%
 
 Records:
 
@@ -557,3 +578,5 @@ Records:
   and the sign-off of both revisions.
 * ``route_34.rst``: run ``route-34`` and trial ``trial-16``, release 1.4: revision 1 laid out whole with the repairs,
   stage times and sign-off against route-31, and the own checks.
+* ``route_37.rst``: runs ``route-37`` and ``route-38``, release 1.4 rebuilt from an empty build folder with one
+  command each: identity with route-34, times, sign-off and the own checks.

@@ -12,13 +12,15 @@ tool itself (Open items).
 ## Release
 
 Release 1.4 is run `route-34` (`runs/route_34.rst`): revision 1's RTL laid out whole, with the repairs listed below.
-`make THREADS=8 gds` ran from an empty build folder on a clean checkout of `62b7297` (2,303 s), and `make THREADS=8
-RECORD=1 signoff` on `d7ac219` in the same build folder, whose layout inputs are the same by content, rebuilt nothing
-and ended SIGNOFF OPEN, 25 passed, with only the four `tool:` rows open and every own check passed (3,270 s).
+Run `route-38` rebuilt it with one command, `make THREADS=8 RECORD=1 signoff`, from an empty build folder on a clean
+checkout of `5a6634e`, whose bench holds the chip to the interface's latencies. Its GDS equals route-34's by MD5, and
+it ended SIGNOFF OPEN, 25 passed, with only the four `tool:` rows open and every own check passed (6,252 s).
+Route-37 did the same on `56b8081`, before the latency checks (5,069 s, `runs/route_37.rst`). Later commits change
+only documents and run records.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.4 | revision 1 (`REVISION` reads 1) laid out whole, with the repairs below | `d7ac219` (layout from `62b7297`, same inputs) | route-34 | SIGNOFF OPEN, 25 passed, the four `tool:` rows open |
+| 1.4 | revision 1 (`REVISION` reads 1) laid out whole, with the repairs below | `5a6634e` | route-34, rebuilt as route-37 and route-38 | SIGNOFF OPEN, 25 passed, the four `tool:` rows open |
 | 1.3 | revision 1 made from spare cells in Metal1 to Metal4 and Via1 to Via3 of release 1.2 | `dee117a` (`eco/`) | route-33 | SIGNOFF OPEN, 26 passed; the run returned 2 on a stamp race in the base's views (`runs/revision_1.rst`) |
 | 1.2 | the base (revision 0) | `beac2f4` | route-31 | SIGNOFF OPEN, 25 passed |
 
@@ -52,7 +54,7 @@ board and the package.
 
 Every figure is from run `route-34`: its sign-off on `d7ac219` (`signoff run signoff/vcs_chip.toml --record`), the
 project's own checks, which `make signoff` ran beside it, and the reports that the row names, run on a copy of its
-build folder after its GDS.
+build folder after its GDS. Route-37 and route-38 repeated its layout and its sign-off and own-check figures exactly.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,7 +63,7 @@ build folder after its GDS.
 | utilization, (cells + macros) / core, decap and fill left out | at most 52% | 47.4% (0.763 + 0.772 mm2 over 3.238 mm2); 90.9% with decap and fill (1.409 mm2) | `check-floorplan-final` |
 | die by the requirements' rule | larger of the pad ring and the 52% square | 2,540 um, pad-limited (`doc/plan.rst`, Sizes); the locked goal of 6,451,600 um2 is met exactly (sign-off `goals`) | sign-off |
 | synthesis to GDS, 8 threads | within 90 minutes, nothing beside it | met: 2,303 s (38.4 minutes), with short bench simulations beside it | run logs |
-| `make signoff`, 8 threads | within 3 hours | met: 2,303 s to GDS and 2,917 s of sign-off, views and own checks (87 minutes) on `62b7297`; 3,270 s for the sign-off on `d7ac219` | run logs |
+| `make signoff`, 8 threads | within 3 hours | met: 6,252 s (104 minutes) in one command from an empty build folder on `5a6634e` (route-38: 2,264 s to GDS, with CI beside its own checks); route-37 5,069 s on `56b8081` | run logs |
 | setup, every mode, every corner | no violation | met (worst +0.277 ns, `func`, slow) | sign-off `slack` |
 | hold, every mode, every corner | no violation | met (worst +0.103 ns at the fast corner); at the slow corner +0.111 ns | sign-off `slack` |
 | capture crossings between the trees | no hold violation | worst +0.568 ns slow, +0.251 fast (fabric to core); SPI to core +0.664 and +0.260 | `make capture-report` |
@@ -161,13 +163,15 @@ Release 1.4:
   after a single credit, and software cannot tell release 1.4 from release 1.3 by any register. A new value is a
   one-line change in `rtl/spi_port.sv` and needs a new layout run.
 - The scan port skew is 1.187 ns against its locked 1.2 ns (route-31: 1.089 ns). No stage of the flow balances it.
-- The latencies that the interface gives (an arrival taken within three slots, a write within 11 core cycles of bit
-  32, the ports closed within 8 `fabric_clk` cycles, 13 when a request meets the reopening) are derived from the RTL
-  and not held by the bench (`doc/verification.rst`, Resets, SPI and the departure FIFO).
+- The bench holds the chip to the interface's latencies, and the RTL meets each (run `function-38`): ports closed
+  within 6 of 8 `fabric_clk` cycles after a soft reset, 7 of 8 after a lock loss, and 9 of 13 when a request meets
+  the reopening; an arrival taken within 11 of 15 core cycles, a rate write within 10 of 11. The arrival and rate write
+  checks look inside and run only in the extra bench, which a `--release` run does not count. The sweep of a request
+  against the reopening does not set the `fabric_clk` phase, so its worst case is not shown to be reached, and the
+  interface does not say where "as the ports reopen" ends (`doc/verification.rst`, Resets, SPI and the departure
+  FIFO).
 - In test mode the SPI port runs on `fabric_clk`, so a read's six SCK periods are shorter than its bound, and a second
   rate write within the rate clear after `rst_n` is lost. No case tries SPI accesses in test mode.
-- Release 1.4's sign-off on `d7ac219` took the build folder that `make gds` had made on `62b7297`, whose layout
-  inputs are the same by content. No single `make signoff` from a clean checkout of `d7ac219` was run.
 - Mutants are 26 of 30, at the bar. The survivors are the stamp clamp (6), two sorter compare bits (26, 27), which
   route-31's run proved equivalent and this draw left undecided, and `core_in_reset` never reset (24). That register
   now also decides whether an SPI read reaches the core, but it differs only in the first core cycle after the
@@ -186,19 +190,19 @@ Release 1.3 (`dee117a`):
 Every release:
 
 
-- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-28, route-29, route-31, route-33 and route-34
-  with the same errors: `routing` counts the 69 bond pads' TopMetal2 pins of a padded chip as routing (`check-floorplan-final`
-  stands in), and the final netlist does not build in sign-off's simulator, since the analog supply pads' model
-  becomes `assign x = x`, which stops `gatesim`, `power` and `ir`. `check-gate-bench`, `check-idle-power` and
-  `check-core-drop` stand in; no own check holds the absolute power to a limit.
+- The `tool:` rows of signoff 1.6d stand as in release 1.1, retried in route-28, route-29, route-31, route-33,
+  route-34, route-37 and route-38 with the same errors: `routing` counts the 69 bond pads' TopMetal2 pins of a padded
+  chip as routing (`check-floorplan-final` stands in), and the final netlist does not build in sign-off's simulator,
+  since the analog supply pads' model becomes `assign x = x`, which stops `gatesim`, `power` and `ir`.
+  `check-gate-bench`, `check-idle-power` and `check-core-drop` stand in; no own check holds the absolute power to a
+  limit.
 - Spare groups: release 1.4 has 46 groups and 552 logic cells (1.82%), release 1.2 47 and 564 (1.86%), and release 1.1
-  48 and 576 (1.90%). Since
-  the bank pin rows hold each bank's own cells, the queue manager's bank registers sit in the column, where no group
-  may go. From route-21 to route-28 the grid laid 43 groups, which the run table had given as release 1.1's 576 cells
-  (corrected with route-28); the pin-row rule of `86d5747` brought 47, with the new groups beside the column. The
-  queue manager's registers lie 187 um on average and up to 681 um from a spare flop (release 1.1: 166 and 739), and
-  up to 908 um from one on their own clock (release 1.1: 816), since three of the new groups took the fabric domain
-  (`runs/route_29.rst`).
+  48 and 576 (1.90%). Since the bank pin rows hold each bank's own cells, the queue manager's bank registers sit in
+  the column, where no group may go. From route-21 to route-28 the grid laid 43 groups, which the run table had given
+  as release 1.1's 576 cells (corrected with route-28); the pin-row rule of `86d5747` brought 47, with the new groups
+  beside the column. The queue manager's registers lie 187 um on average and up to 681 um from a spare flop (release
+  1.1: 166 and 739), and up to 908 um from one on their own clock (release 1.1: 816), since three of the new groups
+  took the fabric domain (`runs/route_29.rst`).
 - The repair at global route in `func` stops short of its 0.2 ns margin (+0.033 ns in route-34, +0.073 ns in route-31), on the bank read
   paths, whose global-route estimate misses the extraction by up to 0.69 ns (`runs/route_21.rst`). The ECO stage
   closes them on the extracted wires.
